@@ -1,0 +1,21 @@
+include = "signoff/straw_trigger.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/straw_trigger.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/straw_trigger_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[files]
+synth = "build/synth/straw_trigger.v"
+odb = "build/final/straw_trigger.odb"
+gds = "build/final/straw_trigger.gds"
