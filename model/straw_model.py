@@ -702,6 +702,13 @@ def kick(cfg, candidate):
 # decision table
 
 @dataclass(frozen=True)
+class Scored:
+    slot: int
+    key: int
+    region: int
+
+
+@dataclass(frozen=True)
 class Entry:
     best_valid: int = 0
     best_key: int = 0
