@@ -1,0 +1,849 @@
+straw_trigger specification
+===========================
+
+``straw_trigger`` is the Level-0 track trigger of the straw spectrometer. It takes the hit streams of the
+four straw chambers, forms space points in each chamber, pairs the points of chambers 1 and 2 (upstream of
+the magnet) and of chambers 3 and 4 (downstream) into track arms, matches each downstream arm with the best
+upstream arm of its event slot, and computes the momentum and the missing mass squared of the candidate
+against the nominal beam. For every event slot it emits one 32-bit trigger primitive that holds the best
+candidate and a count of candidates in each of four missing-mass regions.
+
+The block is one flat IHP SG13G2 macro on a 140 MHz compute clock (``clk``, 7.142 ns) with about 31,000
+standard cells (est.) and six SRAM macros. A 40 MHz configuration clock (``cfg_clk``, 25 ns) runs the
+register port. A 130-bit readout bus of the neighbouring front-end receiver passes through the block from
+west to east. The ports and registers, their timing and the outcome of colliding requests are given in the
+interface document. This document gives the function and the implementation plan.
+
+Arithmetic is two's complement throughout. A right shift of a signed value is arithmetic, so it rounds
+towards minus infinity. A product is truncated by dropping low bits, and every narrowing saturates. The
+notation sat14, sat16 and usat16 means clamping to [-8192, 8191], [-32768, 32767] and [0, 65535].
+
+Data flow
+---------
+
+Each chamber has its own lane (lanes 0 to 3 serve chambers 1 to 4). A lane converts each hit's drift time
+to a radius, finds a staggered partner hit in a window of recent hits, turns the pair into a coordinate of
+the hit's view, and combines the views into space points. Lanes 0 and 2 are the queue lanes: their points
+are kept in arrival order in a point queue. Lanes 1 and 3 are the map lanes: their points are written into a
+cell map addressed by position. Arm 0 (upstream) is formed from lanes 0 and 1, arm 1 (downstream) from
+lanes 2 and 3.
+
+Once both chambers of an arm have ended a slot, that arm's road search reads each queued point of the
+slot, looks up the road table at the point's position, reads the map cell that the table names, and forms
+an arm when the map point lies in the allowed window. The arm match compares every downstream arm with the
+upstream arms of its slot and passes the best one, as a candidate, into the kick unit. The kick unit
+computes the missing mass squared and gives the decision table a compare key and a region index. The
+decision table keeps one entry per slot and emits the primitive when the slot closes.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Copies
+     - Function
+   * - ``lane``
+     - 4
+     - skid buffer behind the registered ``hit_ready``, slot tracking, ``drift_convert``, ``hit_window``,
+       ``point_builder`` and the output register towards the road search
+   * - ``drift_table``
+     - 1
+     - 32 drift segments in flops with four read ports, written through the register port
+   * - ``slot_align``
+     - 1
+     - common start slot of the four lanes after a data-path reset
+   * - ``road_search``
+     - 2
+     - point queue or cell map control of both pairing memories of one arm, road table reads, arm formation
+   * - ``pairing_ram``
+     - 4
+     - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with the read register beside the macro
+   * - ``road_ram``
+     - 2
+     - wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist`` with the read register beside the macro
+   * - ``arm_match``
+     - 1
+     - upstream arm table, downstream arm queue, best-match search, slot close
+   * - ``kick_unit``
+     - 1
+     - momentum by a pipelined divider, missing mass squared, region and key
+   * - ``decision_table``
+     - 1
+     - 16 slot entries in flops, primitive output
+   * - ``passthrough``
+     - 1
+     - two register stages from ``readout_in`` to ``readout_out``
+   * - ``register_port``, ``config_regs``
+     - 1, 1
+     - ``cfg_clk`` side of the handshake, ``clk`` side decoding, cut registers and road-table arbitration
+   * - ``sync_bit``, ``reset_sync``, ``clock_gate``
+     -
+     - wrappers of the bit synchroniser, the reset synchroniser and ``sg13g2_slgcp_1``
+
+Hit stream
+----------
+
+Hit word
+~~~~~~~~
+
+Lane n receives its words on ``hit_data[32n+31:32n]``. Every chamber sends its hits grouped by event slot
+and closes each slot with a trailer word. Slots follow each other in increasing order modulo 16.
+
+.. list-table:: Hit word
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - trailer
+     - 1 for a slot trailer, 0 for a hit
+   * - 30:27
+     - slot
+     - event slot
+   * - 26:25
+     - view
+     - 0 x, 1 y, 2 u, 3 v
+   * - 24:23
+     - layer
+     - layer 0 to 3 of the view; bit 24 is the plane, bit 23 is 1 in the odd (staggered) layer
+   * - 22:16
+     - straw
+     - straw 0 to 127
+   * - 15:12
+     - reserved
+     - must be 0 in a hit
+   * - 11:0
+     - time
+     - leading time in 0.2 ns units
+
+A trailer uses bits 31 and 30:27 only; its other bits are ignored. A hit whose reserved field is not zero
+is malformed. It is dropped and counted as a lane error. This check comes before the slot check below, so a
+malformed hit never closes a slot.
+
+Slot tracking
+~~~~~~~~~~~~~
+
+Each lane keeps an open slot. A word of slot s is classified by d = (s - open slot) mod 16.
+
+* d = 0: a hit is processed, and a trailer ends the open slot (an end event) and advances the open slot by
+  one.
+* d = 1 to 7 (a later slot): the lane assumes that the trailers of the open slot up to s - 1 were lost. It
+  emits one end event for each of these slots, one per cycle, holding its input meanwhile, and counts one
+  lane error for the word. The word is then processed as with d = 0.
+* d = 8 to 15 (an earlier slot): the word is stale. It is dropped and counted as a lane error.
+
+Every slot therefore ends exactly once in every lane, and in order. The lane error counter is 8 bits wide,
+saturates at 255 and is cleared by the data-path reset.
+
+Start-up after a data-path reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a data-path reset the lanes do not know where their streams stand. Each lane discards every word, hits
+and trailers alike and without counting, up to and including its first trailer. Call the slot of lane n's
+first trailer f(n). The lane then holds its input (``hit_ready`` low) until all four lanes have seen their
+first trailer.
+
+``slot_align`` then chooses the latest first slot. Lane i is latest when (f(i) - f(j)) mod 16 < 8 for every
+lane j, and the lowest such lane index wins. If no lane satisfies this, which needs first slots spread over
+more than half of the slot range, lane 0 is taken. The common start slot is C = f(latest) + 1 mod 16. C is
+given to all four lanes, both road searches and the arm match, and every lane opens slot C and releases its
+input in the same cycle.
+
+A lane that started behind then sees words of slots before C. From its release until its first word with
+d = 0 to 7, such stale words are dropped without counting an error. Malformed hits are counted in this phase
+as at any other time. For example, first trailers of slots 3, 5, 4 and 5 give C = 6. Lane 0 then drops its
+words of slots 4 and 5 silently, and lane 2 those of slot 5.
+
+Lane processing
+---------------
+
+Drift conversion
+~~~~~~~~~~~~~~~~
+
+The segment is time[11:7] and the fraction time[6:0]. The drift table entry of the segment holds a 10-bit
+offset and a 10-bit slope. The 17-bit product slope x fraction is shifted right by 7 bits and added to the
+offset, and the sum is saturated to 1023. The radius is 10 bits in 5 um units. For example, an entry of
+offset 100 and slope 300 converts time 740 (segment 5, fraction 100) to 100 + floor(30000 / 128) = 334.
+
+All four lanes read the shared ``drift_table`` in the same stage, through four read ports. The conversion
+takes three stages (est.).
+
+Hit window
+~~~~~~~~~~
+
+The window holds the last ``WINDOW_DEPTH`` hits of the lane (8 in ``straw_pkg``), each as slot, view, layer,
+straw and radius with a valid bit. Entry 0 is the newest. Every hit is compared with all entries in one
+cycle and is then shifted in, so the next hit sees it. The window moves only when a hit enters (its clock
+is gated), and it is not cleared at a slot end. The data-path reset clears every valid bit.
+
+A hit h matches entry e when all of these hold:
+
+* e is valid, and e has the slot, the view and the plane of h;
+* e is in the other layer of the plane (layer bit 0 differs);
+* the straws are adjacent. With se the straw of the even-layer hit and so that of the odd-layer hit, this
+  means se = so or se = so + 1;
+* the radius sum is consistent with the stagger, |r(h) + r(e) - PAIR_SUM| <= PAIR_TOL.
+
+The lowest-index (newest) matching entry is taken. A match passes the pair (slot, view, plane, w(h), w(e),
+r(h)) to the point builder; a hit without a match gives nothing. Either way the hit enters the window.
+
+The wire position in 0.25 mm units is w = 70 straw + 35 layer[0] + 17 layer[1] - 4480 (signed 14 bits,
+from -4480 to 4462). The hit window takes two stages.
+
+Point builder
+~~~~~~~~~~~~~
+
+A pair gives the coordinate of its view. The radius is converted to 0.25 mm units as rq = (r(h) x 41) >> 11,
+and the track lies between the two wires, so c = sat14(w(h) + rq) if w(e) > w(h) and sat14(w(h) - rq)
+otherwise.
+
+The builder keeps the latest coordinate of each view (x, y, u and v), each with a valid bit. A new
+coordinate of view V is stored, and if the partner view (x with y, u with v) is valid a point is emitted:
+
+* x and y: the point is (x, y) from the new coordinate and the kept partner.
+* u and v: the stereo views are rotated by 45 degrees, X = sat14(((U - W) x 181) >> 8) and
+  Y = sat14(((U + W) x 181) >> 8), with U the u coordinate and W the v coordinate.
+
+The kept coordinates are cleared at every end event of the lane, real or implied, and by the data-path
+reset. A second coordinate of a view in the same slot replaces the first and forms another point with the
+kept partner. Each pair gives at most one point. The point builder takes three stages (est.).
+
+.. list-table:: Point word (``point_t``)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:18
+     - x
+     - signed, 0.25 mm units
+   * - 17:4
+     - y
+     - signed, 0.25 mm units
+   * - 3:0
+     - slot
+     - event slot
+
+Lane output stream
+~~~~~~~~~~~~~~~~~~
+
+A lane sends at most one item per cycle to its road search: a point, or the end event of a slot. An item
+moves when the lane's output is valid and the road search is ready. While an item waits in the output
+register the whole lane pipeline holds, and ``hit_ready`` falls one cycle later. The skid buffer behind the
+registered ``hit_ready`` takes the words that were already offered, so no word is lost.
+
+Pairing memories and road search
+--------------------------------
+
+Each road search owns the control of both pairing memories of its arm: port A is written by the lane and
+port B is read by the search. The read data of every SRAM is registered beside the macro, so a read issued
+at edge N is available in a flop after edge N + 1.
+
+Point queue
+~~~~~~~~~~~
+
+The queue lane's memory is a circular buffer of 256 points with a 9-bit write pointer and a 9-bit read
+pointer (8 address bits and a wrap bit). Beside it a slot-end FIFO of four entries holds, for each slot that
+the lane has ended, the write pointer at its end, its slot and its lost flag. An end event writes a FIFO
+entry and clears the lost flag of the next slot.
+
+A point is written at the write pointer when the queue has room. When the queue is full and the slot-end
+FIFO is empty, every queued point belongs to the open slot, which then already holds 256 points. The point
+is dropped, the arm's lost-point counter is incremented and the open slot's lost flag is set. When the queue
+is full and the FIFO is not empty, or the FIFO is full when an end event arrives, the lane is stalled until
+the search frees room. The 257th and every later point of one slot is therefore always dropped and never
+stalled, whatever the search is doing.
+
+Cell map
+~~~~~~~~
+
+The map lane's memory is addressed by {slot[0], cell}, with the 7-bit cell {x[13:10] xor 1000b,
+y[13:11] xor 100b}, so it holds two slots at once in two halves. Beside it 2 x 128 valid flops record the
+written cells. A point write sets the cell's valid bit. If the bit was already set, the arm's map-overwrite
+counter is incremented and the new point replaces the old one. The latest point of a cell wins.
+
+The map lane may pass no item of slot s + 2, point or end event, until slot s has been searched and its
+half released. Releasing a half clears its 128 valid bits in one cycle. The two slots before the common
+start slot count as released.
+
+Road table
+~~~~~~~~~~
+
+Each arm has a road table of 256 entries of 48 bits, addressed by the first-chamber point as
+{x[13:10] xor 1000b, y[13:10] xor 1000b}.
+
+.. list-table:: Road table entry
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47
+     - en
+     - the road is enabled
+   * - 46:40
+     - map_cell
+     - cell of the second chamber's map to read
+   * - 39:30
+     - dx_min
+     - signed, lowest allowed x2 - x1
+   * - 29:20
+     - dx_max
+     - signed, highest allowed x2 - x1
+   * - 19:10
+     - dy_min
+     - signed, lowest allowed y2 - y1
+   * - 9:0
+     - dy_max
+     - signed, highest allowed y2 - y1
+
+The bounds are inclusive. The table is written and read back through the register port, which takes the
+SRAM port for one cycle per access. The search inserts a one-cycle bubble at its issue stage while a
+register request is pending, so the access never waits for more than the search pipeline's current issue.
+
+Search and arm formation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each search handles slots one at a time, in increasing order from the common start slot C. Slot k is
+searched when the queue's FIFO head holds slot k and the map lane has ended slot k. The upstream search
+must also wait until the arm match has closed slot k - 2 (a slot before C counts as closed), because slot k
+reuses that slot's half of the upstream arm table. The downstream search issues no point while its arm
+queue in the arm match could be full, counting the arms still in its own pipeline.
+
+One queued point enters the search per cycle, in queue order. For first-chamber point (x1, y1) the search
+reads the road table. If en is set it reads the map at {k[0], map_cell} together with the cell's valid bit.
+An arm is formed when the bit is set, the map point's slot is k, and dx = x2 - x1 and dy = y2 - y1 (15 bits,
+signed) lie within the entry's bounds. The search takes five stages (est.).
+
+.. list-table:: Arm word (``arm_t``)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Value
+   * - 63:60
+     - slot
+     - k
+   * - 59:46
+     - x
+     - x1
+   * - 45:32
+     - y
+     - y1
+   * - 31:16
+     - tx
+     - sat16(dx x SCALE), 2 urad units
+   * - 15:0
+     - ty
+     - sat16(dy x SCALE), 2 urad units
+
+SCALE is SCALE_UP for arm 0 and SCALE_DOWN for arm 1 (8 bits, unsigned). When the last point of slot k has
+left the search pipeline, the search emits a done event with slot k and the FIFO entry's lost flag, pops the
+FIFO entry and releases map half k[0], which lets the map lane enter slot k + 2. A done event may use a
+cycle of its own.
+
+Arm match
+---------
+
+Upstream arms of slot k fill half k[0] of an arm table of 2 x 8 entries in arrival order. Arms beyond the
+eighth are dropped, counted in LOST_ARMS and flag the slot as lost. The first eight arms of the slot are
+kept. The upstream done event of slot k marks the half complete and records its lost flag.
+
+Downstream arms wait in a queue of 16 entries, each holding an arm and a close flag. The downstream done
+event of slot k sets the close flag of the tail entry if that entry is an arm of slot k that has not left
+the queue, and otherwise pushes an entry that carries the close alone.
+
+The head entry of slot k is processed once half k[0] is complete. Its arm d is compared with every kept
+upstream arm u(i) of slot k in one cycle. The score of u(i) is usat16(|ty(d) - ty(u(i))|). The best arm
+has the lowest score, and the lowest index wins a tie. If the best score is at most CUT_TY, a candidate
+(slot, tx of the upstream arm, ty of the upstream arm, tx of the downstream arm) is sent. An entry with the
+close flag then closes slot k with the lost flag set if either done event was lost or an upstream arm of
+slot k was dropped. The close frees half k[0] and is reported to the upstream search. The arm match takes
+two stages.
+
+Candidate and close travel side by side through the kick unit, one word per cycle, each with its own valid
+bit. The close of a slot is therefore never behind a later candidate nor ahead of its own candidates, and it
+never takes a candidate's cycle. At most one candidate leaves the arm match per cycle.
+
+Kick unit
+---------
+
+The kick unit is fully pipelined, takes one word per cycle and never stalls. Its about 20 stages (est.)
+hold a restoring divider and three multipliers, each stage within 5 ns of logic. All constants come from the
+cut registers.
+
+.. list-table:: Kick arithmetic
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Value
+     - Definition
+     - Width
+   * - dth
+     - sat16(tx_down - tx_up)
+     - signed 16
+   * - ad
+     - min(|dth|, 32767)
+     - unsigned 15
+   * - p
+     - 65535 if ad = 0, else min(floor(K_P / ad), 65535)
+     - unsigned 16
+   * - txb, tyb
+     - sat16(tx_up - BEAM_TX), sat16(ty_up - BEAM_TY)
+     - signed 16 each
+   * - t2
+     - txb x txb + tyb x tyb
+     - unsigned 32
+   * - q
+     - min(t2 >> 10, 65535)
+     - unsigned 16
+   * - r
+     - (p x q) >> 16
+     - unsigned 16
+   * - m2
+     - sat16(C0 - ((C1 x p) >> 8) - ((C2 x ad) >> 8) - ((C3 x r) >> 8))
+     - signed 16, 1e-5 GeV2
+   * - region
+     - 0 if m2 < R1, else 1 if m2 < R2, else 2 if m2 < R3, else 3
+     - unsigned 2
+   * - key
+     - min(|m2 - M2_CENTER|, 4095)
+     - unsigned 12
+
+With the reset values, the candidate tx_up = 1112, ty_up = 0, tx_down = 3112 gives ad = 2000, p = 6750,
+q = 256, r = 26, m2 = 26322 - 21937 - 2164 - 523 = 1698, region 2 and key 1198. The unit passes slot, key
+and region with the close side band to the decision table.
+
+Decision table
+--------------
+
+The table has 16 entries in flops, one per slot. An entry holds a best-valid bit, the best key (12 bits),
+the best region (2 bits) and four 3-bit counts, one per region. Each entry has its own clock gate.
+
+The update loop closes in one cycle: the candidate's entry is selected by a 16-to-1 multiplexer, its key
+is compared with the best key, and the entry is written back with the candidate as best if the entry had no
+best or the key is lower. Equal keys keep the older best. The count of the candidate's region is
+incremented and saturates at 7. Key and region come from the kick unit, so the loop holds only the
+multiplexer, a 12-bit compare, a 3-bit increment and the write-back. Back-to-back candidates of one slot see
+each other's results, since each reads the entry written at the previous edge.
+
+A close of slot k builds the primitive from entry k through a second 16-to-1 multiplexer outside the loop,
+and clears the entry. A candidate of slot k in the same cycle is included through a bypass of the loop's
+result. A candidate of another slot in the same cycle updates its own entry. The primitive is registered
+and appears on ``trig_valid`` and ``trig_data`` one cycle after the close. The table takes two stages.
+
+.. list-table:: Trigger primitive (``trig_data``)
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - slot
+     - the closed slot
+   * - 27:25
+     - cnt0
+     - candidates in region 0, saturating at 7
+   * - 24:22
+     - cnt1
+     - candidates in region 1
+   * - 21:19
+     - cnt2
+     - candidates in region 2
+   * - 18:16
+     - cnt3
+     - candidates in region 3
+   * - 15
+     - lost
+     - points or upstream arms of the slot were dropped
+   * - 14
+     - best_valid
+     - the slot had at least one candidate
+   * - 13:12
+     - best_region
+     - region of the best candidate, 0 without one
+   * - 11:0
+     - best_key
+     - key of the best candidate, 0 without one
+
+A slot without candidates still gives a primitive, with all counts zero. Primitives leave in slot order,
+one per slot from the common start slot on.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Stages at 140 MHz
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Section
+     - Stages
+     - Note
+   * - port register and skid buffer
+     - 1
+     - ``hit_ready`` from a flop
+   * - slot tracking
+     - 1 (est.)
+     - one extra cycle per implied end event
+   * - drift conversion
+     - 3 (est.)
+     -
+   * - hit window
+     - 2
+     -
+   * - point builder
+     - 3 (est.)
+     -
+   * - lane output register
+     - 1
+     -
+   * - road search
+     - 5 (est.)
+     - two SRAM reads in series, each 2 edges
+   * - arm match
+     - 2
+     -
+   * - kick unit
+     - about 20 (est.)
+     -
+   * - decision table
+     - 2
+     - loop and output register
+
+The latency from the trailer of the last chamber to end a slot to that slot's primitive is about 40 cycles
+plus one cycle per queued point of the slot in the slower arm (est.). The results do not depend on the
+latency. The reference model computes them without any timing.
+
+Memories
+--------
+
+.. list-table:: Storage
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - Storage
+     - Size
+     - Cleared by the data-path reset
+   * - hit window, per lane
+     - ``WINDOW_DEPTH`` x 26 bits in flops
+     - valid bits
+   * - drift table
+     - 32 x 20 bits in flops
+     - no (configuration reset)
+   * - point queue, lanes 0 and 2
+     - 256 x 32 bits, two-port SRAM
+     - pointers only
+   * - slot-end FIFO, per queue
+     - 4 x 14 bits in flops
+     - yes
+   * - cell map, lanes 1 and 3
+     - 256 x 32 bits, two-port SRAM
+     - no, its 2 x 128 valid bits are
+   * - road table, per arm
+     - 256 x 48 bits, single-port SRAM
+     - no, and not by any reset
+   * - upstream arm table
+     - 2 x 8 x 64 bits in flops
+     - valid state
+   * - downstream arm queue
+     - 16 entries of an arm and two flags
+     - pointers
+   * - decision table
+     - 16 x 27 bits in flops
+     - yes
+
+SRAM contents are never used without a valid bit or a pointer that the data-path reset has cleared, except
+the road tables, which software loads before it sets CONTROL.run.
+
+Flow control
+------------
+
+Stalls
+~~~~~~
+
+These are all the conditions that hold a unit. They reach the hit ports only as ``hit_ready`` low.
+
+* A lane holds while its output register holds an item that the road search does not take.
+* A lane holds its input while it emits implied end events, one per cycle.
+* After a data-path reset a lane holds from its first trailer until all four lanes have one.
+* A queue lane stalls when its queue is full and its slot-end FIFO is not empty, or when the FIFO is full at
+  an end event.
+* A map lane stalls on any item of slot s + 2 until slot s has been searched and released.
+* The upstream search waits before slot k until the arm match has closed slot k - 2.
+* The downstream search issues no point while its arm queue could be full.
+* A search waits for its queue's FIFO head and its map lane's end of the same slot. This is waiting for
+  data rather than a stall, since no producer is held by it.
+* A register access to a road table takes one cycle of that table's SRAM from the search.
+* The data-path reset, including CONTROL.run = 0, holds ``hit_ready`` low.
+
+The arm match, the kick unit and the decision table never stall.
+
+Drops and counters
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Drops
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Counted in
+     - Flagged in the primitive
+   * - malformed hit (reserved field not zero)
+     - LANE_ERRORS of the lane
+     - no
+   * - stale word, after the start-up phase
+     - LANE_ERRORS of the lane
+     - no
+   * - word of a later slot (implied end events)
+     - LANE_ERRORS of the lane, once per word
+     - no, the word is kept
+   * - 257th and later point of a slot in a queue
+     - LOST_POINTS of the arm
+     - yes
+   * - map point in an already written cell
+     - MAP_OVERWRITES of the arm
+     - no, the latest point is kept
+   * - ninth and later upstream arm of a slot
+     - LOST_ARMS
+     - yes
+
+LANE_ERRORS counters are 8 bits wide, the others 16 bits. All saturate and all are cleared by the
+data-path reset.
+
+Throughput
+~~~~~~~~~~
+
+Every lane accepts one word per cycle while its queue or map has room, so the block sustains four hits per
+cycle. Each hit gives at most one pair and each pair at most one point. A search takes one queued point per
+cycle and a done event in at most one extra cycle, and the arm match passes at most one candidate per cycle
+to the kick unit and the decision table, which take one per cycle without stalling. With four lanes at full
+rate and slots of equal length ``hit_ready`` stays high.
+
+Resets, clocks and crossings
+----------------------------
+
+Resets
+~~~~~~
+
+There are two reset inputs, both active low and asynchronous. ``rst_n`` resets the compute data path and
+``cfg_rst_n`` resets the register port and the configuration. Each passes a two-flop ``reset_sync`` in every
+clock domain that uses it, so assertion and release both act at a clock edge.
+
+The data-path reset is active while the synchronised ``rst_n`` is low, or the synchronised ``cfg_rst_n`` is
+low, or CONTROL.run is 0. In ``clk`` the AND of the three is registered as the port reset, and the core
+reset is the port reset delayed by one more flop. The port reset clears ``hit_ready`` and ``trig_valid``,
+and the core reset clears the rest of the data path one cycle later. A port therefore drops its handshake
+at the first edge of a reset, before the logic behind it is cleared, and accepts nothing that the logic
+then loses. The clock gates of the data path stay enabled during reset so that every flop sees it.
+
+* ``rst_n`` alone clears the lanes, the valid bits and pointers of the pairing memories, the searches, the
+  arm match, the kick unit, the decision table and every status counter. It keeps the cut registers, the
+  drift table and CONTROL, leaves the SRAM contents as they are, and does not touch the register port, which
+  goes on acknowledging. The pass-through runs on.
+* ``cfg_rst_n`` alone clears the register port, the cut registers, the drift table and CONTROL, and with
+  them the data path, since it must not run on cleared values. The road tables keep their contents. The
+  pass-through runs on.
+* CONTROL.run = 0 holds the data path in reset as ``rst_n`` does. Its reset value is 0, so after either reset
+  the data path stays idle until software has loaded the tables and set CONTROL.run.
+
+A reset in mid-traffic loses every word, point, arm and candidate in flight and every open slot. No
+primitive leaves for a slot that was open. After release the lanes go through the start-up rule above, and
+the first primitive is the one of the common start slot. The status counters are cleared by every
+data-path reset, including a write of CONTROL.run = 0, so software reads them while the data path runs.
+
+Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs the data path, the SRAMs, the pass-through and the configuration storage. ``cfg_clk`` runs
+only the ``cfg_clk`` side of the register handshake. A request crosses as a toggle through a two-flop
+``sync_bit`` into ``clk``, while address, write data and the write flag stay stable until the acknowledge,
+so they are sampled without synchronisation. The completion returns the same way, with the read data held
+stable from before the toggle until the next request. The crossings are bounded by
+``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with ``set_false_path -hold``.
+
+Clock gates (``clock_gate``, test enable from ``scan_en``) sit on the drift table, the cut registers, each
+decision-table slot entry and each lane's window.
+
+Test mode and scan
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` bypasses every reset synchroniser, so the tester drives the resets directly. ``scan_en``
+selects the shift path and opens every clock gate. There are eight scan chains: chains 0 to 6 on ``clk``
+and chain 7 on ``cfg_clk``. Until scan insertion ``scan_out`` is tied low. In the ``shift`` mode both clocks
+run at 50 ns.
+
+Pass-through
+------------
+
+``readout_out`` is ``readout_in`` delayed by exactly two ``clk`` edges. The two register stages have no
+reset and no enable, so the bus keeps running through every reset and while CONTROL.run is 0.
+
+Known limits
+------------
+
+* With two tracks in one slot, the point builder keeps only the latest coordinate of each view, so
+  points that combine the views of different tracks can be formed and some true points are missed.
+* Unequal slot lengths between the two chambers of an arm throttle the map lane. The map lane can be at
+  most two slots ahead of the search, so a long slot in the queue lane stalls the map lane through
+  ``hit_ready``.
+* The hit window compares 4-bit slots and is not cleared at a slot end. A lane that sends fewer than
+  ``WINDOW_DEPTH`` hits over 16 slots can pair a hit with an entry 16 slots older.
+* A write of a cut register or a drift segment while the data path runs takes effect at one clock edge.
+  A hit is converted with either the old or the new segment, but a candidate inside the kick pipeline can
+  combine old and new cut values. Tables and cuts are therefore loaded while CONTROL.run is 0.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.3 times wider than tall at 52% utilization, counted as the standard cells of
+the netlist that enters placement, with every flop taken at the size of its scan version, plus the macros,
+over the core area.
+
+.. list-table:: Outline derivation (est.)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - four pairing memories, 702.83 x 136.97 um
+     - 385,067 um2
+   * - two road tables, 596.48 x 118.78 um
+     - 141,700 um2
+   * - standard cells with scan flops
+     - about 780,000 um2 (est.)
+   * - core area at 52%
+     - 2,513,000 um2
+   * - core height, sqrt(area / 1.3)
+     - 1,390 um
+   * - core on the site grid (0.48 x 3.78 um)
+     - 1,807.68 x 1,387.26 um, 3,766 sites by 367 rows (est.)
+
+The floorplan script recomputes the outline from the synthesized netlist and the macro sizes, so the
+figures above move with synthesis. The die adds 16 sites and two rows of margin on every side for the
+edge pins.
+
+Rows and bands
+~~~~~~~~~~~~~~
+
+The macros are placed by script in three rows from the data flow, never by the automatic macro placer.
+Every SRAM has its signal pins on one long edge, so that edge faces the logic it serves. The macros block
+Metal1 to Metal4, so only Metal5 crosses them. The halo around every macro is 20 um.
+
+The three macro rows and the memory channel between rows 1 and 2 are fixed by the macros and the pin
+escape of the four pairing memories. Rows 2 and 3 face each other with their pinless edges and share one
+20 um halo. The remaining height, about 814 um, is shared by the north and south bands so that both reach
+the same standard-cell density. The memory channel is kept less dense, because it also carries the pin
+escape of four SRAMs and the pass-through corridor.
+
+.. list-table:: Bands from north to south (est.)
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Band
+     - Height
+     - Bottom edge
+     - Content
+   * - north band
+     - 404.5 um
+     - 982.7 um
+     - hit input registers under their pins, drift conversion, windows and point builders of lanes 0 to 3
+       from west to east, drift table in the middle
+   * - macro row 1
+     - 136.97 um
+     - 845.8 um
+     - chamber 1 queue flush with the west core edge, chamber 3 queue flush with the east edge, pins facing
+       south
+   * - memory channel
+     - 160 um
+     - 685.8 um
+     - write ports and read registers of all four pairing memories, upstream search west, downstream search
+       east, pass-through corridor
+   * - macro row 2
+     - 136.97 um
+     - 548.8 um
+     - chamber 2 map west, chamber 4 map east, pins facing north
+   * - gap
+     - 20 um
+     - 528.8 um
+     - shared halo of rows 2 and 3
+   * - macro row 3
+     - 118.78 um
+     - 410.0 um
+     - upstream road table west, downstream road table east, pins facing south
+   * - south band
+     - 410 um
+     - 0
+     - road-table interfaces, arm match, kick unit and decision table in the middle, register port and
+       configuration towards the east, trigger output registers on the south edge
+
+The gap between the west and east macros of rows 1 and 2 is about 402 um wide and that of row 3 about
+615 um. The lane writes from the north band, the road-table traffic to the south band and the clock trunk
+use these gaps, and their cells count with the band beside them in the table below.
+
+.. list-table:: Band loading before clock tree and repair (est.)
+   :header-rows: 1
+   :widths: 30 14 20 22 14
+
+   * - Band
+     - Cells
+     - Cell area
+     - Placeable area
+     - Density
+   * - north band
+     - 12,200
+     - 304,000 um2
+     - 731,000 um2
+     - 42%
+   * - memory channel and the gaps of rows 1 and 2
+     - 4,500
+     - 138,000 um2
+     - 399,000 um2
+     - 35%
+   * - south band and the gap of row 3
+     - 14,500
+     - 336,000 um2
+     - 814,000 um2
+     - 41%
+
+The cell areas take 63.5 um2 per scan flop and 11 um2 per other cell, and the placeable areas are before
+the halos are taken off. The synthesized netlist replaces these figures.
+
+Pins, clock and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The hit streams (136 pins) are on the north edge with lane n west of lane n + 1, the readout bus enters on
+the west (130 pins) and leaves on the east edge with bit i of ``readout_out`` at the height of bit i of
+``readout_in``, level with the memory channel. The pass-through runs through the channel on Metal3 and
+Metal5 as a reserved corridor, with its two register stages in placement regions where the corridor crosses
+the central gap. The trigger primitive, the register port, the clocks, the resets and the scan pins (138
+pins) are on the south edge.
+
+The clock enters at the middle of the south edge and its trunk runs north through the central gap. The
+power grid joins the Metal1 followpins by via stacks to vertical TopMetal1 straps, which are also the
+block's supply pins. Each SRAM gets Metal5 stripes over its VDD!, VDDARRAY! and VSS! zones, joined to
+TopMetal1. TopMetal2 is left to the chip. Static IR drop is limited to 3% per rail.
+
+Reference model
+---------------
+
+``model/straw_model.py`` is the bit-exact reference of everything above. It works at transaction level,
+one slot after another, so its results do not depend on the cycle timing of the RTL. It needs Python 3.11
+and its standard library only. ``run(cfg, lane_words)`` takes the configuration and the words accepted by
+each lane after a data-path reset and returns the primitives in emission order, the lane error counters,
+the lost points, the map overwrites and the lost arms, together with the intermediate streams of every
+unit. The unit functions and classes (``drift_radius``, ``HitWindow``, ``PointBuilder``, ``Lane``,
+``slot_align``, ``RoadSearch``, ``ArmMatch``, ``kick`` and the cycle-level ``DecisionTable``) serve the
+unit tests of the RTL. ``Config.register_writes()`` gives the register writes that load a configuration
+and set CONTROL.run last.
+
+``tests/test_model.py`` checks the model against values worked by hand from this document. It is run with
+``python3 -m pytest tests/test_model.py``.
