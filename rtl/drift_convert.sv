@@ -17,4 +17,75 @@ module drift_convert #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
+  logic                 lookup_valid;
+  logic [9:0]           lookup_offset;
+  logic [9:0]           lookup_slope;
+  logic [6:0]           lookup_fraction;
+  logic [TAG_WIDTH-1:0] lookup_tag;
+
+  logic                 product_valid;
+  logic [9:0]           product_offset;
+  logic [16:0]          slope_product;
+  logic [9:0]           product_truncated;
+  logic [TAG_WIDTH-1:0] product_tag;
+
+  logic [10:0]          radius_sum;
+
+  // segment lookup
+  assign table_segment = in_time[11:7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else if (enable) begin
+      lookup_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && in_valid) begin
+      lookup_offset   <= table_entry[19:10];
+      lookup_slope    <= table_entry[9:0];
+      lookup_fraction <= in_time[6:0];
+      lookup_tag      <= in_tag;
+    end
+  end
+
+  // slope times fraction
+  assign slope_product = lookup_slope * lookup_fraction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else if (enable) begin
+      product_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && lookup_valid) begin
+      product_truncated <= slope_product[16:7];
+      product_offset    <= lookup_offset;
+      product_tag       <= lookup_tag;
+    end
+  end
+
+  // offset plus truncated product, saturated
+  assign radius_sum = {1'b0, product_offset} + {1'b0, product_truncated};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (enable) begin
+      out_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && product_valid) begin
+      out_radius <= radius_sum[10] ? 10'd1023 : radius_sum[9:0];
+      out_tag    <= product_tag;
+    end
+  end
+
 endmodule

@@ -16,4 +16,36 @@ module drift_table
   output logic [LANES-1:0][19:0] lane_entry
 );
 
+  logic [31:0][19:0] segment_entry;
+
+  // one gated clock per entry replaces the write-enable multiplexers
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic        entry_clk;
+    logic [19:0] stored_entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable && write_index == 5'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_entry <= '0;
+      end else begin
+        stored_entry <= write_entry;
+      end
+    end
+
+    assign segment_entry[e] = stored_entry;
+  end
+
+  // read ports
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_read
+    assign lane_entry[l] = segment_entry[lane_segment[l]];
+  end
+
+  assign register_read_entry = segment_entry[register_read_index];
+
 endmodule

@@ -26,4 +26,139 @@ module hit_window
   output logic [9:0]         out_radius
 );
 
+  typedef struct packed {
+    logic [3:0] slot;
+    logic [1:0] view;
+    logic [1:0] layer;
+    logic [6:0] straw;
+    logic [9:0] radius;
+  } entry_t;
+
+  logic                      probe_valid;
+  logic                      probe_end;
+  logic [3:0]                probe_slot;
+  logic [1:0]                probe_view;
+  logic [1:0]                probe_layer;
+  logic [6:0]                probe_straw;
+  logic [9:0]                probe_radius;
+  logic [7:0]                probe_partner_key;
+  logic [7:0]                probe_neighbour_straw;
+  logic signed [12:0]        probe_radius_low;
+  logic signed [12:0]        probe_radius_high;
+  logic signed [13:0]        probe_wire;
+
+  logic signed [13:0]        wire_position;
+  logic signed [12:0]        sum_minus_radius;
+
+  entry_t [WINDOW_DEPTH-1:0] window;
+  logic [WINDOW_DEPTH-1:0]   window_valid;
+  logic                      window_clk;
+  logic                      window_shift;
+
+  logic [WINDOW_DEPTH-1:0]   entry_match;
+  logic [WINDOW_DEPTH-1:0]   entry_above;
+  logic                      match_found;
+  logic                      match_above;
+
+  // probe precompute
+  assign wire_position = 14'sd70 * $signed({7'd0, in_straw})
+                       + (in_layer[0] ? 14'sd35 : 14'sd0)
+                       + (in_layer[1] ? 14'sd17 : 14'sd0)
+                       - 14'sd4480;
+
+  assign sum_minus_radius = $signed({2'b0, pair_sum}) - $signed({3'b0, in_radius});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+    end else if (enable) begin
+      probe_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && in_valid) begin
+      probe_end             <= in_end;
+      probe_slot            <= in_slot;
+      probe_view            <= in_view;
+      probe_layer           <= in_layer;
+      probe_straw           <= in_straw;
+      probe_radius          <= in_radius;
+      probe_partner_key     <= {in_slot, in_view, in_layer[1], !in_layer[0]};
+      probe_neighbour_straw <= in_layer[0] ? {1'b0, in_straw} + 8'd1 : {1'b0, in_straw} - 8'd1;
+      probe_radius_low      <= sum_minus_radius - $signed({3'b0, pair_tol});
+      probe_radius_high     <= sum_minus_radius + $signed({3'b0, pair_tol});
+      probe_wire            <= wire_position;
+    end
+  end
+
+  // compare the probe with every entry
+  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_compare
+    logic key_equal;
+    logic same_straw;
+    logic neighbour_straw;
+    logic radius_fits;
+
+    assign key_equal       = {window[i].slot, window[i].view, window[i].layer} == probe_partner_key;
+    assign same_straw      = window[i].straw == probe_straw;
+    assign neighbour_straw = {1'b0, window[i].straw} == probe_neighbour_straw;
+    assign radius_fits     = $signed({3'b0, window[i].radius}) >= probe_radius_low
+                          && $signed({3'b0, window[i].radius}) <= probe_radius_high;
+    assign entry_match[i]  = window_valid[i] && key_equal && (same_straw || neighbour_straw) && radius_fits;
+    assign entry_above[i]  = same_straw ^ probe_layer[0];
+  end
+
+  // newest match wins
+  always_comb begin
+    match_found = 1'b0;
+    match_above = 1'b0;
+    for (int i = WINDOW_DEPTH - 1; i >= 0; i--) begin
+      if (entry_match[i]) begin
+        match_found = 1'b1;
+        match_above = entry_above[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (enable) begin
+      out_valid <= probe_valid && (probe_end || match_found);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable && probe_valid) begin
+      out_end           <= probe_end;
+      out_slot          <= probe_slot;
+      out_view          <= probe_view;
+      out_wire          <= probe_wire;
+      out_partner_above <= match_above;
+      out_radius        <= probe_radius;
+    end
+  end
+
+  // window shift
+  assign window_shift = enable && probe_valid && !probe_end;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_shift),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+    end else begin
+      window_valid <= {window_valid[WINDOW_DEPTH-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    window <= {window[WINDOW_DEPTH-2:0], {probe_slot, probe_view, probe_layer, probe_straw, probe_radius}};
+  end
+
 endmodule

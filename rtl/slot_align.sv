@@ -11,4 +11,38 @@ module slot_align
   output logic                  start_release
 );
 
+  logic [LANES-1:0] is_latest;
+  logic [3:0]       latest_slot;
+
+  // a slot is the latest when no other first slot lies up to 7 slots after it
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      is_latest[i] = 1'b1;
+      for (int j = 0; j < LANES; j++) begin
+        if (4'(first_slot[i] - first_slot[j]) >= 4'd8) begin
+          is_latest[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    latest_slot = first_slot[0];
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (is_latest[i]) begin
+        latest_slot = first_slot[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_release <= 1'b0;
+      start_slot    <= '0;
+    end else if (!start_release && &first_trailer_seen) begin
+      start_release <= 1'b1;
+      start_slot    <= latest_slot + 4'd1;
+    end
+  end
+
 endmodule
