@@ -184,7 +184,7 @@ A hit h matches entry e when all of these hold:
 * e is in the other layer of the plane (layer bit 0 differs);
 * the straws are adjacent. With se the straw of the even-layer hit and so that of the odd-layer hit, this
   means se = so or se = so + 1;
-* the radius sum is consistent with the stagger, |r(h) + r(e) - PAIR_SUM| <= PAIR_TOL.
+* the radius sum is consistent with the stagger, abs(r(h) + r(e) - PAIR_SUM) <= PAIR_TOL.
 
 The lowest-index (newest) matching entry is taken. A match passes the pair (slot, view, plane, w(h), w(e),
 r(h)) to the point builder; a hit without a match gives nothing. Either way the hit enters the window.
@@ -359,7 +359,7 @@ event of slot k sets the close flag of the tail entry if that entry is an arm of
 the queue, and otherwise pushes an entry that carries the close alone.
 
 The head entry of slot k is processed once half k[0] is complete. Its arm d is compared with every kept
-upstream arm u(i) of slot k in one cycle. The score of u(i) is usat16(|ty(d) - ty(u(i))|). The best arm
+upstream arm u(i) of slot k in one cycle. The score of u(i) is usat16(abs(ty(d) - ty(u(i)))). The best arm
 has the lowest score, and the lowest index wins a tie. If the best score is at most CUT_TY, a candidate
 (slot, tx of the upstream arm, ty of the upstream arm, tx of the downstream arm) is sent. An entry with the
 close flag then closes slot k with the lost flag set if either done event was lost or an upstream arm of
@@ -388,7 +388,7 @@ cut registers.
      - sat16(tx_down - tx_up)
      - signed 16
    * - ad
-     - min(|dth|, 32767)
+     - min(abs(dth), 32767)
      - unsigned 15
    * - p
      - 65535 if ad = 0, else min(floor(K_P / ad), 65535)
@@ -412,7 +412,7 @@ cut registers.
      - 0 if m2 < R1, else 1 if m2 < R2, else 2 if m2 < R3, else 3
      - unsigned 2
    * - key
-     - min(|m2 - M2_CENTER|, 4095)
+     - min(abs(m2 - M2_CENTER), 4095)
      - unsigned 12
 
 With the reset values, the candidate tx_up = 1112, ty_up = 0, tx_down = 3112 gives ad = 2000, p = 6750,
