@@ -652,6 +652,9 @@ then loses. The clock gates of the data path stay enabled during reset so that e
 * CONTROL.run = 0 holds the data path in reset as ``rst_n`` does. Its reset value is 0, so after either reset
   the data path stays idle until software has loaded the tables and set CONTROL.run.
 
+The interface document gives when the ports drop at the assertion of each reset and when the first
+access after its release is taken.
+
 A reset in mid-traffic loses every word, point, arm and candidate in flight and every open slot. No
 primitive leaves for a slot that was open. After release the lanes go through the start-up rule above, and
 the first primitive is the one of the common start slot. The status counters are cleared by every

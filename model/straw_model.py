@@ -673,6 +673,9 @@ class KickResult:
     term2: int
     term3: int
 
+    def __iter__(self):
+        return iter((self.m2, self.p, self.key, self.region))
+
 
 def kick(cfg, candidate):
     dth = sat16(candidate.tx_d - candidate.tx_u)

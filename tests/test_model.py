@@ -389,6 +389,7 @@ def test_kick_worked_example():
     assert result.m2 == 26322 - 21937 - 2164 - 523 == 1698
     assert result.region == 2
     assert result.key == 1198
+    assert tuple(result) == (1698, 6750, 1198, 2)
 
 
 def test_kick_divider_corner_cases():
@@ -553,3 +554,21 @@ def test_protocol_error_on_wrong_slot():
     search = model.RoadSearch(model.Config(), 0, 3)
     with pytest.raises(model.ProtocolError):
         search.push_queue(model.Point(0, 0, 4))
+
+
+def test_dropped_queue_points_flag_the_primitive():
+    cfg = road_config()
+    x = 70 * 60 + 17 - 4480
+    y = 70 * 50 + 52 - 4480
+    words = [[model.trailer_word(0)] for _ in range(4)]
+    # one x pair, then 130 repeated y pairs: every y hit after the first pairs with the one before it,
+    # giving 259 points with the kept x
+    words[0] += view_hits(1, model.VIEW_X, x)
+    for _ in range(130):
+        words[0] += view_hits(1, model.VIEW_Y, y)
+    for lane in range(4):
+        words[lane] += [model.trailer_word(1), model.trailer_word(2)]
+    result = model.run(cfg, words)
+    assert len(result.lane_items[0]) == 259 + 2
+    assert result.lost_points == [3, 0]
+    assert [model.decode_primitive(word)["lost"] for word in result.primitives] == [1, 0]
