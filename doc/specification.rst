@@ -8,7 +8,7 @@ upstream arm of its event slot, and computes the momentum and the missing mass s
 against the nominal beam. For every event slot it emits one 32-bit trigger primitive that holds the best
 candidate and a count of candidates in each of four missing-mass regions.
 
-The block is one flat IHP SG13G2 macro on a 140 MHz compute clock (``clk``, 7.142 ns) with about 31,000
+The block is one flat IHP SG13G2 block on a 140 MHz compute clock (``clk``, 7.142 ns) with about 31,000
 standard cells (est.) and six SRAM macros. A 40 MHz configuration clock (``cfg_clk``, 25 ns) runs the
 register port. A 130-bit readout bus of the neighbouring front-end receiver passes through the block from
 west to east. The ports and registers, their timing and the outcome of colliding requests are given in the
@@ -107,7 +107,7 @@ and closes each slot with a trailer word. Slots follow each other in increasing 
      - 0 x, 1 y, 2 u, 3 v
    * - 24:23
      - layer
-     - layer 0 to 3 of the view; bit 24 is the plane, bit 23 is 1 in the odd (staggered) layer
+     - layer 0 to 3 of the view, with bit 24 the plane and bit 23 set in the odd (staggered) layer
    * - 22:16
      - straw
      - straw 0 to 127
@@ -118,7 +118,7 @@ and closes each slot with a trailer word. Slots follow each other in increasing 
      - time
      - leading time in 0.2 ns units
 
-A trailer uses bits 31 and 30:27 only; its other bits are ignored. A hit whose reserved field is not zero
+A trailer uses only bits 31 and 30:27, and its other bits are ignored. A hit whose reserved field is not zero
 is malformed. It is dropped and counted as a lane error. This check comes before the slot check below, so a
 malformed hit never closes a slot.
 
@@ -180,14 +180,14 @@ is gated), and it is not cleared at a slot end. The data-path reset clears every
 
 A hit h matches entry e when all of these hold:
 
-* e is valid, and e has the slot, the view and the plane of h;
-* e is in the other layer of the plane (layer bit 0 differs);
+* e is valid, and e has the slot, the view and the plane of h.
+* e is in the other layer of the plane (layer bit 0 differs).
 * the straws are adjacent. With se the straw of the even-layer hit and so that of the odd-layer hit, this
-  means se = so or se = so + 1;
+  means se = so or se = so + 1.
 * the radius sum is consistent with the stagger, abs(r(h) + r(e) - PAIR_SUM) <= PAIR_TOL.
 
 The lowest-index (newest) matching entry is taken. A match passes the pair (slot, view, plane, w(h), w(e),
-r(h)) to the point builder; a hit without a match gives nothing. Either way the hit enters the window.
+r(h)) to the point builder, and a hit without a match gives nothing. Either way the hit enters the window.
 
 The wire position in 0.25 mm units is w = 70 straw + 35 layer[0] + 17 layer[1] - 4480 (signed 14 bits,
 from -4480 to 4462). The hit window takes two stages.
@@ -254,8 +254,8 @@ A point is written at the write pointer when the queue has room. When the queue 
 FIFO is empty, every queued point belongs to the open slot, which then already holds 256 points. The point
 is dropped, the arm's lost-point counter is incremented and the open slot's lost flag is set. When the queue
 is full and the FIFO is not empty, or the FIFO is full when an end event arrives, the lane is stalled until
-the search frees room. The 257th and every later point of one slot is therefore always dropped and never
-stalled, whatever the search is doing.
+the search frees room. The 257th and every later point of one slot is therefore always dropped, whatever the
+search is doing, and a slot with more than 256 points cannot hold its lane for good.
 
 Cell map
 ~~~~~~~~
@@ -303,7 +303,7 @@ Each arm has a road table of 256 entries of 48 bits, addressed by the first-cham
 
 The bounds are inclusive. The table is written and read back through the register port, which takes the
 SRAM port for one cycle per access. The search inserts a one-cycle bubble at its issue stage while a
-register request is pending, so the access never waits for more than the search pipeline's current issue.
+register request is pending, so an access waits no more than two ``clk`` cycles for the port.
 
 Search and arm formation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,7 +374,7 @@ Kick unit
 ---------
 
 The kick unit is fully pipelined, takes one word per cycle and never stalls. Its about 20 stages (est.)
-hold a restoring divider and three multipliers, each stage within 5 ns of logic. All constants come from the
+hold a pipelined divider and the multipliers, each stage within 5 ns of logic. All constants come from the
 cut registers.
 
 .. list-table:: Kick arithmetic
