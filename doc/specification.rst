@@ -640,7 +640,7 @@ low, or CONTROL.run is 0. In ``clk`` the AND of the three is registered as the p
 reset is the port reset delayed by one more flop. The port reset clears ``hit_ready`` and ``trig_valid``,
 and the core reset clears the rest of the data path one cycle later. A port therefore drops its handshake
 at the first edge of a reset, before the logic behind it is cleared, and accepts nothing that the logic
-then loses. The clock gates of the data path stay enabled during reset so that every flop sees it.
+then loses.
 
 * ``rst_n`` alone clears the lanes, the valid bits and pointers of the pairing memories, the searches, the
   arm match, the kick unit, the decision table and every status counter. It keeps the cut registers, the
@@ -692,9 +692,9 @@ Known limits
 
 * With two tracks in one slot, the point builder keeps only the latest coordinate of each view, so
   points that combine the views of different tracks can be formed and some true points are missed.
-* Unequal slot lengths between the two chambers of an arm throttle the map lane. The map lane can be at
-  most two slots ahead of the search, so a long slot in the queue lane stalls the map lane through
-  ``hit_ready``.
+* Unequal slot lengths between the two chambers of an arm throttle the map lane. A slot with many queued
+  points takes one cycle per point to search, and the map lane cannot pass slot s + 2 until slot s has
+  been searched, so it stalls through ``hit_ready`` while the other lanes run at full rate.
 * The hit window compares 4-bit slots and is not cleared at a slot end. A lane that sends fewer than
   ``WINDOW_DEPTH`` hits over 16 slots can pair a hit with an entry 16 slots older.
 * A write of a cut register or a drift segment while the data path runs takes effect at one clock edge.
