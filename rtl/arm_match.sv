@@ -30,4 +30,246 @@ module arm_match
   output close_t      cand_close
 );
 
+  localparam int UP_DEPTH = 8;
+  localparam int DOWN_DEPTH = 16;
+
+  typedef struct packed {
+    logic        present;
+    logic [15:0] score;
+    logic [2:0]  index;
+  } score_t;
+
+  function automatic score_t better(score_t low, score_t high);
+    if (low.present && (!high.present || low.score <= high.score)) begin
+      return low;
+    end
+    return high;
+  endfunction
+
+  logic [3:0]  up_count [2];
+  logic        up_complete [2];
+  logic        up_lost [2];
+  logic [15:0] up_tx [2][UP_DEPTH];
+  logic [15:0] up_ty [2][UP_DEPTH];
+  logic        up_half;
+  logic        up_full;
+
+  logic [3:0]  down_slot [DOWN_DEPTH];
+  logic [15:0] down_tx [DOWN_DEPTH];
+  logic [15:0] down_ty [DOWN_DEPTH];
+  logic        down_is_arm [DOWN_DEPTH];
+  logic        down_close [DOWN_DEPTH];
+  logic        down_lost [DOWN_DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  tail_slot;
+  logic        tail_is_arm;
+  logic        queue_empty;
+  logic        tail_kept;
+  logic        mark_tail;
+  logic        push_arm;
+  logic        push_token;
+  logic        push;
+
+  logic [3:0]  head_slot;
+  logic [15:0] head_ty;
+  logic        head_is_arm;
+  logic        head_close;
+  logic        head_lost;
+  logic        head_half;
+  logic        pop;
+  logic        free_half;
+  logic [16:0] score_forward [UP_DEPTH];
+  logic [16:0] score_backward [UP_DEPTH];
+
+  logic        stage1_valid;
+  logic        stage1_is_arm;
+  logic [3:0]  stage1_slot;
+  logic [15:0] stage1_tx;
+  logic        stage1_close;
+  logic        stage1_lost;
+  score_t      stage1_score [UP_DEPTH];
+
+  logic        stage2_valid;
+  logic        stage2_is_arm;
+  logic [3:0]  stage2_slot;
+  logic [15:0] stage2_tx;
+  logic        stage2_close;
+  logic        stage2_lost;
+  score_t      stage2_score [2];
+  score_t      best;
+  logic        close_valid;
+  logic [3:0]  close_slot;
+  logic        close_lost;
+
+  // upstream arm table, one half per slot parity
+  assign up_half = up_arm.slot[0];
+  assign up_full = up_count[up_half][3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_count <= '{default: '0};
+      up_complete <= '{default: 1'b0};
+      up_lost <= '{default: 1'b0};
+      lost_arms <= '0;
+    end else begin
+      if (up_arm_valid && !up_full) begin
+        up_count[up_half] <= up_count[up_half] + 4'd1;
+      end
+      if (up_arm_valid && up_full) begin
+        up_lost[up_half] <= 1'b1;
+        if (lost_arms != 16'hFFFF) begin
+          lost_arms <= lost_arms + 16'd1;
+        end
+      end
+      if (up_done_valid) begin
+        up_complete[up_done_slot[0]] <= 1'b1;
+        if (up_done_lost) begin
+          up_lost[up_done_slot[0]] <= 1'b1;
+        end
+      end
+      if (free_half) begin
+        up_count[head_half] <= '0;
+        up_complete[head_half] <= 1'b0;
+        up_lost[head_half] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_arm_valid && !up_full) begin
+      up_tx[up_half][up_count[up_half][2:0]] <= up_arm.tx;
+      up_ty[up_half][up_count[up_half][2:0]] <= up_arm.ty;
+    end
+  end
+
+  // downstream queue; a done closes its slot on the tail arm, or else enters as a token
+  assign queue_empty = down_queue_free == 5'(DOWN_DEPTH);
+  assign tail_kept = !queue_empty && !(down_queue_free == 5'(DOWN_DEPTH - 1) && pop);
+  assign push_arm = down_arm_valid;
+  assign mark_tail = down_done_valid && !push_arm && tail_kept && tail_is_arm && tail_slot == down_done_slot;
+  assign push_token = down_done_valid && !push_arm && !mark_tail;
+  assign push = push_arm || push_token;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      down_queue_free <= 5'(DOWN_DEPTH);
+      tail_slot <= '0;
+      tail_is_arm <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+        tail_slot <= push_arm ? down_arm.slot : down_done_slot;
+        tail_is_arm <= push_arm;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      if (push && !pop) begin
+        down_queue_free <= down_queue_free - 5'd1;
+      end else if (pop && !push) begin
+        down_queue_free <= down_queue_free + 5'd1;
+      end
+    end
+  end
+
+  // an arm that shares its cycle with the done of its slot carries the close itself
+  always_ff @(posedge clk) begin
+    if (push) begin
+      down_slot[write_pointer] <= push_arm ? down_arm.slot : down_done_slot;
+      down_tx[write_pointer] <= down_arm.tx;
+      down_ty[write_pointer] <= down_arm.ty;
+      down_is_arm[write_pointer] <= push_arm;
+      down_close[write_pointer] <= down_done_valid;
+      down_lost[write_pointer] <= down_done_lost;
+    end
+    if (mark_tail) begin
+      down_close[write_pointer - 4'd1] <= 1'b1;
+      down_lost[write_pointer - 4'd1] <= down_done_lost;
+    end
+  end
+
+  // stage 1: head against every upstream arm of its slot
+  assign head_slot = down_slot[read_pointer];
+  assign head_ty = down_ty[read_pointer];
+  assign head_is_arm = down_is_arm[read_pointer];
+  assign head_close = down_close[read_pointer];
+  assign head_lost = down_lost[read_pointer];
+  assign head_half = head_slot[0];
+  assign pop = !queue_empty && up_complete[head_half];
+  assign free_half = pop && head_close;
+
+  for (genvar i = 0; i < UP_DEPTH; i++) begin : g_score
+    assign score_forward[i] = {head_ty[15], head_ty} - {up_ty[head_half][i][15], up_ty[head_half][i]};
+    assign score_backward[i] = {up_ty[head_half][i][15], up_ty[head_half][i]} - {head_ty[15], head_ty};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_is_arm <= head_is_arm;
+    stage1_slot <= head_slot;
+    stage1_tx <= down_tx[read_pointer];
+    stage1_close <= head_close;
+    stage1_lost <= head_lost || up_lost[head_half];
+    for (int i = 0; i < UP_DEPTH; i++) begin
+      stage1_score[i].present <= 4'(i) < up_count[head_half];
+      stage1_score[i].score <= score_forward[i][16] ? score_backward[i][15:0] : score_forward[i][15:0];
+      stage1_score[i].index <= 3'(i);
+    end
+  end
+
+  // stage 2: first two levels of the minimum, lowest index on ties
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_is_arm <= stage1_is_arm;
+    stage2_slot <= stage1_slot;
+    stage2_tx <= stage1_tx;
+    stage2_close <= stage1_close;
+    stage2_lost <= stage1_lost;
+    stage2_score[0] <= better(better(stage1_score[0], stage1_score[1]), better(stage1_score[2], stage1_score[3]));
+    stage2_score[1] <= better(better(stage1_score[4], stage1_score[5]), better(stage1_score[6], stage1_score[7]));
+  end
+
+  // stage 3: best arm and the cut; the half is read here, before its close is signalled
+  assign best = better(stage2_score[0], stage2_score[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+      close_valid <= 1'b0;
+    end else begin
+      cand_valid <= stage2_valid && stage2_is_arm && best.present && best.score <= cut_ty;
+      close_valid <= stage2_valid && stage2_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand.slot <= stage2_slot;
+    cand.tx_up <= up_tx[stage2_slot[0]][best.index];
+    cand.ty_up <= up_ty[stage2_slot[0]][best.index];
+    cand.tx_down <= stage2_tx;
+    close_slot <= stage2_slot;
+    close_lost <= stage2_lost;
+  end
+
+  assign cand_close = '{valid: close_valid, slot: close_slot, lost: close_lost};
+  assign closed_valid = close_valid;
+  assign closed_slot = close_slot;
+
 endmodule
