@@ -1,0 +1,70 @@
+module register_port (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  output logic        request,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [31:0] request_data,
+  input  logic        complete,
+  input  logic [31:0] complete_data
+);
+
+  logic request_sampled;
+  logic complete_synced;
+  logic idle;
+
+  // port inputs land in flops first
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      request_sampled <= 1'b0;
+    end else begin
+      request_sampled <= reg_req;
+    end
+  end
+
+  // address and data follow the port until a request is raised, then stay put for the crossing
+  assign idle = !request && !reg_ack;
+
+  always_ff @(posedge cfg_clk) begin
+    if (idle) begin
+      request_write   <= reg_write;
+      request_address <= reg_addr;
+      request_data    <= reg_wdata;
+    end
+  end
+
+  sync_bit u_complete_sync (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_n),
+    .d     (complete),
+    .q     (complete_synced)
+  );
+
+  // four-phase handshake on both sides of the crossing
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      request   <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else if (idle) begin
+      request <= request_sampled && !complete_synced;
+    end else if (request) begin
+      if (complete_synced) begin
+        request   <= 1'b0;
+        reg_ack   <= 1'b1;
+        reg_rdata <= complete_data;
+      end
+    end else if (!request_sampled) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+endmodule
