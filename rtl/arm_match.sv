@@ -54,28 +54,32 @@ module arm_match
   logic        up_half;
   logic        up_full;
 
-  logic [3:0]  down_slot [DOWN_DEPTH];
-  logic [15:0] down_tx [DOWN_DEPTH];
-  logic [15:0] down_ty [DOWN_DEPTH];
-  logic        down_is_arm [DOWN_DEPTH];
-  logic        down_close [DOWN_DEPTH];
-  logic        down_lost [DOWN_DEPTH];
+  typedef struct packed {
+    logic [3:0]  slot;
+    logic [15:0] tx;
+    logic [15:0] ty;
+    logic        is_arm;
+    logic        close;
+    logic        lost;
+  } queue_entry_t;
+
+  queue_entry_t down_queue [DOWN_DEPTH];
+  queue_entry_t pushed;
+  queue_entry_t following;
+  queue_entry_t head;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
+  logic [3:0]  read_next;
+  logic [3:0]  tail_pointer;
   logic [3:0]  tail_slot;
   logic        tail_is_arm;
   logic        queue_empty;
+  logic        last_entry;
   logic        tail_kept;
   logic        mark_tail;
   logic        push_arm;
   logic        push_token;
   logic        push;
-
-  logic [3:0]  head_slot;
-  logic [15:0] head_ty;
-  logic        head_is_arm;
-  logic        head_close;
-  logic        head_lost;
   logic        head_half;
   logic        pop;
   logic        free_half;
@@ -145,11 +149,22 @@ module arm_match
 
   // downstream queue; a done closes its slot on the tail arm, or else enters as a token
   assign queue_empty = down_queue_free == 5'(DOWN_DEPTH);
-  assign tail_kept = !queue_empty && !(down_queue_free == 5'(DOWN_DEPTH - 1) && pop);
+  assign last_entry = down_queue_free == 5'(DOWN_DEPTH - 1);
+  assign tail_kept = !queue_empty && !(last_entry && pop);
   assign push_arm = down_arm_valid;
   assign mark_tail = down_done_valid && !push_arm && tail_kept && tail_is_arm && tail_slot == down_done_slot;
   assign push_token = down_done_valid && !push_arm && !mark_tail;
   assign push = push_arm || push_token;
+  assign read_next = read_pointer + 4'd1;
+  assign tail_pointer = write_pointer - 4'd1;
+
+  // an arm that shares its cycle with the done of its slot carries the close itself
+  assign pushed = '{slot: push_arm ? down_arm.slot : down_done_slot,
+                    tx: down_arm.tx,
+                    ty: down_arm.ty,
+                    is_arm: push_arm,
+                    close: down_done_valid,
+                    lost: down_done_lost};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,11 +176,11 @@ module arm_match
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 4'd1;
-        tail_slot <= push_arm ? down_arm.slot : down_done_slot;
+        tail_slot <= pushed.slot;
         tail_is_arm <= push_arm;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_next;
       end
       if (push && !pop) begin
         down_queue_free <= down_queue_free - 5'd1;
@@ -175,35 +190,44 @@ module arm_match
     end
   end
 
-  // an arm that shares its cycle with the done of its slot carries the close itself
   always_ff @(posedge clk) begin
     if (push) begin
-      down_slot[write_pointer] <= push_arm ? down_arm.slot : down_done_slot;
-      down_tx[write_pointer] <= down_arm.tx;
-      down_ty[write_pointer] <= down_arm.ty;
-      down_is_arm[write_pointer] <= push_arm;
-      down_close[write_pointer] <= down_done_valid;
-      down_lost[write_pointer] <= down_done_lost;
+      down_queue[write_pointer] <= pushed;
     end
     if (mark_tail) begin
-      down_close[write_pointer - 4'd1] <= 1'b1;
-      down_lost[write_pointer - 4'd1] <= down_done_lost;
+      down_queue[tail_pointer].close <= 1'b1;
+      down_queue[tail_pointer].lost <= down_done_lost;
+    end
+  end
+
+  // copy of the head entry, so that stage 1 starts from flops and not from the read multiplexer
+  always_comb begin
+    following = down_queue[read_next];
+    if (mark_tail && tail_pointer == read_next) begin
+      following.close = 1'b1;
+      following.lost = down_done_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && !last_entry) begin
+      head <= following;
+    end else if (pop || queue_empty) begin
+      head <= pushed;
+    end else if (mark_tail && last_entry) begin
+      head.close <= 1'b1;
+      head.lost <= down_done_lost;
     end
   end
 
   // stage 1: head against every upstream arm of its slot
-  assign head_slot = down_slot[read_pointer];
-  assign head_ty = down_ty[read_pointer];
-  assign head_is_arm = down_is_arm[read_pointer];
-  assign head_close = down_close[read_pointer];
-  assign head_lost = down_lost[read_pointer];
-  assign head_half = head_slot[0];
+  assign head_half = head.slot[0];
   assign pop = !queue_empty && up_complete[head_half];
-  assign free_half = pop && head_close;
+  assign free_half = pop && head.close;
 
   for (genvar i = 0; i < UP_DEPTH; i++) begin : g_score
-    assign score_forward[i] = {head_ty[15], head_ty} - {up_ty[head_half][i][15], up_ty[head_half][i]};
-    assign score_backward[i] = {up_ty[head_half][i][15], up_ty[head_half][i]} - {head_ty[15], head_ty};
+    assign score_forward[i] = {head.ty[15], head.ty} - {up_ty[head_half][i][15], up_ty[head_half][i]};
+    assign score_backward[i] = {up_ty[head_half][i][15], up_ty[head_half][i]} - {head.ty[15], head.ty};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,11 +239,11 @@ module arm_match
   end
 
   always_ff @(posedge clk) begin
-    stage1_is_arm <= head_is_arm;
-    stage1_slot <= head_slot;
-    stage1_tx <= down_tx[read_pointer];
-    stage1_close <= head_close;
-    stage1_lost <= head_lost || up_lost[head_half];
+    stage1_is_arm <= head.is_arm;
+    stage1_slot <= head.slot;
+    stage1_tx <= head.tx;
+    stage1_close <= head.close;
+    stage1_lost <= head.lost || up_lost[head_half];
     for (int i = 0; i < UP_DEPTH; i++) begin
       stage1_score[i].present <= 4'(i) < up_count[head_half];
       stage1_score[i].score <= score_forward[i][16] ? score_backward[i][15:0] : score_forward[i][15:0];

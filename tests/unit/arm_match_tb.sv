@@ -99,7 +99,10 @@ module arm_match_tb;
   longint last_progress = 0;
   longint down_done_cycle [int];
   longint up_done_arrival [int];
-  logic   down_arm_seen [int];
+  int     down_arm_count [int];
+  int     down_arm_seen [int];
+  int     head_marks = 0;
+  int     following_marks = 0;
   int     race_hits = 0;
 
   int     errors = 0;
@@ -147,8 +150,13 @@ module arm_match_tb;
           item.x = 14'(values[3]);
           item.y = 14'(values[4]);
           item.ordinal = tag == "U" ? ordinal_up : ordinal_down;
-          if (tag == "U") up_items.push_back(item);
-          else down_items.push_back(item);
+          if (tag == "U") begin
+            up_items.push_back(item);
+          end else begin
+            down_items.push_back(item);
+            if (down_arm_count.exists(ordinal_down)) down_arm_count[ordinal_down]++;
+            else down_arm_count[ordinal_down] = 1;
+          end
         end
         "u", "d": begin
           void'($fscanf(fd, "%h %h", values[0], values[1]));
@@ -218,6 +226,10 @@ module arm_match_tb;
       fail("closed_valid/closed_slot differ from the close beside the candidates");
     end
     if (down_queue_free > 16) fail($sformatf("down_queue_free %0d", down_queue_free));
+    // the head register must equal the queue entry at the read pointer (unit bench only reaches inside)
+    if (down_queue_free != 16 && dut.head !== dut.down_queue[dut.read_pointer]) begin
+      fail($sformatf("head register %0h differs from queue entry %0h", dut.head, dut.down_queue[dut.read_pointer]));
+    end
     if (down_queue_free < minimum_free) minimum_free = down_queue_free;
     if (cand_valid === 1'b1) begin
       last_progress = now;
@@ -259,6 +271,12 @@ module arm_match_tb;
       fail("close valid unknown");
     end
   endtask
+
+  // a done marking the head entry itself, or the entry that becomes head at this edge
+  always @(posedge clk) begin
+    if (dut.mark_tail === 1'b1 && dut.last_entry === 1'b1) head_marks++;
+    if (dut.mark_tail === 1'b1 && dut.pop === 1'b1 && dut.tail_pointer == dut.read_next) following_marks++;
+  end
 
   // the downstream search issues while the queue has room for everything in flight
   task automatic issue_down();
@@ -306,7 +324,8 @@ module arm_match_tb;
           up_pipe.push_back(unit);
           return;
         end
-        if (!(down_arm_seen.exists(item.ordinal) && down_queue_free == 5'd15)) return;
+        if (!(down_arm_seen.exists(item.ordinal) && down_arm_seen[item.ordinal] == down_arm_count[item.ordinal]
+              && down_queue_free == 5'(16 - down_arm_count[item.ordinal]))) return;
         up_done_arrival[item.ordinal] = unit.arrival;
       end
       if (is_beside(item.ordinal)
@@ -347,11 +366,15 @@ module arm_match_tb;
     if (down_pipe.size() != 0 && down_pipe[0].arrival <= now && down_pipe[0].done_valid
         && is_race(down_pipe[0].ordinal)) begin
       if (!up_done_arrival.exists(down_pipe[0].ordinal) || now < up_done_arrival[down_pipe[0].ordinal] + 1) return;
-      if (now == up_done_arrival[down_pipe[0].ordinal] + 1 && down_queue_free == 5'd15) race_hits++;
+      if (now == up_done_arrival[down_pipe[0].ordinal] + 1
+          && down_queue_free == 5'(16 - down_arm_count[down_pipe[0].ordinal])) race_hits++;
     end
     if (down_pipe.size() != 0 && down_pipe[0].arrival <= now) begin
       if (down_queue_free == 0) fail("push into a full downstream queue");
-      if (down_pipe[0].arm_valid) down_arm_seen[down_pipe[0].ordinal] = 1'b1;
+      if (down_pipe[0].arm_valid) begin
+        if (down_arm_seen.exists(down_pipe[0].ordinal)) down_arm_seen[down_pipe[0].ordinal]++;
+        else down_arm_seen[down_pipe[0].ordinal] = 1;
+      end
       down_arm_valid = down_pipe[0].arm_valid;
       if (down_pipe[0].arm_valid) down_arm = down_pipe[0].arm;
       down_done_valid = down_pipe[0].done_valid;
@@ -410,11 +433,15 @@ module arm_match_tb;
     if (shared_words != beside.size()) fail($sformatf("%0d closes beside a candidate, %0d expected", shared_words, beside.size()));
     if (race_hits != race.size()) fail($sformatf("%0d done and pop meetings, %0d expected", race_hits, race.size()));
     if (expect_full && minimum_free != 0) fail($sformatf("downstream queue never full, least room %0d", minimum_free));
+    if (expect_full && (head_marks == 0 || following_marks == 0)) begin
+      fail($sformatf("%0d dones marked the head and %0d the next head", head_marks, following_marks));
+    end
     if (candidates == 0) fail("no candidates");
 
     if (errors == 0) begin
-      $display("PASS arm_match %s seed %0d: %0d candidates, %0d closes (%0d beside, %0d meeting a pop), least queue room %0d, %0d lost arms",
-               case_file, seed, candidates, closes, shared_words, race_hits, minimum_free, lost_arms);
+      $display("PASS arm_match %s seed %0d: %0d candidates, %0d closes (%0d beside, %0d meeting a pop), least queue room %0d, %0d lost arms, head marked %0d+%0d",
+               case_file, seed, candidates, closes, shared_words, race_hits, minimum_free, lost_arms, head_marks,
+               following_marks);
     end else begin
       $display("FAIL arm_match %s seed %0d: %0d mismatches", case_file, seed, errors);
     end

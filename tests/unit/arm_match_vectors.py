@@ -3,7 +3,7 @@
 A case file holds the start slot and cut (S), the upstream stream (U arm, u done), the downstream
 stream (D arm, d done), slots (by position in the case) whose upstream done the bench holds back until the
 downstream done has arrived (B, the close then shares the word of the slot's last candidate), slots
-whose downstream done the bench delivers in the cycle that pops the slot's only queued arm (T), the expected
+whose downstream done the bench delivers in the cycle that pops the slot's first queued arm (T), the expected
 candidates (K) and closes (L) in order, the lost-arm count (A), and Q when the downstream queue
 must fill. With --corrupt the first expected candidate is altered.
 """
@@ -42,7 +42,7 @@ class Case:
         beside = beside and len(down_ty) < 16
         ups = [self.arm(slot, ty, None if up_tx is None else up_tx[index]) for index, ty in enumerate(up_ty)]
         downs = [self.arm(slot, ty) for ty in down_ty]
-        assert not race or (len(downs) == 1 and not beside)
+        assert not race or (len(downs) in (1, 2) and not beside)
         self.slots.append((slot, ups, downs, up_lost, down_lost, beside, race))
 
     def random_slot(self, up_max=9, down_max=6):
@@ -141,10 +141,16 @@ def limits_case(rng):
     case.add_slot([0], [1000, 0], beside=True)
     case.add_slot([0], [0, 1000], beside=True)
 
-    # a done that meets the pop of its slot's only queued arm must not mark the leaving entry
+    # a done that meets the pop of its slot's only queued arm must not mark the leaving entry,
+    # and one that meets the pop of the first of two marks the second
     for index in range(4):
         case.add_slot([0, 30], [20], down_lost=index % 2, race=True)
         case.add_slot([5], [5, 6])
+        case.add_slot([0, 30], [20, 25], down_lost=index % 2, race=True)
+
+    # a done that marks the only queued arm, which is also the head
+    for index in range(3):
+        case.add_slot([0, 30], [28], down_lost=index % 2, beside=True)
     case.expect_full = True
     return case
 
