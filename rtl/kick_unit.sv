@@ -126,18 +126,16 @@ module kick_unit
   );
 
   // stages 2 to 4: squared transverse slope beside the divider
-  kick_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_x (
-    .clk     (clk),
-    .a       (beam_x),
-    .b       (beam_x),
-    .product (beam_x_square)
+  kick_squarer #(.WIDTH(16)) u_square_x (
+    .clk    (clk),
+    .a      (beam_x),
+    .square (beam_x_square)
   );
 
-  kick_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_y (
-    .clk     (clk),
-    .a       (beam_y),
-    .b       (beam_y),
-    .product (beam_y_square)
+  kick_squarer #(.WIDTH(16)) u_square_y (
+    .clk    (clk),
+    .a      (beam_y),
+    .square (beam_y_square)
   );
 
   assign transverse_square = beam_x_square + beam_y_square;
@@ -185,20 +183,22 @@ module kick_unit
     partial_mass_delay <= partial_mass;
   end
 
-  // stage 15: missing mass squared
-  assign mass_wide = 28'(partial_mass_delay) - 28'(c3_product[31:8]);
-
+  // stage 15: missing mass squared before saturation
   always_ff @(posedge clk) begin
+    mass_wide <= 28'(partial_mass_delay) - 28'(c3_product[31:8]);
+  end
+
+  // stage 16: saturation, region and key
+  always_comb begin
     if (mass_wide < -28'sd32768) begin
-      mass <= -16'sd32768;
+      mass = -16'sd32768;
     end else if (mass_wide > 28'sd32767) begin
-      mass <= 16'sd32767;
+      mass = 16'sd32767;
     end else begin
-      mass <= mass_wide[15:0];
+      mass = mass_wide[15:0];
     end
   end
 
-  // stage 16: region and key
   assign key_forward = 17'(mass) - 17'(cuts.m2_center);
   assign key_backward = 17'(cuts.m2_center) - 17'(mass);
   assign key_magnitude = key_forward[16] ? key_backward[15:0] : key_forward[15:0];
