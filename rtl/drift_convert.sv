@@ -25,11 +25,11 @@ module drift_convert #(
 
   logic                 product_valid;
   logic [9:0]           product_offset;
-  logic [16:0]          slope_product;
-  logic [9:0]           product_truncated;
+  logic [13:0]          product_high;
+  logic [12:0]          product_low;
   logic [TAG_WIDTH-1:0] product_tag;
 
-  logic [10:0]          radius_sum;
+  logic [17:0]          radius_sum;
 
   // segment lookup
   assign table_segment = in_time[11:7];
@@ -51,9 +51,7 @@ module drift_convert #(
     end
   end
 
-  // slope times fraction
-  assign slope_product = lookup_slope * lookup_fraction;
-
+  // slope times fraction, as two partial products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -64,14 +62,15 @@ module drift_convert #(
 
   always_ff @(posedge clk) begin
     if (enable && lookup_valid) begin
-      product_truncated <= slope_product[16:7];
-      product_offset    <= lookup_offset;
-      product_tag       <= lookup_tag;
+      product_high   <= lookup_slope * lookup_fraction[6:3];
+      product_low    <= lookup_slope * lookup_fraction[2:0];
+      product_offset <= lookup_offset;
+      product_tag    <= lookup_tag;
     end
   end
 
-  // offset plus truncated product, saturated
-  assign radius_sum = {1'b0, product_offset} + {1'b0, product_truncated};
+  // offset plus truncated product, saturated; the offset sits above the seven fraction bits
+  assign radius_sum = {1'b0, product_offset, 7'd0} + {1'b0, product_high, 3'd0} + {5'd0, product_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,7 +82,7 @@ module drift_convert #(
 
   always_ff @(posedge clk) begin
     if (enable && product_valid) begin
-      out_radius <= radius_sum[10] ? 10'd1023 : radius_sum[9:0];
+      out_radius <= radius_sum[17] ? 10'd1023 : radius_sum[16:7];
       out_tag    <= product_tag;
     end
   end

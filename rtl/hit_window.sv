@@ -21,9 +21,7 @@ module hit_window
   output logic               out_end,
   output logic [3:0]         out_slot,
   output logic [1:0]         out_view,
-  output logic signed [13:0] out_wire,
-  output logic               out_partner_above,
-  output logic [9:0]         out_radius
+  output logic signed [13:0] out_coordinate
 );
 
   typedef struct packed {
@@ -41,14 +39,16 @@ module hit_window
   logic [1:0]                probe_layer;
   logic [6:0]                probe_straw;
   logic [9:0]                probe_radius;
-  logic [7:0]                probe_partner_key;
   logic [7:0]                probe_neighbour_straw;
   logic signed [12:0]        probe_radius_low;
   logic signed [12:0]        probe_radius_high;
-  logic signed [13:0]        probe_wire;
+  logic signed [13:0]        probe_coordinate_above;
+  logic signed [13:0]        probe_coordinate_below;
 
   logic signed [13:0]        wire_position;
   logic signed [12:0]        sum_minus_radius;
+  logic [15:0]               radius_scaled;
+  logic [4:0]                radius_quarters;
 
   entry_t [WINDOW_DEPTH-1:0] window;
   logic [WINDOW_DEPTH-1:0]   window_valid;
@@ -66,6 +66,11 @@ module hit_window
                        + (in_layer[1] ? 14'sd17 : 14'sd0)
                        - 14'sd4480;
 
+  // coordinate on either side of the wire, one of them chosen by the match; wire -4480 to 4462
+  // and radius 0 to 20 keep it far inside 14 bits, so the clamp to 14 bits is left out
+  assign radius_scaled   = {6'd0, in_radius} * 16'd41;
+  assign radius_quarters = radius_scaled[15:11];
+
   assign sum_minus_radius = $signed({2'b0, pair_sum}) - $signed({3'b0, in_radius});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,17 +83,17 @@ module hit_window
 
   always_ff @(posedge clk) begin
     if (enable && in_valid) begin
-      probe_end             <= in_end;
-      probe_slot            <= in_slot;
-      probe_view            <= in_view;
-      probe_layer           <= in_layer;
-      probe_straw           <= in_straw;
-      probe_radius          <= in_radius;
-      probe_partner_key     <= {in_slot, in_view, in_layer[1], !in_layer[0]};
-      probe_neighbour_straw <= in_layer[0] ? {1'b0, in_straw} + 8'd1 : {1'b0, in_straw} - 8'd1;
-      probe_radius_low      <= sum_minus_radius - $signed({3'b0, pair_tol});
-      probe_radius_high     <= sum_minus_radius + $signed({3'b0, pair_tol});
-      probe_wire            <= wire_position;
+      probe_end              <= in_end;
+      probe_slot             <= in_slot;
+      probe_view             <= in_view;
+      probe_layer            <= in_layer;
+      probe_straw            <= in_straw;
+      probe_radius           <= in_radius;
+      probe_neighbour_straw  <= in_layer[0] ? {1'b0, in_straw} + 8'd1 : {1'b0, in_straw} - 8'd1;
+      probe_radius_low       <= sum_minus_radius - $signed({3'b0, pair_tol});
+      probe_radius_high      <= sum_minus_radius + $signed({3'b0, pair_tol});
+      probe_coordinate_above <= wire_position + $signed({9'd0, radius_quarters});
+      probe_coordinate_below <= wire_position - $signed({9'd0, radius_quarters});
     end
   end
 
@@ -99,7 +104,8 @@ module hit_window
     logic neighbour_straw;
     logic radius_fits;
 
-    assign key_equal       = {window[i].slot, window[i].view, window[i].layer} == probe_partner_key;
+    assign key_equal       = {window[i].slot, window[i].view, window[i].layer}
+                          == {probe_slot, probe_view, probe_layer[1], !probe_layer[0]};
     assign same_straw      = window[i].straw == probe_straw;
     assign neighbour_straw = {1'b0, window[i].straw} == probe_neighbour_straw;
     assign radius_fits     = $signed({3'b0, window[i].radius}) >= probe_radius_low
@@ -130,12 +136,10 @@ module hit_window
 
   always_ff @(posedge clk) begin
     if (enable && probe_valid) begin
-      out_end           <= probe_end;
-      out_slot          <= probe_slot;
-      out_view          <= probe_view;
-      out_wire          <= probe_wire;
-      out_partner_above <= match_above;
-      out_radius        <= probe_radius;
+      out_end        <= probe_end;
+      out_slot       <= probe_slot;
+      out_view       <= probe_view;
+      out_coordinate <= match_above ? probe_coordinate_above : probe_coordinate_below;
     end
   end
 

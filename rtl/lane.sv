@@ -91,9 +91,7 @@ module lane
   logic              pair_end;
   logic [3:0]        pair_slot;
   logic [1:0]        pair_view;
-  logic signed [13:0] pair_wire;
-  logic              pair_partner_above;
-  logic [9:0]        pair_radius;
+  logic signed [13:0] pair_coordinate;
 
   // port capture, no logic ahead of these flops
   always_ff @(posedge clk) begin
@@ -154,9 +152,6 @@ module lane
       hit_ready <= phase != HOLD && skid_count + 3'(port_accepted) + 3'(hit_ready) <= 3'd3;
     end
   end
-
-  // pipeline advances while the output register is free or taken
-  assign advance = !out_valid || out_ready;
 
   // slot tracking
   assign slot_distance = head.slot - open_slot;
@@ -282,46 +277,43 @@ module lane
     .out_tag       ({drift_end, drift_slot, drift_view, drift_layer, drift_straw})
   );
 
-  // staggered pair search
+  // staggered pair search and view coordinate
   hit_window u_window (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .enable            (advance),
-    .pair_sum          (pair_sum),
-    .pair_tol          (pair_tol),
-    .in_valid          (drift_valid),
-    .in_end            (drift_end),
-    .in_slot           (drift_slot),
-    .in_view           (drift_view),
-    .in_layer          (drift_layer),
-    .in_straw          (drift_straw),
-    .in_radius         (drift_radius),
-    .out_valid         (pair_valid),
-    .out_end           (pair_end),
-    .out_slot          (pair_slot),
-    .out_view          (pair_view),
-    .out_wire          (pair_wire),
-    .out_partner_above (pair_partner_above),
-    .out_radius        (pair_radius)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .enable         (advance),
+    .pair_sum       (pair_sum),
+    .pair_tol       (pair_tol),
+    .in_valid       (drift_valid),
+    .in_end         (drift_end),
+    .in_slot        (drift_slot),
+    .in_view        (drift_view),
+    .in_layer       (drift_layer),
+    .in_straw       (drift_straw),
+    .in_radius      (drift_radius),
+    .out_valid      (pair_valid),
+    .out_end        (pair_end),
+    .out_slot       (pair_slot),
+    .out_view       (pair_view),
+    .out_coordinate (pair_coordinate)
   );
 
-  // coordinates and space points
+  // coordinates and space points; the builder's spare register makes the lane's pipeline enable
   point_builder u_builder (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .enable           (advance),
-    .in_valid         (pair_valid),
-    .in_end           (pair_end),
-    .in_slot          (pair_slot),
-    .in_view          (pair_view),
-    .in_wire          (pair_wire),
-    .in_partner_above (pair_partner_above),
-    .in_radius        (pair_radius),
-    .out_valid        (out_valid),
-    .out_end          (out_end),
-    .out_point        (out_point),
-    .out_slot         (out_slot)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .pipeline_enable (advance),
+    .in_valid        (pair_valid),
+    .in_end          (pair_end),
+    .in_slot         (pair_slot),
+    .in_view         (pair_view),
+    .in_coordinate   (pair_coordinate),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_end         (out_end),
+    .out_point       (out_point),
+    .out_slot        (out_slot)
   );
 
 endmodule

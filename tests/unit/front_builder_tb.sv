@@ -9,23 +9,26 @@ module front_builder_tb;
   logic        rst_n = 1'b0;
 
   logic [31:0] settings [16];
-  logic [31:0] token [MAX_TOKENS];
+  logic [20:0] token [MAX_TOKENS];
   logic [36:0] expected [MAX_TOKENS];
 
   int          token_count;
   int          expected_count;
-  int          enable_percent;
+  int          ready_percent;
   int          valid_percent;
   int          failures = 0;
   int          sent = 0;
   int          received = 0;
   string       case_dir;
+  logic        held_before = 1'b0;
+  logic [36:0] held_item;
   logic        running = 1'b0;
 
-  logic        enable = 1'b0;
+  logic        pipeline_enable;
   logic        in_valid = 1'b0;
-  logic [31:0] in_token = '0;
+  logic [20:0] in_token = '0;
   logic        out_valid;
+  logic        out_ready = 1'b0;
   logic        out_end;
   point_t      out_point;
   logic [3:0]  out_slot;
@@ -34,20 +37,19 @@ module front_builder_tb;
   always #5 clk = !clk;
 
   point_builder u_builder (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .enable           (enable),
-    .in_valid         (in_valid),
-    .in_end           (in_token[31]),
-    .in_slot          (in_token[30:27]),
-    .in_view          (in_token[26:25]),
-    .in_wire          (in_token[24:11]),
-    .in_partner_above (in_token[10]),
-    .in_radius        (in_token[9:0]),
-    .out_valid        (out_valid),
-    .out_end          (out_end),
-    .out_point        (out_point),
-    .out_slot         (out_slot)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pipeline_enable (pipeline_enable),
+    .in_valid        (in_valid),
+    .in_end          (in_token[20]),
+    .in_slot         (in_token[19:16]),
+    .in_view         (in_token[15:14]),
+    .in_coordinate   (in_token[13:0]),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_end         (out_end),
+    .out_point       (out_point),
+    .out_slot        (out_slot)
   );
 
   assign out_item = out_end ? {1'b1, out_slot, 32'd0} : {1'b0, out_slot, out_point};
@@ -59,8 +61,14 @@ module front_builder_tb;
     end
   endtask
 
+  // output stream, held items must stay put
   always @(posedge clk) begin
-    if (rst_n && enable && out_valid) begin
+    if (held_before && (!out_valid || out_item !== held_item)) begin
+      fail("an item that was not taken changed");
+    end
+    held_before = rst_n && out_valid && !out_ready;
+    held_item   = out_item;
+    if (rst_n && out_ready && out_valid) begin
       if (received >= expected_count) begin
         fail($sformatf("extra item %010h", out_item));
       end else if (out_item !== expected[received]) begin
@@ -70,19 +78,19 @@ module front_builder_tb;
     end
   end
 
-  // stimulus with gaps and stalls
+  // stimulus with gaps, back-pressure from out_ready
   always @(posedge clk) begin
     if (running) begin
-      if (enable && in_valid) begin
+      if (pipeline_enable && in_valid) begin
         sent++;
       end
-      enable <= ($urandom_range(99) < enable_percent);
-      if (sent < token_count && (in_valid && !enable || $urandom_range(99) < valid_percent)) begin
+      out_ready <= ($urandom_range(99) < ready_percent);
+      if (sent < token_count && (in_valid && !pipeline_enable || $urandom_range(99) < valid_percent)) begin
         in_valid <= 1'b1;
         in_token <= token[sent];
       end else begin
         in_valid <= 1'b0;
-        in_token <= 32'($urandom);
+        in_token <= 21'($urandom);
       end
     end
   end
@@ -96,7 +104,7 @@ module front_builder_tb;
     $readmemh({case_dir, "/settings.hex"}, settings);
     token_count    = int'(settings[0]);
     expected_count = int'(settings[1]);
-    enable_percent = int'(settings[2]);
+    ready_percent  = int'(settings[2]);
     valid_percent  = int'(settings[3]);
     void'($urandom(settings[4]));
     $readmemh({case_dir, "/tokens.hex"}, token);
@@ -117,8 +125,8 @@ module front_builder_tb;
 
     running = 1'b0;
     #1;
-    in_valid = 1'b0;
-    enable   = 1'b1;
+    in_valid  = 1'b0;
+    out_ready = 1'b1;
     repeat (10) @(posedge clk);
     if (sent != token_count || received != expected_count) begin
       fail($sformatf("sent %0d of %0d tokens, received %0d of %0d items", sent, token_count, received,

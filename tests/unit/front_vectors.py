@@ -94,6 +94,7 @@ def drift_cases(writer, rng):
 
 # hit window
 
+
 def window_token(hit=None, end_slot=None):
     if hit is None:
         return 1 << 25 | end_slot << 21
@@ -105,12 +106,11 @@ def window_expected(cfg, tokens):
     items = []
     for kind, value in tokens:
         if kind == "end":
-            items.append(1 << 31 | value << 27)
+            items.append(1 << 20 | value << 16)
             continue
         pair = window.step(value)
         if pair is not None:
-            above = 1 if pair.w_e > pair.w_h else 0
-            items.append(pair.slot << 27 | pair.view << 25 | (pair.w_h & 0x3FFF) << 11 | above << 10 | pair.r_h)
+            items.append(pair.slot << 16 | pair.view << 14 | (model.pair_coordinate(pair) & 0x3FFF))
     return items
 
 
@@ -122,7 +122,7 @@ def window_case(writer, name, pair_sum, pair_tol, tokens, enable_percent, valid_
     path = writer.folder("front_window_tb", name)
     encoded = [window_token(end_slot=value) if kind == "end" else window_token(hit=value) for kind, value in tokens]
     write_hex(path / "tokens.hex", encoded, 26)
-    write_hex(path / "expected.hex", items, 32)
+    write_hex(path / "expected.hex", items, 21)
     entries = {0: len(tokens), 1: len(items), 2: enable_percent, 3: valid_percent, 4: seed, 5: pair_sum,
                6: pair_tol}
     write_hex(path / "settings.hex", settings_list(16, entries), 32)
@@ -218,11 +218,16 @@ def window_cases(writer, rng):
 
 # point builder
 
+# the builder takes the view coordinate; a pair with zero radius gives the model that coordinate
+def builder_pair(slot, view, coordinate):
+    return model.Pair(slot, view, 0, coordinate, coordinate + 1, 0)
+
+
 def builder_token(kind, value):
     if kind == "end":
-        return 1 << 31 | value << 27
-    slot, view, wire, above, radius = value
-    return slot << 27 | view << 25 | (wire & 0x3FFF) << 11 | above << 10 | radius
+        return 1 << 20 | value << 16
+    slot, view, coordinate = value
+    return slot << 16 | view << 14 | (coordinate & 0x3FFF)
 
 
 def builder_expected(tokens):
@@ -233,21 +238,25 @@ def builder_expected(tokens):
             builder.step(model.End(value))
             items.append(1 << 36 | value << 32)
             continue
-        slot, view, wire, above, radius = value
-        pair = model.Pair(slot, view, 0, wire, wire + (1 if above else -1), radius)
-        point = builder.step(pair)
+        point = builder.step(builder_pair(*value))
         if point is not None:
-            items.append(slot << 32 | point.word)
+            items.append(point.slot << 32 | point.word)
     return items
 
 
-def builder_case(writer, name, tokens, enable_percent, valid_percent, seed):
+def builder_case(writer, name, tokens, ready_percent, valid_percent, seed):
     items = writer.expected(builder_expected(tokens))
     path = writer.folder("front_builder_tb", name)
-    write_hex(path / "tokens.hex", [builder_token(kind, value) for kind, value in tokens], 32)
+    write_hex(path / "tokens.hex", [builder_token(kind, value) for kind, value in tokens], 21)
     write_hex(path / "expected.hex", items, 37)
-    entries = {0: len(tokens), 1: len(items), 2: enable_percent, 3: valid_percent, 4: seed}
+    entries = {0: len(tokens), 1: len(items), 2: ready_percent, 3: valid_percent, 4: seed}
     write_hex(path / "settings.hex", settings_list(16, entries), 32)
+
+
+def track_coordinate(rng):
+    pair_wire = model.wire_position(rng.randrange(128), rng.randrange(4))
+    return model.pair_coordinate(model.Pair(0, 0, 0, pair_wire, pair_wire + rng.choice((-35, 35)),
+                                            rng.randrange(1024)))
 
 
 def builder_cases(writer, rng):
@@ -256,24 +265,23 @@ def builder_cases(writer, rng):
     slot = 0
     for order in itertools.permutations(range(4)):
         for view in order:
-            wire = rng.randrange(-4480, 4463)
-            tokens.append(("pair", (slot, view, wire, rng.randrange(2), rng.randrange(1024))))
+            tokens.append(("pair", (slot, view, track_coordinate(rng))))
         tokens.append(("end", slot))
         slot = (slot + 1) % 16
     builder_case(writer, "builder_view_orders", tokens, 70, 80, 31)
 
-    # clamping of the coordinate and of the rotated point
+    # clamping of the rotated point at the ends of the 14-bit range
     tokens = []
-    for wire, above in ((8191, 1), (8180, 1), (-8192, 0), (-8180, 0), (8191, 0), (-8192, 1)):
-        tokens.append(("pair", (2, 0, wire, above, 1023)))
-        tokens.append(("pair", (2, 1, -wire - 1, 1 - above, 1023)))
-        tokens.append(("pair", (2, 2, wire, above, 1023)))
-        tokens.append(("pair", (2, 3, wire, above, 1023)))
-        tokens.append(("pair", (2, 3, -wire - 1, 1 - above, 1023)))
+    for u, v in ((8191, 8191), (-8192, -8192), (8191, -8192), (-8192, 8191), (6000, 5600), (-6000, -5600),
+                 (8191, -3000), (0, 0), (-1, 0), (1, -1)):
+        tokens.append(("pair", (2, 2, u)))
+        tokens.append(("pair", (2, 3, v)))
+        tokens.append(("pair", (2, 0, u)))
+        tokens.append(("pair", (2, 1, v)))
         tokens.append(("end", 2))
     builder_case(writer, "builder_saturation", tokens, 100, 100, 32)
 
-    # random pairs across slots with repeated views
+    # random coordinates across slots with repeated views
     tokens = []
     slot = 9
     for _ in range(6000):
@@ -281,8 +289,8 @@ def builder_cases(writer, rng):
             tokens.append(("end", slot))
             slot = (slot + 1) % 16
         else:
-            wire = rng.choice((rng.randrange(-8192, 8192), rng.randrange(-4480, 4463)))
-            tokens.append(("pair", (slot, rng.randrange(4), wire, rng.randrange(2), rng.randrange(1024))))
+            coordinate = rng.choice((rng.randrange(-8192, 8192), track_coordinate(rng)))
+            tokens.append(("pair", (slot, rng.randrange(4), coordinate)))
     builder_case(writer, "builder_random", tokens, 60, 70, 33)
 
 

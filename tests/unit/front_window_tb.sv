@@ -10,7 +10,7 @@ module front_window_tb;
 
   logic [31:0] settings [16];
   logic [25:0] token [MAX_TOKENS];
-  logic [31:0] expected [MAX_TOKENS];
+  logic [20:0] expected [MAX_TOKENS];
 
   int          token_count;
   int          expected_count;
@@ -31,39 +31,34 @@ module front_window_tb;
   logic               out_end;
   logic [3:0]         out_slot;
   logic [1:0]         out_view;
-  logic signed [13:0] out_wire;
-  logic               out_partner_above;
-  logic [9:0]         out_radius;
-  logic [31:0]        out_item;
+  logic signed [13:0] out_coordinate;
+  logic [20:0]        out_item;
 
   always #5 clk = !clk;
 
   hit_window u_window (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (1'b0),
-    .enable            (enable),
-    .pair_sum          (pair_sum),
-    .pair_tol          (pair_tol),
-    .in_valid          (in_valid),
-    .in_end            (in_token[25]),
-    .in_slot           (in_token[24:21]),
-    .in_view           (in_token[20:19]),
-    .in_layer          (in_token[18:17]),
-    .in_straw          (in_token[16:10]),
-    .in_radius         (in_token[9:0]),
-    .out_valid         (out_valid),
-    .out_end           (out_end),
-    .out_slot          (out_slot),
-    .out_view          (out_view),
-    .out_wire          (out_wire),
-    .out_partner_above (out_partner_above),
-    .out_radius        (out_radius)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .enable         (enable),
+    .pair_sum       (pair_sum),
+    .pair_tol       (pair_tol),
+    .in_valid       (in_valid),
+    .in_end         (in_token[25]),
+    .in_slot        (in_token[24:21]),
+    .in_view        (in_token[20:19]),
+    .in_layer       (in_token[18:17]),
+    .in_straw       (in_token[16:10]),
+    .in_radius      (in_token[9:0]),
+    .out_valid      (out_valid),
+    .out_end        (out_end),
+    .out_slot       (out_slot),
+    .out_view       (out_view),
+    .out_coordinate (out_coordinate)
   );
 
   // an end item carries its slot only
-  assign out_item = out_end ? {1'b1, out_slot, 27'd0}
-                            : {1'b0, out_slot, out_view, out_wire, out_partner_above, out_radius};
+  assign out_item = out_end ? {1'b1, out_slot, 16'd0} : {1'b0, out_slot, out_view, out_coordinate};
 
   task automatic fail(string message);
     failures++;
@@ -75,9 +70,9 @@ module front_window_tb;
   always @(posedge clk) begin
     if (rst_n && enable && out_valid) begin
       if (received >= expected_count) begin
-        fail($sformatf("extra item %08h", out_item));
+        fail($sformatf("extra item %06h", out_item));
       end else if (out_item !== expected[received]) begin
-        fail($sformatf("item %0d is %08h, expected %08h", received, out_item, expected[received]));
+        fail($sformatf("item %0d is %06h, expected %06h", received, out_item, expected[received]));
       end
       received++;
     end

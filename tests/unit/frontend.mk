@@ -49,4 +49,5 @@ vectors:
 	$(PYTHON) tests/unit/front_vectors.py --out $(CASES) $(GENERATE_FLAGS)
 
 $(BUILD)/obj_%/sim: tests/unit/%.sv $(RTL) $(CELLS)
+	mkdir -p $(BUILD)/obj_$*
 	verilator $(VERILATOR_FLAGS) --top-module $* -Mdir $(BUILD)/obj_$* -o sim $(CELLS) $(RTL) $<
