@@ -139,8 +139,9 @@ module road_search
   assign slot_open = started && !slot_active && head_valid && half_ended[head_slot[0]]
                   && release_distance[3:1] == 3'd0 && (!UPSTREAM || credits != 2'd0);
 
-  // the downstream search keeps room in the arm queue for every item still in its pipeline
-  assign flow_ok = UPSTREAM || {1'b0, in_flight} + 5'd2 < queue_free;
+  // the downstream search keeps room in the arm queue for every item still in its pipeline and for
+  // its output register, which the queue takes at the next edge
+  assign flow_ok = UPSTREAM || {1'b0, in_flight} + 5'd1 < queue_free;
 
   // a pending register access gets the road port at the first gap in the points ahead of the road
   // stage; with no gap there, the issue leaves one
