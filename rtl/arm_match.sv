@@ -46,6 +46,32 @@ module arm_match
     return high;
   endfunction
 
+  // all six comparisons of a group side by side, then a one-hot select
+  function automatic score_t best_of_four(score_t group [4]);
+    logic [3:0] wins;
+    score_t     best;
+    wins = '1;
+    for (int i = 0; i < 4; i++) begin
+      if (!group[i].present) begin
+        wins[i] = 1'b0;
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && group[j].present && group[j].score <= group[i].score) begin
+          wins[i] = 1'b0;
+        end
+        if (j > i && group[j].present && group[j].score < group[i].score) begin
+          wins[i] = 1'b0;
+        end
+      end
+    end
+    best = '0;
+    for (int i = 0; i < 4; i++) begin
+      best = best | (group[i] & {$bits(score_t){wins[i]}});
+    end
+    best.present = wins != 4'd0;
+    return best;
+  endfunction
+
   logic [3:0]  up_count [2];
   logic        up_complete [2];
   logic        up_lost [2];
@@ -251,7 +277,7 @@ module arm_match
     end
   end
 
-  // stage 2: first two levels of the minimum, lowest index on ties
+  // stage 2: best of each group of four, lowest index on ties
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
@@ -266,8 +292,8 @@ module arm_match
     stage2_tx <= stage1_tx;
     stage2_close <= stage1_close;
     stage2_lost <= stage1_lost;
-    stage2_score[0] <= better(better(stage1_score[0], stage1_score[1]), better(stage1_score[2], stage1_score[3]));
-    stage2_score[1] <= better(better(stage1_score[4], stage1_score[5]), better(stage1_score[6], stage1_score[7]));
+    stage2_score[0] <= best_of_four(stage1_score[0:3]);
+    stage2_score[1] <= best_of_four(stage1_score[4:7]);
   end
 
   // stage 3: best arm and the cut; the half is read here, before its close is signalled

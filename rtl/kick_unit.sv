@@ -33,8 +33,6 @@ module kick_unit
   logic [15:0] beam_x;
   logic [15:0] beam_y;
 
-  logic [31:0] beam_x_square;
-  logic [31:0] beam_y_square;
   logic [31:0] transverse_square;
   logic [15:0] transverse;
   logic [15:0] transverse_delay [6];
@@ -126,19 +124,12 @@ module kick_unit
   );
 
   // stages 2 to 4: squared transverse slope beside the divider
-  kick_squarer #(.WIDTH(16)) u_square_x (
-    .clk    (clk),
-    .a      (beam_x),
-    .square (beam_x_square)
+  kick_square_sum #(.WIDTH(16)) u_square_sum (
+    .clk (clk),
+    .a   (beam_x),
+    .b   (beam_y),
+    .sum (transverse_square)
   );
-
-  kick_squarer #(.WIDTH(16)) u_square_y (
-    .clk    (clk),
-    .a      (beam_y),
-    .square (beam_y_square)
-  );
-
-  assign transverse_square = beam_x_square + beam_y_square;
 
   always_ff @(posedge clk) begin
     transverse <= transverse_square[31:26] != 6'd0 ? 16'hFFFF : transverse_square[25:10];

@@ -9,11 +9,11 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 LIBERTY     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-RTL_kick_unit      := rtl/straw_pkg.sv rtl/kick_carry_save.sv rtl/kick_multiplier.sv rtl/kick_squarer.sv \
+RTL_kick_unit      := rtl/straw_pkg.sv rtl/kick_carry_save.sv rtl/kick_multiplier.sv rtl/kick_square_sum.sv \
                       rtl/kick_divider.sv rtl/kick_unit.sv
 RTL_decision_table := rtl/straw_pkg.sv rtl/clock_gate.sv rtl/decision_table.sv
 RTL_arm_match      := rtl/straw_pkg.sv rtl/arm_match.sv
-RTL_kick_arithmetic := rtl/kick_carry_save.sv rtl/kick_multiplier.sv rtl/kick_squarer.sv rtl/kick_divider.sv
+RTL_kick_arithmetic := rtl/kick_carry_save.sv rtl/kick_multiplier.sv rtl/kick_square_sum.sv rtl/kick_divider.sv
 
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 

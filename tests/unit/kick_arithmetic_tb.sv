@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// squarer over every input, multipliers and divider on random operands, against the simulator's own
+// sum of squares over every value of one operand, multipliers and divider on random operands, against the simulator's own
 // arithmetic; the divider's dividend is held for a block of words, as K_P is in operation
 module kick_arithmetic_tb;
 
@@ -10,8 +10,9 @@ module kick_arithmetic_tb;
   localparam int WORDS = 65536 + 200000;
 
   logic        clk = 1'b0;
-  logic [15:0] square_in;
-  logic [31:0] square;
+  logic [15:0] square_a;
+  logic [15:0] square_b;
+  logic [31:0] square_sum;
   logic [15:0] factor_a;
   logic [15:0] factor_b;
   logic [14:0] factor_c;
@@ -22,10 +23,11 @@ module kick_arithmetic_tb;
   logic [15:0] quotient;
   logic [14:0] divisor_out;
 
-  kick_squarer #(.WIDTH(16)) u_square (
-    .clk    (clk),
-    .a      (square_in),
-    .square (square)
+  kick_square_sum #(.WIDTH(16)) u_square_sum (
+    .clk (clk),
+    .a   (square_a),
+    .b   (square_b),
+    .sum (square_sum)
   );
 
   kick_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_product_ab (
@@ -73,7 +75,8 @@ module kick_arithmetic_tb;
   initial begin
     if ($test$plusargs("corrupt")) corrupt = 1'b1;
     for (int i = 0; i < WORDS + DIVIDER_LATENCY; i++) begin
-      square_in = i < 65536 ? 16'(i) : 16'($urandom);
+      square_a = i < 65536 ? 16'(i) : 16'($urandom);
+      square_b = i % 3 == 0 ? 16'hFFFF - square_a : 16'($urandom);
       factor_a = i % 11 == 0 ? 16'hFFFF : 16'($urandom);
       factor_b = i % 7 == 0 ? 16'hFFFF : 16'($urandom);
       factor_c = i % 5 == 0 ? 15'h7FFF : 15'($urandom);
@@ -82,7 +85,7 @@ module kick_arithmetic_tb;
       end
       divisor = i % 17 == 0 ? 15'd0 : 15'($urandom >> $urandom_range(14));
 
-      want_square.push_back(32'(square_in) * 32'(square_in) ^ 32'(corrupt && i == 0));
+      want_square.push_back((32'(square_a) * 32'(square_a) + 32'(square_b) * 32'(square_b)) ^ 32'(corrupt && i == 0));
       want_ab.push_back(32'(factor_a) * 32'(factor_b));
       want_ac.push_back(31'(factor_a) * 31'(factor_c));
       want_quotient.push_back(limited_quotient(dividend, divisor));
@@ -99,7 +102,7 @@ module kick_arithmetic_tb;
         square_expected = want_square.pop_front();
         ab_expected = want_ab.pop_front();
         ac_expected = want_ac.pop_front();
-        if (square !== square_expected) report("square", square, square_expected);
+        if (square_sum !== square_expected) report("sum of squares", square_sum, square_expected);
         if (product_ab !== ab_expected) report("16 x 16 product", product_ab, ab_expected);
         if (product_ac !== ac_expected) report("16 x 15 product", product_ac, ac_expected);
       end
@@ -117,7 +120,7 @@ module kick_arithmetic_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS kick_arithmetic: %0d squares and products, %0d quotients", WORDS, checked);
+      $display("PASS kick_arithmetic: %0d sums of squares and products, %0d quotients", WORDS, checked);
     end else begin
       $display("FAIL kick_arithmetic: %0d mismatches", errors);
     end
