@@ -97,7 +97,8 @@ module hit_window
     end
   end
 
-  // compare the probe with every entry
+  // compare the probe with every entry; the partner wire lies 35 units above the probe's when the
+  // partner has the same straw behind an even probe or the neighbouring straw behind an odd one
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_compare
     logic key_equal;
     logic same_straw;

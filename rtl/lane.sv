@@ -46,51 +46,51 @@ module lane
     RUN
   } phase_t;
 
-  hit_word_t         port_word;
-  logic              port_valid_seen;
-  logic              port_ready_seen;
-  logic              port_accepted;
+  hit_word_t          port_word;
+  logic               port_valid_seen;
+  logic               port_ready_seen;
+  logic               port_accepted;
 
-  queued_word_t      skid_entry [4];
-  logic [1:0]        skid_write_pointer;
-  logic [1:0]        skid_read_pointer;
-  logic [2:0]        skid_count;
-  logic              skid_pop;
-  queued_word_t      head;
-  logic              head_valid;
+  queued_word_t       skid_entry [4];
+  logic [1:0]         skid_write_pointer;
+  logic [1:0]         skid_read_pointer;
+  logic [2:0]         skid_count;
+  logic               skid_pop;
+  queued_word_t       head;
+  logic               head_valid;
 
-  logic              advance;
-  phase_t            phase;
-  logic              start_phase;
-  logic              catching_up;
-  logic [3:0]        open_slot;
-  logic [3:0]        slot_distance;
-  logic              word_later;
-  logic              word_stale;
-  logic              emit_hit;
-  logic              emit_end;
-  logic              count_error;
+  logic               advance;
+  phase_t             phase;
+  logic               start_phase;
+  logic               catching_up;
+  logic [3:0]         open_slot;
+  logic [3:0]         slot_distance;
+  logic               word_later;
+  logic               word_stale;
+  logic               emit_hit;
+  logic               emit_end;
+  logic               count_error;
 
-  logic              classified_valid;
-  logic              classified_end;
-  logic [3:0]        classified_slot;
-  logic [1:0]        classified_view;
-  logic [1:0]        classified_layer;
-  logic [6:0]        classified_straw;
-  logic [11:0]       classified_time;
+  logic               classified_valid;
+  logic               classified_end;
+  logic [3:0]         classified_slot;
+  logic [1:0]         classified_view;
+  logic [1:0]         classified_layer;
+  logic [6:0]         classified_straw;
+  logic [11:0]        classified_time;
 
-  logic              drift_valid;
-  logic [9:0]        drift_radius;
-  logic              drift_end;
-  logic [3:0]        drift_slot;
-  logic [1:0]        drift_view;
-  logic [1:0]        drift_layer;
-  logic [6:0]        drift_straw;
+  logic               drift_valid;
+  logic [9:0]         drift_radius;
+  logic               drift_end;
+  logic [3:0]         drift_slot;
+  logic [1:0]         drift_view;
+  logic [1:0]         drift_layer;
+  logic [6:0]         drift_straw;
 
-  logic              pair_valid;
-  logic              pair_end;
-  logic [3:0]        pair_slot;
-  logic [1:0]        pair_view;
+  logic               pair_valid;
+  logic               pair_end;
+  logic [3:0]         pair_slot;
+  logic [1:0]         pair_view;
   logic signed [13:0] pair_coordinate;
 
   // port capture, no logic ahead of these flops

@@ -6,7 +6,7 @@ module front_align_tb;
   localparam int MAX_CASES = 65536;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
 
   logic [31:0] settings [16];
   logic [15:0] first_slots [MAX_CASES];
@@ -15,6 +15,7 @@ module front_align_tb;
   int          case_count;
   int          failures = 0;
   string       case_dir;
+  int          seed;
 
   logic [LANES-1:0]      first_trailer_seen = '0;
   logic [LANES-1:0][3:0] first_slot = '0;
@@ -40,12 +41,14 @@ module front_align_tb;
   endtask
 
   initial begin
+    rst_n = 1'b0;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case given");
     end
     $readmemh({case_dir, "/settings.hex"}, settings);
     case_count = int'(settings[0]);
-    void'($urandom(settings[1]));
+    seed = int'(settings[1]);
+    void'($urandom(seed));
     $readmemh({case_dir, "/first_slots.hex"}, first_slots);
     $readmemh({case_dir, "/start.hex"}, start_expected);
 

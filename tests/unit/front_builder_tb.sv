@@ -6,7 +6,7 @@ module front_builder_tb;
   localparam int MAX_TOKENS = 16384;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
 
   logic [31:0] settings [16];
   logic [20:0] token [MAX_TOKENS];
@@ -20,6 +20,7 @@ module front_builder_tb;
   int          sent = 0;
   int          received = 0;
   string       case_dir;
+  int          seed;
   logic        held_before = 1'b0;
   logic [36:0] held_item;
   logic        running = 1'b0;
@@ -98,6 +99,7 @@ module front_builder_tb;
   initial begin
     int cycles;
 
+    rst_n = 1'b0;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case given");
     end
@@ -106,7 +108,8 @@ module front_builder_tb;
     expected_count = int'(settings[1]);
     ready_percent  = int'(settings[2]);
     valid_percent  = int'(settings[3]);
-    void'($urandom(settings[4]));
+    seed = int'(settings[4]);
+    void'($urandom(seed));
     $readmemh({case_dir, "/tokens.hex"}, token);
     if (expected_count > 0) begin
       $readmemh({case_dir, "/expected.hex"}, expected);

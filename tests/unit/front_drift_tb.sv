@@ -6,7 +6,7 @@ module front_drift_tb;
   localparam int MAX_TIMES = 8192;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
   logic        scan_en = 1'b0;
 
   logic        write_enable = 1'b0;
@@ -28,6 +28,7 @@ module front_drift_tb;
   int          failures = 0;
   int          checked = 0;
   string       case_dir;
+  int          seed;
   logic        running = 1'b0;
 
   logic              enable = 1'b0;
@@ -132,6 +133,7 @@ module front_drift_tb;
     int cycles;
     logic all_done;
 
+    rst_n = 1'b0;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case given");
     end
@@ -139,7 +141,8 @@ module front_drift_tb;
     time_count     = int'(settings[0]);
     enable_percent = int'(settings[1]);
     valid_percent  = int'(settings[2]);
-    void'($urandom(settings[3]));
+    seed = int'(settings[3]);
+    void'($urandom(seed));
     $readmemh({case_dir, "/times.hex"}, time_value);
     $readmemh({case_dir, "/radii.hex"}, radius_expected);
 

@@ -6,7 +6,7 @@ module front_window_tb;
   localparam int MAX_TOKENS = 16384;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
 
   logic [31:0] settings [16];
   logic [25:0] token [MAX_TOKENS];
@@ -20,6 +20,7 @@ module front_window_tb;
   int          sent = 0;
   int          received = 0;
   string       case_dir;
+  int          seed;
   logic        running = 1'b0;
 
   logic               enable = 1'b0;
@@ -98,6 +99,7 @@ module front_window_tb;
   initial begin
     int cycles;
 
+    rst_n = 1'b0;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case given");
     end
@@ -106,7 +108,8 @@ module front_window_tb;
     expected_count = int'(settings[1]);
     enable_percent = int'(settings[2]);
     valid_percent  = int'(settings[3]);
-    void'($urandom(settings[4]));
+    seed = int'(settings[4]);
+    void'($urandom(seed));
     pair_sum       = settings[5][10:0];
     pair_tol       = settings[6][9:0];
     $readmemh({case_dir, "/tokens.hex"}, token);

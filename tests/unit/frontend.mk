@@ -1,4 +1,4 @@
-# lane-side unit benches: make -f tests/unit/frontend.mk [CORRUPT=1]
+# lane-side unit benches: make -f tests/unit/frontend.mk [SIM=icarus] [CORRUPT=1]
 
 BUILD   := build/unit_frontend
 THREADS := 4
@@ -15,6 +15,7 @@ RTL := rtl/straw_pkg.sv \
 
 CELLS   := tests/unit/front_clock_cell.sv
 BENCHES := front_drift_tb front_window_tb front_builder_tb front_align_tb lane_tb
+SIM     ?= verilator
 
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
@@ -29,11 +30,19 @@ endif
 
 .PHONY: all vectors
 
-all: $(BENCHES:%=$(BUILD)/obj_%/sim) vectors
+ifeq ($(SIM),icarus)
+SIMULATORS := $(BENCHES:%=$(BUILD)/icarus/%.vvp)
+RUN        := vvp -n $(BUILD)/icarus/$$bench.vvp
+else
+SIMULATORS := $(BENCHES:%=$(BUILD)/obj_%/sim)
+RUN        := $(BUILD)/obj_$$bench/sim
+endif
+
+all: $(SIMULATORS) vectors
 	@passed=0; failed=0; \
 	while read bench folder; do \
-	  log=$$folder/$$bench.log; \
-	  if timeout 300 $(BUILD)/obj_$$bench/sim +case=$$folder > $$log 2>&1 \
+	  log=$$folder/$$bench.$(SIM).log; \
+	  if timeout 300 $(RUN) +case=$$folder > $$log 2>&1 \
 	     && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
 	    passed=$$((passed + 1)); \
 	    grep '^PASS' $$log; \
@@ -51,3 +60,7 @@ vectors:
 $(BUILD)/obj_%/sim: tests/unit/%.sv $(RTL) $(CELLS)
 	mkdir -p $(BUILD)/obj_$*
 	verilator $(VERILATOR_FLAGS) --top-module $* -Mdir $(BUILD)/obj_$* -o sim $(CELLS) $(RTL) $<
+
+$(BUILD)/icarus/%.vvp: tests/unit/%.sv $(RTL) $(CELLS)
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -s $* -o $@ $(CELLS) $(RTL) $<

@@ -6,9 +6,9 @@ module lane_tb;
   localparam int MAX_WORDS = 16384;
 
   logic        clk = 1'b0;
-  logic        config_rst_n = 1'b0;
-  logic        port_rst_n = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        config_rst_n;
+  logic        port_rst_n;
+  logic        core_rst_n;
 
   logic [31:0] settings [64];
   logic [31:0] words [LANES * MAX_WORDS];
@@ -19,6 +19,7 @@ module lane_tb;
   logic        full_rate;
   int          failures = 0;
   string       case_dir;
+  int          seed;
 
   logic                   write_enable = 1'b0;
   logic [4:0]             write_index = '0;
@@ -139,9 +140,12 @@ module lane_tb;
     end
   end
 
-  // a lane holding after its first trailer takes no word
+  // a lane holding after its first trailer takes no word; no control output is unknown out of reset
   always @(posedge clk) begin
     if (core_rst_n) begin
+      if ((^{hit_ready, out_valid, first_trailer_seen, first_slot, error_count, start_release, start_slot}) === 1'bx) begin
+        fail("unknown control output");
+      end
       for (int l = 0; l < LANES; l++) begin
         if (hit_ready[l] && seen_before[l] && !release_before) begin
           fail($sformatf("lane %0d ready while holding", l));
@@ -182,13 +186,16 @@ module lane_tb;
     int cycles;
     logic all_done;
 
+    config_rst_n = 1'b0;
+    port_rst_n   = 1'b0;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case given");
     end
     $readmemh({case_dir, "/settings.hex"}, settings);
     valid_percent = int'(settings[2]);
     ready_percent = int'(settings[3]);
-    void'($urandom(settings[4]));
+    seed = int'(settings[4]);
+    void'($urandom(seed));
     full_rate = settings[6][0];
     for (int l = 0; l < LANES; l++) begin
       word_count[l] = int'(settings[8 + l]);
