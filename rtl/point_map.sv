@@ -40,7 +40,9 @@ module point_map
   logic           ram_read_enable;
   logic [7:0]     ram_read_address;
 
-  // two slots at most are held, one in each half; slot s+2 waits until slot s is released
+  // two slots at most are held, one in each half; slot s+2 waits until slot s is released.
+  // valid bits are set from the memory write flops, a cycle after the item is taken, which is
+  // still before the end event of the slot can be taken and the search can read the half
   assign slot_distance = in_slot - release_slot;
   assign in_ready      = started && slot_distance[3:1] == 3'd0;
   assign accept_point  = in_valid && in_ready && !in_end;
@@ -68,19 +70,19 @@ module point_map
       if (accept_end) begin
         half_ended[in_slot[0]] <= 1'b1;
       end
-      if (accept_point) begin
-        cell_valid[write_address[7]][write_address[6:0]] <= 1'b1;
+      if (ram_write_enable) begin
+        cell_valid[ram_write_address[7]][ram_write_address[6:0]] <= 1'b1;
       end
     end
   end
 
-  // overwrite count, one cycle behind the write
+  // overwrite count, from the bit as it was before this write set it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overwrite_seen <= 1'b0;
       overwrites     <= '0;
     end else begin
-      overwrite_seen <= accept_point && cell_valid[write_address[7]][write_address[6:0]];
+      overwrite_seen <= ram_write_enable && cell_valid[ram_write_address[7]][ram_write_address[6:0]];
       if (overwrite_seen && overwrites != 16'hFFFF) begin
         overwrites <= overwrites + 16'd1;
       end
