@@ -64,6 +64,7 @@ module config_regs
   logic        road_start;
   logic        road_granted;
   logic [31:0] read_value;
+  logic [47:0] road_entry;
 
   logic [13:0] cut_write;
   logic [15:0] scale;
@@ -86,6 +87,7 @@ module config_regs
   // low-word writes and high-word reads stay in the holding registers
   assign road_start   = road_access && (access_write == road_high);
   assign road_granted = |(road_request & road_grant);
+  assign road_entry   = road_table ? road_read_data[1] : road_read_data[0];
 
   // access sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,8 +137,8 @@ module config_regs
         end
         ROAD_READ: begin
           if (road_delay == 2'd0) begin
-            complete_data <= road_read_data[road_table][31:0];
-            read_hold     <= road_read_data[road_table][47:32];
+            complete_data <= road_entry[31:0];
+            read_hold     <= road_entry[47:32];
             complete      <= 1'b1;
             state         <= FINISHED;
           end else begin

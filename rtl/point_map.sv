@@ -30,7 +30,7 @@ module point_map
   logic [7:0]     write_address;
   logic           accept_point;
   logic           accept_end;
-  logic [1:0][127:0] cell_valid;
+  logic [255:0]   cell_valid;
   logic           overwrite_seen;
   logic           cell_valid_read;
 
@@ -63,15 +63,15 @@ module point_map
         release_slot <= start_slot;
       end
       if (release_half) begin
-        release_slot                 <= release_slot + 4'd1;
-        half_ended[release_slot[0]]  <= 1'b0;
-        cell_valid[release_slot[0]]  <= '0;
+        release_slot                <= release_slot + 4'd1;
+        half_ended[release_slot[0]] <= 1'b0;
+        cell_valid[{release_slot[0], 7'd0} +: 128] <= '0;
       end
       if (accept_end) begin
         half_ended[in_slot[0]] <= 1'b1;
       end
       if (ram_write_enable) begin
-        cell_valid[ram_write_address[7]][ram_write_address[6:0]] <= 1'b1;
+        cell_valid[ram_write_address] <= 1'b1;
       end
     end
   end
@@ -82,7 +82,7 @@ module point_map
       overwrite_seen <= 1'b0;
       overwrites     <= '0;
     end else begin
-      overwrite_seen <= ram_write_enable && cell_valid[ram_write_address[7]][ram_write_address[6:0]];
+      overwrite_seen <= ram_write_enable && cell_valid[ram_write_address];
       if (overwrite_seen && overwrites != 16'hFFFF) begin
         overwrites <= overwrites + 16'd1;
       end
@@ -104,7 +104,7 @@ module point_map
       cell_valid_read <= 1'b0;
       read_valid      <= 1'b0;
     end else begin
-      cell_valid_read <= cell_valid[ram_read_address[7]][ram_read_address[6:0]];
+      cell_valid_read <= cell_valid[ram_read_address];
       read_valid      <= cell_valid_read;
     end
   end

@@ -30,6 +30,7 @@ module point_queue
   logic [8:0]     write_pointer;
   logic [8:0]     read_pointer;
   slot_end_t      fifo [4];
+  slot_end_t      head;
   logic [2:0]     fifo_write_index;
   logic [2:0]     fifo_read_index;
   logic           fifo_empty;
@@ -84,7 +85,7 @@ module point_queue
 
   always_ff @(posedge clk) begin
     if (accept_end) begin
-      fifo[fifo_write_index[1:0]] <= '{end_pointer: write_pointer, slot: in_slot, lost: open_lost};
+      fifo[fifo_write_index[1:0]] <= {write_pointer, in_slot, open_lost};
     end
   end
 
@@ -112,10 +113,11 @@ module point_queue
     end
   end
 
+  assign head           = fifo[fifo_read_index[1:0]];
   assign head_valid     = !fifo_empty;
-  assign head_slot      = fifo[fifo_read_index[1:0]].slot;
-  assign head_lost      = fifo[fifo_read_index[1:0]].lost;
-  assign head_has_point = read_pointer != fifo[fifo_read_index[1:0]].end_pointer;
+  assign head_slot      = head.slot;
+  assign head_lost      = head.lost;
+  assign head_has_point = read_pointer != head.end_pointer;
 
   pairing_ram u_ram (
     .clk           (clk),
