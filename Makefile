@@ -1,0 +1,53 @@
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: all ci unit signoff-ci signoff-early check-floorplan check-floorplan-faults clean
+
+all: place
+
+# unit tests of the model and of the units
+unit:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(MAKE) -f tests/unit/frontend.mk
+	$(MAKE) -f tests/unit/core.mk
+	$(MAKE) -f tests/unit/backend.mk
+
+# sign-off of sources, bench and mutants
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+# constraints and placement of the placed block
+signoff-early: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).odb --out $(BUILD)/signoff_early
+
+# the placed block held to the floorplan and scan targets
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(OPENROAD_PYTHON) tests/check_floorplan.py
+
+# each deliberate fault must fail the item named after it ('+' stands for a space)
+FLOORPLAN_FAULTS := flipped_memory=row+1 cell_in_halo=no+cell+inside+a+halo pin_on_wrong_edge=pin+sides \
+	readout_out_skewed=readout_out[i]+level routing_above_metal5=signal+routing+layers halo_missing=halo+
+
+check-floorplan-faults: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/floorplan_faults
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  name=$${fault%%=*}; \
+	  expected=$$(echo "$${fault#*=}" | tr + ' '); \
+	  log=$(BUILD)/floorplan_faults/$$name.log; \
+	  $(OPENROAD_PYTHON) tests/floorplan_faults.py $(BUILD)/place/$(DESIGN).odb $$name $(BUILD)/floorplan_faults/$$name.odb \
+	    > $(BUILD)/floorplan_faults/$$name.seed.log 2>&1 || { echo "FAIL fault $$name could not be planted"; exit 1; }; \
+	  if $(OPENROAD_PYTHON) tests/check_floorplan.py --placed $(BUILD)/floorplan_faults/$$name.odb > $$log 2>&1; then \
+	    echo "FAIL fault $$name passed the floorplan check"; exit 1; \
+	  fi; \
+	  if ! grep -F -q "FAIL $$expected" $$log; then \
+	    echo "FAIL fault $$name did not fail '$$expected'"; exit 1; \
+	  fi; \
+	  echo "PASS fault $$name: $$(grep -F -m1 "FAIL $$expected" $$log)"; \
+	done
+
+ci: unit signoff-ci place check-floorplan check-floorplan-faults signoff-early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
+		$(BUILD)/floorplan_faults $(BUILD)/signoff_ci $(BUILD)/signoff_early

@@ -1,0 +1,2 @@
+read_db build/place/straw_trigger.odb
+write_def build/place/straw_trigger.def
