@@ -111,10 +111,22 @@ module straw_trigger_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // reporting
-  function automatic void fail(input string message);
+  // a repeated check prints its first three failures and is counted after that
+  int kind_errors [string];
+  int printed = 0;
+
+  function automatic void fail(input string message, input string kind = "");
     errors++;
-    if (errors <= 40)
+    if (kind != "") begin
+      if (!kind_errors.exists(kind))
+        kind_errors[kind] = 0;
+      kind_errors[kind]++;
+      if (kind_errors[kind] > 3)
+        return;
+    end
+    if (printed < 60)
       $display("ERROR %0s cycle %0d: %0s", test_name, cycle, message);
+    printed++;
   endfunction
 
   function automatic string primitive_text(input logic [31:0] word);
@@ -132,6 +144,9 @@ module straw_trigger_tb;
       $display("BENCH PASS");
     end
     else begin
+      foreach (kind_errors[kind])
+        if (kind_errors[kind] > 3)
+          $display("%0d failures of the %0s check", kind_errors[kind], kind);
       $display("%0d errors", errors);
       $display("BENCH FAIL");
     end
@@ -156,7 +171,7 @@ module straw_trigger_tb;
     if (readout_filled >= 2) begin
       readout_checked++;
       if (readout_out !== readout_older)
-        fail($sformatf("readout_out %h, expected %h", readout_out, readout_older));
+        fail($sformatf("readout_out %h, expected %h", readout_out, readout_older), "pass-through");
     end
     readout_older = readout_newer;
     readout_newer = readout_in;
@@ -168,21 +183,22 @@ module straw_trigger_tb;
   // port outputs move only at their own clock edge
   always @(hit_ready or trig_valid or trig_data) begin
     if (monitors_on && $realtime != clk_rise_at)
-      fail($sformatf("hit_ready %b, trig_valid %b or trig_data changed between clk edges", hit_ready, trig_valid));
+      fail($sformatf("hit_ready %b, trig_valid %b or trig_data changed between clk edges", hit_ready, trig_valid),
+           "clk edge");
   end
 
   always @(reg_ack) begin
     if (monitors_on && $realtime != cfg_rise_at)
-      fail("reg_ack changed between cfg_clk edges");
+      fail("reg_ack changed between cfg_clk edges", "cfg_clk edge");
   end
 
   // quiet periods: data path in reset or held by CONTROL.run
   always @(posedge clk) begin
     if (monitors_on && quiet) begin
       if (hit_ready != 4'b0000)
-        fail($sformatf("hit_ready %b while the data path is in reset", hit_ready));
+        fail($sformatf("hit_ready %b while the data path is in reset", hit_ready), "reset hit_ready");
       if (trig_valid)
-        fail("trig_valid while the data path is in reset");
+        fail("trig_valid while the data path is in reset", "reset trig_valid");
     end
   end
 
@@ -206,7 +222,7 @@ module straw_trigger_tb;
 
   always @(posedge cfg_clk) begin
     if (monitors_on && reg_ack && ack_before && reg_rdata !== rdata_before)
-      fail("reg_rdata changed while reg_ack was high");
+      fail("reg_rdata changed while reg_ack was high", "read data hold");
     ack_before = reg_ack;
     rdata_before = reg_rdata;
   end
@@ -346,25 +362,36 @@ module straw_trigger_tb;
   task automatic start_phase(input string phase);
     load_lanes(phase);
     load_expect(phase);
-    @(posedge clk);
+    clk_step();
     expect_generation++;
     for (int n = 0; n < LANES; n++)
       lane_generation[n]++;
+    clk_step();
+  endtask
+
+  // the bench drives and samples a quarter period after an edge, so no input changes at an edge the block samples
+  task automatic clk_step();
     @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic cfg_step();
+    @(posedge cfg_clk);
+    #(CFG_PERIOD_NS / 4.0);
   endtask
 
   // register port master
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int slack = 0);
     int waited;
-    @(posedge cfg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= wdata;
+    cfg_step();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      cfg_step();
       waited++;
       if (!cfg_rst_n)
         waited = 0;
@@ -375,21 +402,23 @@ module straw_trigger_tb;
       finish_run();
     end
     if (waited > ACK_CYCLES + slack + 1)
-      fail($sformatf("reg_ack for %04h came %0d cfg_clk cycles after the request", address, waited - 1));
+      fail($sformatf("reg_ack for %04h came %0d cfg_clk cycles after the request", address, waited - 1),
+           "acknowledge time");
     if (write && rdata !== '0)
       fail($sformatf("reg_rdata %08h on the acknowledge of a write to %04h", rdata, address));
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      cfg_step();
       waited++;
     end while (reg_ack && waited <= REG_TIMEOUT);
     if (reg_ack) begin
       fail($sformatf("reg_ack stays high after the request to %04h fell", address));
       finish_run();
     end
-    if (waited != 2)
-      fail($sformatf("reg_ack fell %0d cfg_clk edges after reg_req, not at the first", waited - 1));
+    if (waited != 1)
+      fail($sformatf("reg_ack fell %0d cfg_clk edges after reg_req was sampled low, not at that edge", waited - 1),
+           "acknowledge release");
   endtask
 
   task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
@@ -459,8 +488,7 @@ module straw_trigger_tb;
     int dropped;
     dropped = 0;
     for (int edges = 1; edges <= RESET_EDGES; edges++) begin
-      @(posedge clk);
-      #(period_ns / 4.0);
+      clk_step();
       if (dropped == 0 && hit_ready == 4'b0000 && !trig_valid)
         dropped = edges;
     end
@@ -477,8 +505,7 @@ module straw_trigger_tb;
     logic [3:0] seen;
     seen = '0;
     for (int edges = 1; edges <= READY_EDGES; edges++) begin
-      @(posedge clk);
-      #(period_ns / 4.0);
+      clk_step();
       seen |= hit_ready;
     end
     if (seen != 4'b1111)
@@ -622,7 +649,7 @@ module straw_trigger_tb;
     run_script("in_reset");
     load_lanes("p2");
     load_expect("p2");
-    repeat (20) @(posedge clk);
+    repeat (20) clk_step();
     expect_generation++;
     for (int n = 0; n < LANES; n++)
       lane_generation[n]++;
@@ -672,10 +699,11 @@ module straw_trigger_tb;
       reg_access(1'b0, ADDR_ID, '0, id, 3);
       begin
         repeat (10) @(posedge cfg_clk);
-        @(posedge clk);
+        clk_step();
         expect_generation++;
         for (int n = 0; n < LANES; n++)
           lane_generation[n]++;
+        @(posedge clk);
         #(period_ns * 0.29);
         cfg_rst_n = 1'b1;
       end

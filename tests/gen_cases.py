@@ -1041,17 +1041,22 @@ def case_registers():
             script.read(low)
             script.read(low + 1)
 
-    # holding registers: a low write alone changes nothing, a high write stores the held low word,
-    # a high read returns the entry last read through its low word
-    low5 = model.ADDR_ROAD[0] + 10
-    script.write(low5, 0x1234_5678)
-    script.read(low5)
-    script.write(model.ADDR_ROAD[0] + 13, 0x0000_8001)
-    script.read(model.ADDR_ROAD[0] + 12)
-    script.read(model.ADDR_ROAD[0] + 13)
-    script.read(model.ADDR_ROAD[1] + 40)
-    script.read(model.ADDR_ROAD[0] + 1)
-    script.read(model.ADDR_ROAD[1] + 41)
+    # holding registers, shared by both tables: a low write alone changes nothing, a high write stores the held
+    # low word, a high read returns the high word of the entry last read through a low word
+    first, second, third = (2 * entries[index] for index in (3, 4, 7))
+    script.write(model.ADDR_ROAD[0] + first, 0x1234_5678)
+    script.read(model.ADDR_ROAD[0] + first)
+    script.write(model.ADDR_ROAD[0] + second + 1, 0x0000_8001)
+    script.read(model.ADDR_ROAD[0] + second)
+    script.read(model.ADDR_ROAD[0] + second + 1)
+    script.read(model.ADDR_ROAD[1] + third)
+    script.read(model.ADDR_ROAD[0] + first + 1)
+    script.read(model.ADDR_ROAD[1] + third + 1)
+    script.write(model.ADDR_ROAD[1] + third, 0x0BAD_F00D)
+    script.write(model.ADDR_ROAD[0] + first + 1, 0x0000_7FFE)
+    script.read(model.ADDR_ROAD[0] + first)
+    script.read(model.ADDR_ROAD[0] + first + 1)
+    script.read(model.ADDR_ROAD[1] + third)
     case.scripts["registers"] = script.steps
 
     # while the search runs: reads of written entries, writes and reads of entries that no point reads
