@@ -17,18 +17,8 @@ module register_port (
   input  logic [31:0] complete_data
 );
 
-  logic request_sampled;
   logic complete_synced;
   logic idle;
-
-  // port inputs land in flops first
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      request_sampled <= 1'b0;
-    end else begin
-      request_sampled <= reg_req;
-    end
-  end
 
   // address and data follow the port until a request is raised, then stay put for the crossing
   assign idle = !request && !reg_ack;
@@ -48,21 +38,22 @@ module register_port (
     .q     (complete_synced)
   );
 
-  // four-phase handshake on both sides of the crossing
+  // four-phase handshake on both sides of the crossing; reg_req only steers these flops, well inside
+  // its input budget, so that reg_ack falls at the first edge that samples reg_req low
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       request   <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else if (idle) begin
-      request <= request_sampled && !complete_synced;
+      request <= reg_req && !complete_synced;
     end else if (request) begin
       if (complete_synced) begin
         request   <= 1'b0;
         reg_ack   <= 1'b1;
         reg_rdata <= complete_data;
       end
-    end else if (!request_sampled) begin
+    end else if (!reg_req) begin
       reg_ack <= 1'b0;
     end
   end

@@ -426,7 +426,9 @@ module core_register_tb;
 
   always @(posedge cfg_clk) begin
     logic ack_before;
-    ack_before = reg_ack;
+    logic request_before;
+    ack_before     = reg_ack;
+    request_before = reg_req;
     clk_reset_cycles = cfg_rst_sync_n ? 0 : clk_reset_cycles + 1;
     #0.1;
     if (reg_ack && !ack_before && clk_reset_cycles > 3) begin
@@ -434,6 +436,9 @@ module core_register_tb;
     end
     if (reg_ack && !ack_before && !reg_req) begin
       fail("acknowledge without a request");
+    end
+    if (reg_ack && ack_before && !request_before) begin
+      fail("acknowledge still high after an edge that sampled the request low");
     end
   end
 
