@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the vectors of the top-level bench into tests/cases/bench/, with results from model/straw_model.py."""
-
 import argparse
 import itertools
 import random
@@ -1082,7 +1080,7 @@ def case_registers():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="vectors of the top-level bench, with results from the model")
     parser.add_argument("--out", type=Path, default=OUT)
     parser.add_argument("--corrupt", action="store_true", help="alter one expected value in every phase")
     args = parser.parse_args()
