@@ -1,4 +1,4 @@
-# core unit benches: make -f tests/unit/core.mk [CORRUPT=1]
+# core unit benches on Verilator and Icarus: make -f tests/unit/core.mk [CORRUPT=1]
 
 BUILD   := build/unit_core
 THREADS := 4
@@ -43,20 +43,31 @@ CASES          := $(BUILD)/cases
 GENERATE_FLAGS :=
 endif
 
+ICARUS_FLAGS := -g2012 -DFUNCTIONAL
+ICARUS_KIT := $(filter-out $(CELL_MODELS)/%,$(KIT)) tests/unit/core_clock_cell.sv
+
 .PHONY: all vectors
 
-all: $(BENCHES:%=$(BUILD)/obj_%/sim) vectors
+# every case runs on Verilator and, four-state, on Icarus
+all: $(BENCHES:%=$(BUILD)/obj_%/sim) $(BENCHES:%=$(BUILD)/icarus_%.vvp) vectors
 	@passed=0; failed=0; \
 	while read bench folder; do \
-	  log=$$folder/$$bench.log; \
-	  if timeout 600 $(BUILD)/obj_$$bench/sim +case=$$folder > $$log 2>&1 \
-	     && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
-	    passed=$$((passed + 1)); \
-	    grep '^PASS' $$log; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    grep -m 3 -e FAIL -e rror $$log || echo "FAIL $$folder: no result line"; \
-	  fi; \
+	  for simulator in verilator icarus; do \
+	    log=$$folder/$$bench.$$simulator.log; \
+	    if [ $$simulator = verilator ]; then \
+	      command="$(BUILD)/obj_$$bench/sim +case=$$folder"; \
+	    else \
+	      command="vvp -n $(BUILD)/icarus_$$bench.vvp +case=$$folder"; \
+	    fi; \
+	    if timeout 600 $$command > $$log 2>&1 \
+	       && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
+	      passed=$$((passed + 1)); \
+	      echo "$$(grep '^PASS' $$log) ($$simulator)"; \
+	    else \
+	      failed=$$((failed + 1)); \
+	      grep -m 3 -e FAIL -e rror $$log || echo "FAIL $$folder ($$simulator): no result line"; \
+	    fi; \
+	  done; \
 	done < $(CASES)/manifest.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -78,3 +89,21 @@ $(BUILD)/obj_core_road_search_tb_down/sim: tests/unit/core_road_search_tb.sv $(S
 $(BUILD)/obj_core_register_tb/sim: tests/unit/core_register_tb.sv $(REGISTER_RTL)
 	verilator $(VERILATOR_FLAGS) --top-module core_register_tb -Mdir $(@D) -o sim \
 	  $(KIT) $(REGISTER_RTL) $<
+
+$(BUILD)/icarus_core_passthrough_tb.vvp: tests/unit/core_passthrough_tb.sv rtl/passthrough.sv
+	mkdir -p $(@D)
+	iverilog $(ICARUS_FLAGS) -s core_passthrough_tb -o $@ rtl/passthrough.sv $<
+
+$(BUILD)/icarus_core_road_search_tb_up.vvp: tests/unit/core_road_search_tb.sv $(SEARCH_RTL)
+	mkdir -p $(@D)
+	iverilog $(ICARUS_FLAGS) -s core_road_search_tb -P core_road_search_tb.UPSTREAM=1 -o $@ \
+	  $(ICARUS_KIT) $(SEARCH_RTL) $<
+
+$(BUILD)/icarus_core_road_search_tb_down.vvp: tests/unit/core_road_search_tb.sv $(SEARCH_RTL)
+	mkdir -p $(@D)
+	iverilog $(ICARUS_FLAGS) -s core_road_search_tb -P core_road_search_tb.UPSTREAM=0 -o $@ \
+	  $(ICARUS_KIT) $(SEARCH_RTL) $<
+
+$(BUILD)/icarus_core_register_tb.vvp: tests/unit/core_register_tb.sv $(REGISTER_RTL) tests/unit/core_clock_cell.sv
+	mkdir -p $(@D)
+	iverilog $(ICARUS_FLAGS) -s core_register_tb -o $@ $(ICARUS_KIT) $(REGISTER_RTL) $<

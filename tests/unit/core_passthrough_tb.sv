@@ -8,6 +8,7 @@ module core_passthrough_tb;
   logic [129:0] sent [$];
   logic [31:0]  settings [32];
   string        case_dir;
+  int           seed;
   int           latency;
   int           failures = 0;
   int           checked = 0;
@@ -26,7 +27,8 @@ module core_passthrough_tb;
     end
     $readmemh({case_dir, "/settings.hex"}, settings);
     latency = settings[0];
-    void'($urandom(1234));
+    seed = 1234;
+    void'($urandom(seed));
 
     // a new random word after every edge; the word driven before edge n must appear after edge n + 1
     for (int n = 0; n < 2000; n++) begin
@@ -40,7 +42,7 @@ module core_passthrough_tb;
       end
       if (sent.size() == latency) begin
         checked++;
-        if (data_out !== sent[0]) begin
+        if (((^(data_out)) === 1'bx) || data_out !== sent[0]) begin
           failures++;
           if (failures < 5) begin
             $display("FAIL %s edge %0d: out %h, expected %h", case_dir, n, data_out, sent[0]);

@@ -23,6 +23,7 @@ module core_register_tb;
   logic [83:0] rows [MAX_ROWS];
   logic [31:0] settings [32];
   string       case_dir;
+  int          seed;
   int          row_count;
   int          mode;
   int          failures = 0;
@@ -416,6 +417,19 @@ module core_register_tb;
     status_changed = 1'b1;
   end
 
+  // four-state check of the handshake and the configuration outputs once each side's reset has acted
+  always @(posedge cfg_clk) begin
+    if (traffic && cfg_port_rst_n && ((^({reg_ack, request})) === 1'bx)) begin
+      fail($sformatf("unknown handshake output on the cfg_clk side: ack %b request %b", reg_ack, request));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (traffic && cfg_rst_sync_n && ((^({complete, run, cuts, road_request, drift_write_enable})) === 1'bx)) begin
+      fail("unknown handshake or configuration output on the clk side");
+    end
+  end
+
   // no acknowledge while the cfg_clk side is in reset, or long after the clk side entered one
   always @(posedge cfg_clk) begin
     #0.1;
@@ -475,7 +489,8 @@ module core_register_tb;
     $readmemh({case_dir, "/settings.hex"}, settings);
     $readmemh({case_dir, "/registers.hex"}, rows);
     loaded = 1'b1;
-    void'($urandom(settings[1]));
+    seed = settings[1];
+    void'($urandom(seed));
     row_count = settings[0];
     mode      = settings[2];
     for (int n = 0; n < LANES; n++) begin

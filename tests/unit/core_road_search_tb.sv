@@ -18,6 +18,7 @@ module core_road_search_tb;
   logic [47:0] road [256];
   logic [71:0] events [MAX_EVENTS];
   string       case_dir;
+  int          seed;
 
   int          failures = 0;
   int          cycle = 0;
@@ -160,7 +161,8 @@ module core_road_search_tb;
     if (settings[2] != 0) begin
       $readmemh({case_dir, "/events.hex"}, events);
     end
-    void'($urandom(settings[8]));
+    seed = settings[8];
+    void'($urandom(seed));
     scale = settings[6][7:0];
 
     repeat (4) @(posedge clk);
@@ -309,6 +311,19 @@ module core_road_search_tb;
           end
         end
       end
+    end
+  end
+
+  // four-state check of the control outputs once the reset has acted (an xor reduction is x when any
+  // bit is, and Icarus 13 misjudges $isunknown of a concatenation)
+  always @(posedge clk) begin
+    if (rst_n && ((^({queue_ready, map_ready, arm_valid, done_valid, road_access_grant, lost_points,
+                             map_overwrites})) === 1'bx)) begin
+      fail($sformatf("unknown control output: ready %b %b, valid %b %b, grant %b, counters %h %h", queue_ready,
+                     map_ready, arm_valid, done_valid, road_access_grant, lost_points, map_overwrites));
+    end
+    if (arm_valid && ((^(arm)) === 1'bx) || done_valid && ((^({done_slot, done_lost})) === 1'bx)) begin
+      fail("unknown arm or done event");
     end
   end
 

@@ -1,0 +1,20 @@
+// behavioural model of the kit's latch-based clock gate for Icarus, which does not take the kit's
+// timing-check syntax
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
