@@ -86,7 +86,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "flow/straw_trigger.sdc"
     ]
