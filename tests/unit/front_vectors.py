@@ -499,6 +499,28 @@ def lane_cases(writer, rng):
                    for lane in range(LANES)]
         lane_case(writer, f"lane_backpressure_{seed}", cfg, streams, 90, (30, 50)[seed], 55 + seed)
 
+    # more than 255 errors: malformed, stale and later words, the counter stops at 255
+    cfg = lane_config(rng)
+    maker = TrackMaker(rng, cfg)
+    streams = []
+    for lane in range(LANES):
+        words = garbage_prefix(rng, maker, 3) + [model.trailer_word(12)]
+        slot = 12
+        for step in range(40):
+            slot = (slot + 1) % 16
+            words.extend(slot_words(rng, maker, slot, rng.sample(range(4), 2)))
+            for _ in range(8):
+                kind = rng.randrange(3)
+                if kind == 0:
+                    words.append(maker.noise(slot) | rng.randrange(1, 16) << 12)
+                elif kind == 1:
+                    words.append(maker.noise((slot - rng.randrange(1, 9)) % 16))
+                else:
+                    words.append(model.trailer_word((slot - rng.randrange(1, 9)) % 16))
+            words.append(model.trailer_word(slot))
+        streams.append(words)
+    lane_case(writer, "lane_error_saturation", cfg, streams, 90, 80, 58)
+
     # full rate in and out: hit_ready must stay high once running
     cfg = lane_config(rng)
     maker = TrackMaker(rng, cfg)
