@@ -97,9 +97,10 @@ module decision_table
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic gated_clk;
 
+    // open during reset so that an entry also clears on a clock edge, not only on the reset's falling edge
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (update_select[i] || close_select[i]),
+      .enable      (update_select[i] || close_select[i] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
