@@ -373,7 +373,7 @@ never takes a candidate's cycle. At most one candidate leaves the arm match per 
 Kick unit
 ---------
 
-The kick unit is fully pipelined, takes one word per cycle and never stalls. Its about 20 stages (est.)
+The kick unit is fully pipelined, takes one word per cycle and never stalls. Its 16 stages
 hold a pipelined divider and the multipliers, each stage within 5 ns of logic. All constants come from the
 cut registers.
 
@@ -510,7 +510,7 @@ Pipeline and latency
      - 2
      -
    * - kick unit
-     - about 20 (est.)
+     - 16
      -
    * - decision table
      - 2
@@ -664,14 +664,20 @@ Clocks and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` runs the data path, the SRAMs, the pass-through and the configuration storage. ``cfg_clk`` runs
-only the ``cfg_clk`` side of the register handshake. A request crosses as a toggle through a two-flop
-``sync_bit`` into ``clk``, while address, write data and the write flag stay stable until the acknowledge,
-so they are sampled without synchronisation. The completion returns the same way, with the read data held
-stable from before the toggle until the next request. The crossings are bounded by
-``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with ``set_false_path -hold``.
+only the ``cfg_clk`` side of the register handshake. A request crosses as a level through a two-flop
+``sync_bit`` into ``clk``, while address, write data and the write flag stay stable in ``cfg_clk`` flops
+until the completion, so they are sampled in ``clk`` only when the synchronised request rises. The
+completion returns as a level the same way, with the read data held stable until the next request. Each
+side returns its level to zero before the next request starts, so zero on both sides means that nothing is
+pending. Either side can therefore be reset at any time without a stale acknowledge or a repeated access,
+which a toggle scheme cannot offer, since the two sides leave reset up to two ``cfg_clk`` cycles apart.
+The crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with
+``set_false_path -hold``.
 
 Clock gates (``clock_gate``, test enable from ``scan_en``) sit on the drift table, the cut registers, each
-decision-table slot entry and each lane's window.
+decision-table slot entry and each lane's window. Every gate is also open while its registers are in
+reset. The hardware clears them asynchronously either way, but a simulation that starts with the reset
+already low sees no falling edge and clears them only at a clock edge.
 
 Test mode and scan
 ~~~~~~~~~~~~~~~~~~
