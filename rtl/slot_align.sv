@@ -14,7 +14,8 @@ module slot_align
   logic [LANES-1:0] is_latest;
   logic [3:0]       latest_slot;
 
-  // a slot is the latest when no other first slot lies up to 7 slots after it
+  // latest first slot: no other lies 1 to 8 slots after it; the lowest lane wins a tie, and lane 0
+  // stands in when the first slots spread so far that none qualifies
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       is_latest[i] = 1'b1;
