@@ -175,8 +175,10 @@ Hit window
 
 The window holds the last ``WINDOW_DEPTH`` hits of the lane (8 in ``straw_pkg``), each as slot, view, layer,
 straw and radius with a valid bit. Entry 0 is the newest. Every hit is compared with all entries in one
-cycle and is then shifted in, so the next hit sees it. The window moves only when a hit enters (its clock
-is gated), and it is not cleared at a slot end. The data-path reset clears every valid bit.
+cycle and is then shifted in, so the next hit sees it. The window moves only when a hit or a slot end
+passes (its clock is gated). Every slot end, real or implied, clears all valid bits, because an entry
+left from 16 slots earlier would otherwise carry the same 4-bit slot. The data-path reset also clears
+every valid bit.
 
 A hit h matches entry e when all of these hold:
 
@@ -701,8 +703,6 @@ Known limits
 * Unequal slot lengths between the two chambers of an arm throttle the map lane. A slot with many queued
   points takes one cycle per point to search, and the map lane cannot pass slot s + 2 until slot s has
   been searched, so it stalls through ``hit_ready`` while the other lanes run at full rate.
-* The hit window compares 4-bit slots and is not cleared at a slot end. A lane that sends fewer than
-  ``WINDOW_DEPTH`` hits over 16 slots can pair a hit with an entry 16 slots older.
 * A write of a cut register or a drift segment while the data path runs takes effect at one clock edge.
   A hit is converted with either the old or the new segment, but a candidate inside the kick pipeline can
   combine old and new cut values. Tables and cuts are therefore loaded while CONTROL.run is 0.

@@ -413,6 +413,9 @@ class HitWindow:
         self.entries = [hit] + self.entries[:-1]
         return pair
 
+    def clear(self):
+        self.entries = [None] * len(self.entries)
+
 
 def pair_coordinate(pair):
     quarter = (pair.r_h * 41) >> 11
@@ -471,6 +474,7 @@ class Lane:
 
     def _end_open_slot(self, items):
         items.append(End(self.open_slot))
+        self.window.clear()
         self.builder.step(End(self.open_slot))
         self.open_slot = slot_add(self.open_slot, 1)
 

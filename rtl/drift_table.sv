@@ -25,7 +25,7 @@ module drift_table
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_enable && write_index == 5'(e)),
+      .enable      ((write_enable && write_index == 5'(e)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -144,18 +144,23 @@ module hit_window
     end
   end
 
-  // window shift
-  assign window_shift = enable && probe_valid && !probe_end;
+  // window shift, cleared at every slot end
+  assign window_shift = enable && probe_valid;
 
+  // open during reset so that the valid bits also clear on a clock edge, not only on the reset's
+  // falling edge
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_shift),
+    .enable      (window_shift || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
+  // an old entry would otherwise match a hit of the slot 16 slots later, since slots are 4 bits
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
+      window_valid <= '0;
+    end else if (probe_end) begin
       window_valid <= '0;
     end else begin
       window_valid <= {window_valid[WINDOW_DEPTH-2:0], 1'b1};

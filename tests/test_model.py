@@ -203,6 +203,18 @@ def test_lane_makes_point_from_two_views():
     assert lane.errors == 0
 
 
+def test_lane_window_forgets_entries_at_slot_end():
+    cfg = linear_drift_config()
+    lane = model.Lane(cfg, start_slot=3)
+    # even straw 10 in slot 3, then sixteen empty slots, then its odd partner in slot 3 again
+    assert lane.step(model.hit_word(3, 0, 0, 10, 100)) == []
+    for slot in range(3, 19):
+        assert lane.step(model.trailer_word(slot % 16)) == [model.End(slot % 16)]
+    assert lane.open_slot == 3
+    assert lane.step(model.hit_word(3, 0, 1, 10, 100)) == []
+    assert lane.errors == 0
+
+
 def test_slot_align_latest_first_trailer():
     assert model.slot_align([3, 5, 4, 5]) == 6
     assert model.slot_align([14, 1, 15, 0]) == 2

@@ -107,6 +107,7 @@ def window_expected(cfg, tokens):
     for kind, value in tokens:
         if kind == "end":
             items.append(1 << 20 | value << 16)
+            window.clear()
             continue
         pair = window.step(value)
         if pair is not None:
