@@ -206,13 +206,16 @@ def test_lane_makes_point_from_two_views():
 def test_lane_window_forgets_entries_at_slot_end():
     cfg = linear_drift_config()
     lane = model.Lane(cfg, start_slot=3)
-    # even straw 10 in slot 3, then sixteen empty slots, then its odd partner in slot 3 again
-    assert lane.step(model.hit_word(3, 0, 0, 10, 100)) == []
+    # even straw 10 in slot 3, then sixteen empty slots, then its odd partner in slot 3 again; radii of
+    # 875 each sum to PAIR_SUM, so only the clear at the slot end keeps them apart
+    assert lane.step(model.hit_word(3, 0, 0, 10, 3500)) == []
     for slot in range(3, 19):
         assert lane.step(model.trailer_word(slot % 16)) == [model.End(slot % 16)]
     assert lane.open_slot == 3
-    assert lane.step(model.hit_word(3, 0, 1, 10, 100)) == []
-    assert lane.errors == 0
+    assert lane.window.step(model.WindowEntry(3, 0, 1, 10, 875)) is None
+    control = model.HitWindow(cfg)
+    control.step(model.WindowEntry(3, 0, 0, 10, 875))
+    assert control.step(model.WindowEntry(3, 0, 1, 10, 875)) is not None
 
 
 def test_slot_align_latest_first_trailer():
