@@ -179,11 +179,11 @@ def chamber_point(x, y, kind):
     return model.rotate_uv(u, v), {model.VIEW_U: u, model.VIEW_V: v}
 
 
-def make_track(rng, delta=None, spread=1.0, kinds=("xy", "xy", "xy", "xy")):
+def make_track(rng, delta=None, spread=1.0, kinds=("xy", "xy", "xy", "xy"), slope=(36, 56), rise=60):
     # upstream slope near the beam, downstream slope larger by the kick; both arms share dy within 6 units
     for _ in range(20000):
-        dx_up = rng.randint(36, 56)
-        dy = rng.randint(-60, 60)
+        dx_up = rng.randint(*slope)
+        dy = rng.randint(-rise, rise)
         kick = delta if delta is not None else int(rng.randint(120, 230) * spread)
         p1, c1 = chamber_point(rng.randint(-3900, 3400), rng.randint(-3900, 3800), kinds[0])
         if p1 is None:
@@ -554,7 +554,7 @@ def case_candidates():
     return case
 
 
-def datapath_reset_phases(rng, times, case, first=0, malformed_first=True):
+def datapath_reset_phases(rng, times, case, first=0, malformed_first=True, latest=1):
     # first part: a reserved-bit word in the first slot of lane 0, then lane 0 pauses inside the eleventh slot
     # after lane 1 has written its map cell, so that the valid bit of an unsearched slot is set at the reset
     phase = Phase()
@@ -576,10 +576,14 @@ def datapath_reset_phases(rng, times, case, first=0, malformed_first=True):
     steady_traffic(rng, times, phase, pause + 1, 10, noise=(6, 12))
     case.extra["reset_point"] = [pause_at, 300, 8]
 
-    # second part: the lanes start inside the slot before a different number of words before its trailer;
-    # the paused slot comes again without its chamber 2 point, so only a stale valid bit could give it an arm
+    # second part: the lanes start a different number of words before a trailer, and only one lane's first
+    # trailer is the slot before the paused one; the paused slot then comes again without its chamber 2 point,
+    # so only a stale valid bit could give it an arm
     after = Phase()
     for lane in range(4):
+        if lane != latest:
+            after.add(lane, noise_for(rng, (pause - 2) % 16))
+            after.add(lane, model.trailer_word((pause - 2) % 16))
         for _ in range(2 + lane):
             after.add(lane, noise_for(rng, (pause - 1) % 16))
         after.add(lane, model.trailer_word((pause - 1) % 16))
@@ -592,7 +596,9 @@ def datapath_reset_phases(rng, times, case, first=0, malformed_first=True):
     probe = Phase()
     probe.lanes = [list(lane) for lane in after.lanes]
     whole = track_slot(rng, times, pause, [track], noise=0)
-    probe.lanes[1] = probe.lanes[1][:4] + [(0, word) for word in whole.lane_words(rng, 1)] + probe.lanes[1][4:]
+    start = 4 if latest == 1 else 6
+    probe.lanes[1] = (probe.lanes[1][:start] + [(0, word) for word in whole.lane_words(rng, 1)]
+                      + probe.lanes[1][start:])
     cfg = case.cfg
     cfg.road = case.road.full_tables()
     check = model.run(cfg, probe.words())
@@ -657,7 +663,7 @@ def case_reset_config():
     cfg = bench_config()
     times = RadiusTimes(cfg)
     case = Case("reset_config", cfg, RoadPlan())
-    before, after = datapath_reset_phases(rng, times, case)
+    before, after = datapath_reset_phases(rng, times, case, latest=3)
     case.cut_short.add("p1")
     case.solve("p1", before)
     case.solve("p2", after)
@@ -681,7 +687,7 @@ def case_run_enable():
     start_trailers(first, 6)
     steady_traffic(rng, times, first, 7, 12, noise=(4, 10))
     case.solve("p1", first)
-    second, third = datapath_reset_phases(rng, times, case, first=3, malformed_first=False)
+    second, third = datapath_reset_phases(rng, times, case, first=3, malformed_first=False, latest=2)
     case.cut_short.add("p2")
     case.solve("p2", second, continues="p1")
     result = case.solve("p3", third)
@@ -839,27 +845,119 @@ def case_malformed():
     return case
 
 
+def pair_hits(slot, view, position, plane=0):
+    # the two hits of a pair as (layer, straw, radius), lower wire first
+    offset = 17 * plane - 4480
+    wire, distance = divmod(snap(position, plane) - offset, 35)
+    return [(2 * plane + (index & 1), index >> 1, radius)
+            for index, radius in ((wire, 50 * distance), (wire + 1, 50 * (35 - distance)))]
+
+
+def edge_pair_words(rng, times, cfg, slot, view, position, variant):
+    # one pair with its first hit up to four words deep in the window, decoys in between that must not pair
+    # with the second hit, and a radius sum at either edge of the tolerance
+    (layer_a, straw_a, radius_a), (layer_b, straw_b, radius_b) = pair_hits(slot, view, position)
+    edge = (0, cfg.pair_tol, -cfg.pair_tol)[variant % 3]
+    if 0 <= cfg.pair_sum + edge - radius_a <= 1023:
+        radius_b = cfg.pair_sum + edge - radius_a
+    first = model.hit_word(slot, view, layer_a, straw_a, times.time(rng, radius_a))
+    second = model.hit_word(slot, view, layer_b, straw_b, times.time(rng, radius_b))
+    fitting = times.time(rng, cfg.pair_sum - radius_b)
+    decoys = [
+        model.hit_word(slot, view, layer_a, (straw_a + 2) % 128, fitting),
+        model.hit_word(slot, view ^ 1, layer_a, straw_a, fitting),
+        model.hit_word(slot, view, layer_a ^ 2, straw_a, fitting),
+    ]
+    for radius in (cfg.pair_sum + cfg.pair_tol + 1 - radius_b, cfg.pair_sum - cfg.pair_tol - 1 - radius_b):
+        if 0 <= radius <= 1023:
+            decoys.append(model.hit_word(slot, view, layer_a, straw_a, times.time(rng, radius)))
+    between = rng.sample(decoys, min(variant % 5, len(decoys)))
+    return [first] + between + [second]
+
+
+def window_edge_entry(arm, condition, dx, dy, wide=(-500, 500, -300, 300)):
+    # one road-window bound on the arm's exact slope: inside for even conditions, one step outside for odd ones
+    bounds = list(wide)
+    bound = condition // 2
+    inside = condition % 2 == 0
+    value = (dx, dx, dy, dy)[bound]
+    step = 0 if inside else (1 if bound in (0, 2) else -1)
+    bounds[bound] = value + step
+    return bounds, inside
+
+
 def case_views():
     rng = random.Random(808)
     cfg = bench_config()
     times = RadiusTimes(cfg)
-    case = Case("views", cfg, RoadPlan())
+    plan = RoadPlan()
+    case = Case("views", cfg, plan)
     phase = Phase()
     start_trailers(phase, 15)
     number = 0
-    for order in itertools.permutations(VIEWS):
+    used_roads = [set(), set()]
+
+    def remember(track):
+        for arm in range(2):
+            x, y = track.points[2 * arm]
+            used_roads[arm].add(model.road_address(model.Point(x, y, 0)))
+
+    # every view order on every lane, each lane a different order in each slot
+    orders = list(itertools.permutations(VIEWS))
+    for index in range(len(orders)):
         track = make_track(rng)
+        remember(track)
         slot = Slot(number % 16)
         for lane in range(4):
             x, y = track.points[lane]
-            views = order if lane == 0 else rng.sample(VIEWS, 4)
-            slot.units[lane] = point_units(rng, times, slot.number, x, y, views)
-            slot.words[lane] = flatten(slot.units[lane])
+            slot.words[lane] = flatten(point_units(rng, times, slot.number, x, y, orders[(index + 6 * lane) % 24]))
         phase.add_slot(rng, slot)
         number += 1
 
+    # a view kept at the end of one slot must not pair with its partner first in the next slot
+    for views in ((model.VIEW_Y, model.VIEW_X), (model.VIEW_Y, model.VIEW_X), (model.VIEW_V, model.VIEW_U),
+                  (model.VIEW_V, model.VIEW_U)):
+        track = make_track(rng)
+        remember(track)
+        slot = Slot(number % 16)
+        for lane in range(4):
+            x, y = track.points[lane]
+            words = flatten(point_units(rng, times, slot.number, x, y, views))
+            slot.words[lane] = words
+            slot.gaps[lane] = {len(words): 4}
+        phase.add_slot(rng, slot)
+        number += 1
+
+    # pairs with their first hit deep in the window, decoys in between and radius sums at the tolerance edges
+    pairing = number
+    for index in range(10):
+        track = make_track(rng)
+        remember(track)
+        slot = Slot(number % 16)
+        for lane in range(4):
+            x, y = track.points[lane]
+            words = edge_pair_words(rng, times, cfg, slot.number, model.VIEW_X, x, index + lane)
+            words += pair_words(rng, times, slot.number, model.VIEW_Y, y)
+            slot.words[lane] = words
+        phase.add_slot(rng, slot)
+        number += 1
+
+    # a pair whose first hit has left every allowed window depth forms nothing
+    forgotten = number
+    track = make_track(rng)
+    remember(track)
+    slot = Slot(number % 16)
+    for lane in range(4):
+        x, y = track.points[lane]
+        first, second = pair_words(rng, times, slot.number, model.VIEW_X, x)
+        noise = [noise_for(rng, slot.number) for _ in range(12)]
+        slot.words[lane] = [first] + noise + [second] + pair_words(rng, times, slot.number, model.VIEW_Y, y)
+    phase.add_slot(rng, slot)
+    number += 1
+
     # a map cell written once and not again for sixteen slots
     track = make_track(rng)
+    remember(track)
     (x1, y1), (x2, y2) = track.points[0], track.points[1]
     written = number
     for index in range(18):
@@ -879,12 +977,38 @@ def case_views():
         slot.words[1] = fan_words(rng, times, slot.number, [x2], list(ys))
         phase.add_slot(rng, slot)
         number += 1
+
+    # each bound of both road windows, met exactly and missed by one, on road cells no other slot reads
+    edges = number
+    for condition in range(8):
+        while True:
+            track = make_track(rng)
+            roads = [model.road_address(model.Point(*track.points[2 * arm], 0)) for arm in range(2)]
+            if all(roads[arm] not in used_roads[arm] for arm in range(2)):
+                break
+        remember(track)
+        for arm in range(2):
+            (xa, ya), (xb, yb) = track.points[2 * arm], track.points[2 * arm + 1]
+            bounds, _ = window_edge_entry(arm, (condition + 3 * arm) % 8, xb - xa, yb - ya)
+            plan.special[arm][roads[arm]] = road_cell_entry(roads[arm], bounds)
+        slot = track_slot(rng, times, number % 16, [track], noise=2)
+        phase.add_slot(rng, slot)
+        number += 1
+
     result = case.solve("p1", phase)
     ups = arm_counts(result, 0)
+    downs = arm_counts(result, 1)
     require(all(ups[i] >= 1 for i in range(24)), "views: a view order forms no arm")
+    require(all(ups[pairing + i] == 1 for i in range(10)), f"views: pairing edges {ups[pairing:pairing + 10]}")
+    require(ups[forgotten] == 0, "views: a pair beyond the window")
     require(ups[written] == 1 and all(ups[written + i] == 0 for i in range(1, 18)), "views: phantom arm")
     require(ups[written + 18] == 1 and ups[written + 19] == 0, "views: overwrite")
     require(result.map_overwrites[0] >= 2, f"views: overwrites {result.map_overwrites}")
+    for condition in range(8):
+        for arm, counts in enumerate((ups, downs)):
+            inside = (condition + 3 * arm) % 2 == 0
+            require(counts[edges + condition] == (1 if inside else 0),
+                    f"views: window bound {condition} arm {arm}: {counts[edges + condition]} arms")
     case.finish_config()
     return case
 
@@ -941,7 +1065,8 @@ def case_random(seed):
         slot = Slot(number)
         for index in range(count):
             kinds = tuple(rng.choice(("xy", "uv")) for _ in range(4))
-            slot.add_track(rng, times, make_track(rng, spread=rng.uniform(0.8, 1.3), kinds=kinds))
+            track = make_track(rng, spread=rng.uniform(0.6, 1.5), kinds=kinds, slope=(10, 140), rise=140)
+            slot.add_track(rng, times, track)
         for lane in range(4):
             if rng.random() < 0.3:
                 lone = make_track(rng)
