@@ -855,9 +855,13 @@ def pair_hits(slot, view, position, plane=0):
             for index, radius in ((wire, 50 * distance), (wire + 1, 50 * (35 - distance)))]
 
 
-def edge_pair_words(rng, times, cfg, slot, view, position, variant):
-    # one pair with its first hit up to four words deep in the window, decoys in between that must not pair
-    # with the second hit, and a radius sum at either edge of the tolerance
+def edge_pair_words(rng, times, cfg, slot, view, position, depth, neighbour, variant):
+    # one pair whose first hit is window entry depth when the second arrives, with decoys in between that must
+    # not pair with the second hit, and a radius sum at either edge of the tolerance
+    offset = -4480
+    wire = (position - offset) // 35
+    if wire % 2 != neighbour:
+        position += 35
     (layer_a, straw_a, radius_a), (layer_b, straw_b, radius_b) = pair_hits(slot, view, position)
     edge = (0, cfg.pair_tol, -cfg.pair_tol)[variant % 3]
     if 0 <= cfg.pair_sum + edge - radius_a <= 1023:
@@ -873,11 +877,13 @@ def edge_pair_words(rng, times, cfg, slot, view, position, variant):
     for radius in (cfg.pair_sum + cfg.pair_tol + 1 - radius_b, cfg.pair_sum - cfg.pair_tol - 1 - radius_b):
         if 0 <= radius <= 1023:
             decoys.append(model.hit_word(slot, view, layer_a, straw_a, times.time(rng, radius)))
-    between = rng.sample(decoys, min(variant % 5, len(decoys)))
+    between = rng.sample(decoys, min(depth, len(decoys)))
+    between += [noise_for(rng, slot) for _ in range(depth - len(between))]
+    rng.shuffle(between)
     return [first] + between + [second]
 
 
-def window_edge_entry(arm, condition, dx, dy, wide=(-500, 500, -300, 300)):
+def window_edge_entry(condition, dx, dy, wide=(-500, 500, -300, 300)):
     # one road-window bound on the arm's exact slope: inside for even conditions, one step outside for odd ones
     bounds = list(wide)
     bound = condition // 2
@@ -892,23 +898,15 @@ def case_views():
     rng = random.Random(808)
     cfg = bench_config()
     times = RadiusTimes(cfg)
-    plan = RoadPlan()
-    case = Case("views", cfg, plan)
+    case = Case("views", cfg, RoadPlan())
     phase = Phase()
     start_trailers(phase, 15)
     number = 0
-    used_roads = [set(), set()]
-
-    def remember(track):
-        for arm in range(2):
-            x, y = track.points[2 * arm]
-            used_roads[arm].add(model.road_address(model.Point(x, y, 0)))
 
     # every view order on every lane, each lane a different order in each slot
     orders = list(itertools.permutations(VIEWS))
     for index in range(len(orders)):
         track = make_track(rng)
-        remember(track)
         slot = Slot(number % 16)
         for lane in range(4):
             x, y = track.points[lane]
@@ -920,7 +918,6 @@ def case_views():
     for views in ((model.VIEW_Y, model.VIEW_X), (model.VIEW_Y, model.VIEW_X), (model.VIEW_V, model.VIEW_U),
                   (model.VIEW_V, model.VIEW_U)):
         track = make_track(rng)
-        remember(track)
         slot = Slot(number % 16)
         for lane in range(4):
             x, y = track.points[lane]
@@ -930,24 +927,24 @@ def case_views():
         phase.add_slot(rng, slot)
         number += 1
 
-    # pairs with their first hit deep in the window, decoys in between and radius sums at the tolerance edges
+    # every window entry as the partner, for both kinds of adjacent straw, with decoys in between that must not
+    # pair and radius sums at the tolerance edges
     pairing = number
-    for index in range(10):
+    shapes = [(depth, neighbour) for depth in range(model.WINDOW_DEPTH) for neighbour in (0, 1)]
+    for index in range(len(shapes)):
         track = make_track(rng)
-        remember(track)
         slot = Slot(number % 16)
         for lane in range(4):
             x, y = track.points[lane]
-            words = edge_pair_words(rng, times, cfg, slot.number, model.VIEW_X, x, index + lane)
-            words += pair_words(rng, times, slot.number, model.VIEW_Y, y)
-            slot.words[lane] = words
+            depth, neighbour = shapes[(index + 5 * lane) % len(shapes)]
+            words = edge_pair_words(rng, times, cfg, slot.number, model.VIEW_X, x, depth, neighbour, index + lane)
+            slot.words[lane] = words + pair_words(rng, times, slot.number, model.VIEW_Y, y)
         phase.add_slot(rng, slot)
         number += 1
 
     # a pair whose first hit has left every allowed window depth forms nothing
     forgotten = number
     track = make_track(rng)
-    remember(track)
     slot = Slot(number % 16)
     for lane in range(4):
         x, y = track.points[lane]
@@ -959,7 +956,6 @@ def case_views():
 
     # a map cell written once and not again for sixteen slots
     track = make_track(rng)
-    remember(track)
     (x1, y1), (x2, y2) = track.points[0], track.points[1]
     written = number
     for index in range(18):
@@ -980,50 +976,49 @@ def case_views():
         phase.add_slot(rng, slot)
         number += 1
 
-    # each bound of both road windows, met exactly and missed by one, on road cells no other slot reads
-    edges = number
-    for condition in range(8):
-        while True:
-            track = make_track(rng)
-            roads = [model.road_address(model.Point(*track.points[2 * arm], 0)) for arm in range(2)]
-            if all(roads[arm] not in used_roads[arm] for arm in range(2)):
-                break
-        remember(track)
-        for arm in range(2):
-            (xa, ya), (xb, yb) = track.points[2 * arm], track.points[2 * arm + 1]
-            bounds, _ = window_edge_entry(arm, (condition + 3 * arm) % 8, xb - xa, yb - ya)
-            plan.special[arm][roads[arm]] = road_cell_entry(roads[arm], bounds)
-        slot = track_slot(rng, times, number % 16, [track], noise=2)
-        phase.add_slot(rng, slot)
-        number += 1
-
     result = case.solve("p1", phase)
     ups = arm_counts(result, 0)
-    downs = arm_counts(result, 1)
     require(all(ups[i] >= 1 for i in range(24)), "views: a view order forms no arm")
-    require(all(ups[pairing + i] == 1 for i in range(10)), f"views: pairing edges {ups[pairing:pairing + 10]}")
+    require(all(ups[pairing + i] == 1 for i in range(len(shapes))), f"views: window entries {ups[pairing:]}")
     require(ups[forgotten] == 0, "views: a pair beyond the window")
     require(ups[written] == 1 and all(ups[written + i] == 0 for i in range(1, 18)), "views: phantom arm")
     require(ups[written + 18] == 1 and ups[written + 19] == 0, "views: overwrite")
     require(result.map_overwrites[0] >= 2, f"views: overwrites {result.map_overwrites}")
-    for condition in range(8):
-        for arm, counts in enumerate((ups, downs)):
-            inside = (condition + 3 * arm) % 2 == 0
-            require(counts[edges + condition] == (1 if inside else 0),
-                    f"views: window bound {condition} arm {arm}: {counts[edges + condition]} arms")
     case.finish_config()
     return case
+
+
+def bound_track(rng, slopes, used):
+    # exact points with the given slopes; the first chamber of each arm on a road cell no other slot reads
+    for _ in range(20000):
+        points = []
+        for arm in range(2):
+            dx, dy = slopes[arm]
+            first = (snap(rng.randint(-4000, 4000), 0), snap(rng.randint(-4000, 4000), 0))
+            second = (snap(first[0] + dx, 0), snap(first[1] + dy, 0))
+            points += [first, second]
+        if max(abs(value) for point in points for value in point) > 4400:
+            continue
+        roads = [model.road_address(model.Point(*points[2 * arm], 0)) for arm in range(2)]
+        if any(roads[arm] in used[arm] for arm in range(2)):
+            continue
+        return Track(points, [{model.VIEW_X: x, model.VIEW_Y: y} for x, y in points]), roads
+    raise CaseError("no free road cell")
 
 
 def case_overflow():
     rng = random.Random(909)
     cfg = bench_config()
     times = RadiusTimes(cfg)
-    case = Case("overflow", cfg, RoadPlan(window=(-500, 500, -120, 120)))
+    plan = RoadPlan(window=(-500, 500, -120, 120))
+    case = Case("overflow", cfg, plan)
     phase = Phase()
     start_trailers(phase, 15)
+    used = [set(), set()]
     for number in range(8):
         track = make_track(rng)
+        for arm in range(2):
+            used[arm].add(model.road_address(model.Point(*track.points[2 * arm], 0)))
         slot = track_slot(rng, times, number, [track], noise=4)
         if number in (2, 5):
             lane = 0 if number == 2 else 2
@@ -1032,11 +1027,33 @@ def case_overflow():
             xs = [base + 300 + 110 * (index % 3) for index in range(300 if number == 2 else 270)]
             slot.words[lane] = fan_words(rng, times, number, xs, [y])
         phase.add_slot(rng, slot)
+
+    # each bound of both road windows, met exactly and missed by one, at slopes that set and clear every bit
+    edges = 8
+    for index in range(32):
+        slopes = [(rng.randint(-400, 400), rng.randint(-250, 250)) for _ in range(2)]
+        track, roads = bound_track(rng, slopes, used)
+        for arm in range(2):
+            used[arm].add(roads[arm])
+            (xa, ya), (xb, yb) = track.points[2 * arm], track.points[2 * arm + 1]
+            bounds, _ = window_edge_entry((index + 3 * arm) % 8, xb - xa, yb - ya)
+            cell = model.map_cell(model.Point(xb, yb, 0))
+            plan.special[arm][roads[arm]] = model.road_entry(1, cell, *bounds)
+        slot = track_slot(rng, times, (edges + index) % 16, [track], noise=2)
+        phase.add_slot(rng, slot)
+
     result = case.solve("p1", phase)
     require(result.lost_points == [300 - 256, 270 - 256], f"overflow: lost points {result.lost_points}")
     fields = primitive_fields(result)
     require(fields[2]["lost"] == 1 and fields[5]["lost"] == 1, "overflow: lost flags")
     require(fields[3]["lost"] == 0, "overflow: flag leaks into the next slot")
+    ups = arm_counts(result, 0)
+    downs = arm_counts(result, 1)
+    for index in range(32):
+        for arm, counts in enumerate((ups, downs)):
+            inside = (index + 3 * arm) % 2 == 0
+            require(counts[edges + index] == (1 if inside else 0),
+                    f"overflow: window bound {index} arm {arm}: {counts[edges + index]} arms")
     case.finish_config()
     return case
 
