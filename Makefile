@@ -8,6 +8,7 @@ all: place
 
 # unit tests of the model and of the units
 unit:
+	mkdir -p $(BUILD)/unit_frontend $(BUILD)/unit_core $(BUILD)/unit_backend
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) -f tests/unit/frontend.mk
 	$(MAKE) -f tests/unit/core.mk

@@ -36,7 +36,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 styles = [(die_layer, 0xffffff, 0x000000, 1), (cell_layer, 0x5070c0, 0x5070c0, 0),
-          (macro_layer, 0xd0d0d0, 0x404040, 0), (strap_layer, 0xd09030, 0xd09030, 0)]
+          (macro_layer, 0xd0d0d0, 0x404040, 0), (strap_layer, 0xe8c070, 0xe8c070, 0)]
 for layer, fill, frame, pattern in styles:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{picture.get_info(layer).layer}/0"

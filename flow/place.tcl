@@ -46,8 +46,8 @@ if {$problems > 0} {
 
 buffer_ports -inputs -outputs
 
-# Timing-driven mode stays off, as this kit's scan flops need with this placer; paths are repaired
-# once the clock tree is built.
+# Timing-driven mode stays off: the kit's scan flow is known to work only without it. Paths are
+# repaired once the clock tree is built.
 global_placement -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
