@@ -28,7 +28,8 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 
 # each deliberate fault must fail the item named after it ('+' stands for a space)
 FLOORPLAN_FAULTS := flipped_memory=row+1 cell_in_halo=no+cell+inside+a+halo pin_on_wrong_edge=pin+sides \
-	readout_out_skewed=readout_out[i]+level routing_above_metal5=signal+routing+layers halo_missing=halo+
+	readout_out_skewed=readout_out[i]+level routing_above_metal5=signal+routing+layers halo_missing=halo+ \
+	memory_off_grid=macro+ loose_supply=every+supply+pin+connected
 
 check-floorplan-faults: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/floorplan_faults

@@ -95,12 +95,15 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 
 # placement
-$(BUILD)/place/inputs: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/libraries.tcl $(SDC) FORCE
+$(BUILD)/place/inputs: $(BUILD)/pdn/$(DESIGN).odb flow/constraints.tcl flow/place.tcl flow/libraries.tcl $(SDC) FORCE
 	$(call hash_inputs,$(PLACE_DENSITY) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
+# Placement starts only from constraints that name existing objects and leave no endpoint free.
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs
+	$(OPENROAD) -log $(BUILD)/place/constraints.log flow/constraints.tcl
+	@if grep "STA-[0-9]*\] .* not found" $(BUILD)/place/constraints.log; then \
+	  echo "constraints name objects that do not exist"; exit 1; fi
 	$(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl
-	@if grep -n "STA-[0-9]*\] .* not found" $(BUILD)/place/place.log; then echo "constraints name objects that do not exist"; exit 1; fi
 
 place: $(BUILD)/place/$(DESIGN).odb
 

@@ -194,8 +194,8 @@ gap_high = found["queue_east"].getBBox().xMin() - halo
 fence_low = row_2_bottom + map_height
 fence_high = row_1_bottom
 
-# The placer diverges when a fence is fuller than its target density of 0.6, so the fences take
-# the channel's full height in the gap and are filled to half.
+# The fences take the channel's full height in the gap and are filled to half, below the placer's
+# target density of 0.6.
 fence_density = 0.5
 fence_width = to_dbu(readout_bits * scan_area / fence_density / to_um(fence_high - fence_low))
 fence_width = (fence_width // site_width + 1) * site_width

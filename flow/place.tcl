@@ -8,42 +8,6 @@ source $::env(LAYER_RC)
 # clock gates only where the RTL puts them
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Every endpoint must be constrained before placement starts. Scan inputs stay unconnected until the
-# chains are stitched after placement, and a tie cell gives nothing to time, so neither counts.
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > build/place/check_setup.rpt
-set problems 0
-set report [open build/place/check_setup.rpt]
-foreach line [split [read $report] \n] {
-  set name [string trim $line]
-  if {$name eq ""} {
-    continue
-  }
-  if {[string match Warning:* $name]} {
-    puts $line
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    puts "  $name"
-    incr problems
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net in {"" NULL}} {
-    continue
-  }
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] in {sg13g2_tiehi sg13g2_tielo}} {
-    continue
-  }
-  puts "  $name"
-  incr problems
-}
-close $report
-if {$problems > 0} {
-  error "$problems endpoints or clocks are left without constraints, see build/place/check_setup.rpt"
-}
-
 buffer_ports -inputs -outputs
 
 # Timing-driven mode stays off: the kit's scan flow is known to work only without it. Paths are

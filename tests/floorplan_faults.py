@@ -40,6 +40,15 @@ elif fault == "routing_above_metal5":
     block.setMaxRoutingLayer(block.getMaxRoutingLayer() + 1)
 elif fault == "halo_missing":
     odb.dbBox_destroy(memories[-1].getHalo())
+elif fault == "memory_off_grid":
+    inst = memories[2]
+    box = inst.getBBox()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(box.xMin() + 1, box.yMin())
+    inst.setPlacementStatus("FIRM")
+elif fault == "loose_supply":
+    cell = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock())
+    next(pin for pin in cell.getITerms() if pin.getSigType() == "POWER").disconnect()
 else:
     sys.exit(f"unknown fault {fault}")
 
