@@ -914,18 +914,19 @@ def case_views():
         phase.add_slot(rng, slot)
         number += 1
 
-    # a view kept at the end of one slot must not pair with its partner first in the next slot
-    for views in ((model.VIEW_Y, model.VIEW_X), (model.VIEW_Y, model.VIEW_X), (model.VIEW_V, model.VIEW_U),
-                  (model.VIEW_V, model.VIEW_U)):
+    # a view kept at the end of one slot must not pair with its partner first in the next slot; the track is
+    # repeated, so such a point would equal the true one and show as a second arm or a map overwrite
+    for views in ((model.VIEW_Y, model.VIEW_X), (model.VIEW_V, model.VIEW_U)):
         track = make_track(rng)
-        slot = Slot(number % 16)
-        for lane in range(4):
-            x, y = track.points[lane]
-            words = flatten(point_units(rng, times, slot.number, x, y, views))
-            slot.words[lane] = words
-            slot.gaps[lane] = {len(words): 4}
-        phase.add_slot(rng, slot)
-        number += 1
+        for _ in range(2):
+            slot = Slot(number % 16)
+            for lane in range(4):
+                x, y = track.points[lane]
+                words = flatten(point_units(rng, times, slot.number, x, y, views))
+                slot.words[lane] = words
+                slot.gaps[lane] = {len(words): 4}
+            phase.add_slot(rng, slot)
+            number += 1
 
     # every window entry as the partner, for both kinds of adjacent straw, with decoys in between that must not
     # pair and radius sums at the tolerance edges
@@ -988,16 +989,18 @@ def case_views():
     return case
 
 
-def bound_track(rng, slopes, used):
-    # exact points with the given slopes; the first chamber of each arm on a road cell no other slot reads
+def bound_track(rng, slopes, rise, used):
+    # exact points with the given x slopes and one y slope for both arms, so that a candidate forms exactly when
+    # both arms do; the first chamber of each arm on a road cell that no other slot reads
     for _ in range(20000):
         points = []
         for arm in range(2):
-            dx, dy = slopes[arm]
-            first = (snap(rng.randint(-4000, 4000), 0), snap(rng.randint(-4000, 4000), 0))
-            second = (snap(first[0] + dx, 0), snap(first[1] + dy, 0))
+            first = (snap(rng.randint(-4400, 4400), 0), snap(rng.randint(-4400, 4400), 0))
+            second = (snap(first[0] + slopes[arm], 0), snap(first[1] + rise, 0))
             points += [first, second]
         if max(abs(value) for point in points for value in point) > 4400:
+            continue
+        if abs((points[3][1] - points[2][1]) - (points[1][1] - points[0][1])) > 6:
             continue
         roads = [model.road_address(model.Point(*points[2 * arm], 0)) for arm in range(2)]
         if any(roads[arm] in used[arm] for arm in range(2)):
@@ -1028,15 +1031,23 @@ def case_overflow():
             slot.words[lane] = fan_words(rng, times, number, xs, [y])
         phase.add_slot(rng, slot)
 
-    # each bound of both road windows, met exactly and missed by one, at slopes that set and clear every bit
+    # each bound of both road windows, met exactly and missed by one, at slopes that set and clear every bit;
+    # a bound missed on one arm meets the other arm's bound, so the candidate shows which arm formed
     edges = 8
-    for index in range(32):
-        slopes = [(rng.randint(-400, 400), rng.randint(-250, 250)) for _ in range(2)]
-        track, roads = bound_track(rng, slopes, used)
+    conditions = []
+    for index in range(64):
+        tested = index % 2
+        bound = index // 2 % 4
+        missed = index // 8 % 2 == 0
+        pair = [2 * ((bound + 1) % 4), 2 * ((bound + 1) % 4)]
+        pair[tested] = 2 * bound + (1 if missed else 0)
+        conditions.append(pair)
+        track, roads = bound_track(rng, (rng.randint(-400, 400), rng.randint(-400, 400)), rng.randint(-250, 250),
+                                   used)
         for arm in range(2):
             used[arm].add(roads[arm])
             (xa, ya), (xb, yb) = track.points[2 * arm], track.points[2 * arm + 1]
-            bounds, _ = window_edge_entry((index + 3 * arm) % 8, xb - xa, yb - ya)
+            bounds, _ = window_edge_entry(pair[arm], xb - xa, yb - ya)
             cell = model.map_cell(model.Point(xb, yb, 0))
             plan.special[arm][roads[arm]] = model.road_entry(1, cell, *bounds)
         slot = track_slot(rng, times, (edges + index) % 16, [track], noise=2)
@@ -1049,11 +1060,12 @@ def case_overflow():
     require(fields[3]["lost"] == 0, "overflow: flag leaks into the next slot")
     ups = arm_counts(result, 0)
     downs = arm_counts(result, 1)
-    for index in range(32):
-        for arm, counts in enumerate((ups, downs)):
-            inside = (index + 3 * arm) % 2 == 0
-            require(counts[edges + index] == (1 if inside else 0),
-                    f"overflow: window bound {index} arm {arm}: {counts[edges + index]} arms")
+    candidates = slot_counts(result)
+    for index, pair in enumerate(conditions):
+        inside = [pair[arm] % 2 == 0 for arm in range(2)]
+        arms = (ups[edges + index], downs[edges + index])
+        require(arms == tuple(int(value) for value in inside), f"overflow: window bounds {pair}: arms {arms}")
+        require(candidates[edges + index] == int(all(inside)), f"overflow: window bounds {pair}: candidates")
     case.finish_config()
     return case
 
