@@ -54,6 +54,8 @@ module config_regs
   logic [31:0] write_hold;
   logic [15:0] read_hold;
   logic [1:0]  road_delay;
+  logic [1:0]  settle_delay;
+  logic [31:0] read_value_held;
 
   logic        access_start;
   logic        road_access;
@@ -97,6 +99,7 @@ module config_regs
       complete_data <= '0;
       road_request  <= '0;
       road_delay    <= '0;
+      settle_delay  <= '0;
       write_hold    <= '0;
       read_hold     <= '0;
     end else begin
@@ -111,16 +114,21 @@ module config_regs
             road_request[road_table] <= 1'b1;
             state                    <= ROAD_WAIT;
           end else begin
-            state <= SETTLE;
+            settle_delay <= 2'd2;
+            state        <= SETTLE;
           end
           if (road_access && access_write && !road_high) begin
             write_hold <= access_data;
           end
         end
         SETTLE: begin
-          complete_data <= access_write ? 32'd0 : read_value;
-          complete      <= 1'b1;
-          state         <= FINISHED;
+          if (settle_delay == 2'd0) begin
+            complete_data <= access_write ? 32'd0 : read_value_held;
+            complete      <= 1'b1;
+            state         <= FINISHED;
+          end else begin
+            settle_delay <= settle_delay - 2'd1;
+          end
         end
         ROAD_WAIT: begin
           if (road_granted) begin
@@ -271,7 +279,12 @@ module config_regs
   assign cuts.beam_tx    = beam[15:0];
   assign cuts.beam_ty    = beam[31:16];
 
-  // read data
+  // read data, registered once more so that the drift table and the counters can lie across the die;
+  // the drift table's read port adds two flops, and SETTLE waits for all three
+  always_ff @(posedge clk) begin
+    read_value_held <= read_value;
+  end
+
   always_comb begin
     read_value = '0;
     if (drift_access) begin

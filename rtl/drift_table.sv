@@ -46,6 +46,12 @@ module drift_table
     assign lane_entry[l] = segment_entry[lane_segment[l]];
   end
 
-  assign register_read_entry = segment_entry[register_read_index];
+  // register read, one flop at each end of the crossing from the register side
+  logic [4:0] register_index;
+
+  always_ff @(posedge clk) begin
+    register_index      <= register_read_index;
+    register_read_entry <= segment_entry[register_index];
+  end
 
 endmodule

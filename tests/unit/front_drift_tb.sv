@@ -157,9 +157,11 @@ module front_drift_tb;
     #1;
     rst_n = 1'b1;
 
-    // reset value and write, then read back through the register port
+    // reset value and write, then read back through the register port, whose index and data are
+    // registered
     for (int e = 0; e < 32; e++) begin
       register_read_index = 5'(e);
+      repeat (2) @(posedge clk);
       #1;
       if (register_read_entry !== 20'd0) begin
         fail($sformatf("entry %0d reads %05h after reset", e, register_read_entry));
@@ -179,6 +181,7 @@ module front_drift_tb;
     repeat (2) @(posedge clk);
     for (int e = 0; e < 32; e++) begin
       register_read_index = 5'(e);
+      repeat (2) @(posedge clk);
       #1;
       if (register_read_entry !== settings[32 + e][19:0]) begin
         fail($sformatf("entry %0d reads %05h, written %05h", e, register_read_entry, settings[32 + e][19:0]));
