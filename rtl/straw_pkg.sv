@@ -1,6 +1,6 @@
 package straw_pkg;
 
-  parameter int WINDOW_DEPTH = 8;
+  parameter int WINDOW_DEPTH = 6;
   parameter int LANES = 4;
   parameter int SLOTS = 16;
 
