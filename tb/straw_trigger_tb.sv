@@ -380,11 +380,25 @@ module straw_trigger_tb;
     #(CFG_PERIOD_NS / 4.0);
   endtask
 
+  // outside a request the block must ignore reg_write, reg_addr and reg_wdata, so they carry noise then
+  bit     reg_busy = 1'b0;
+  longint reg_accesses = 0;
+
+  always @(negedge cfg_clk) begin
+    if (!reg_busy) begin
+      reg_write = $urandom_range(1);
+      reg_addr = $urandom;
+      reg_wdata = $urandom;
+    end
+  end
+
   // register port master
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int slack = 0);
     int waited;
     cfg_step();
+    reg_busy = 1'b1;
+    reg_accesses++;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
@@ -407,6 +421,7 @@ module straw_trigger_tb;
     if (write && rdata !== '0)
       fail($sformatf("reg_rdata %08h on the acknowledge of a write to %04h", rdata, address));
     reg_req = 1'b0;
+    reg_busy = 1'b0;
     waited = 0;
     do begin
       cfg_step();
@@ -681,6 +696,8 @@ module straw_trigger_tb;
     datapath_reset(1'b0);
   endtask
 
+  int reset_parity = 0;
+
   task automatic test_reset_config();
     logic [31:0] id;
     start_running();
@@ -691,6 +708,7 @@ module straw_trigger_tb;
       fail("the lanes ran out of words before the reset");
     @(posedge clk);
     #(period_ns * 0.43);
+    reset_parity = reg_accesses % 2;
     cfg_rst_n = 1'b0;
     expect_quiet("cfg_rst_n fell");
     load_lanes("p2");
@@ -718,6 +736,23 @@ module straw_trigger_tb;
     set_run(1'b1);
     finish_phase("p2");
     run_script("p2_counters");
+
+    // an idle configuration reset after the other parity of requests: nothing may be acknowledged unasked
+    if (reg_accesses % 2 == reset_parity)
+      reg_check(ADDR_ID, ID_VALUE, '1);
+    config_reset_idle();
+    run_script("cleared");
+  endtask
+
+  task automatic config_reset_idle();
+    cfg_step();
+    #(CFG_PERIOD_NS * 0.3);
+    cfg_rst_n = 1'b0;
+    expect_quiet("cfg_rst_n fell");
+    repeat (6) @(posedge cfg_clk);
+    #(CFG_PERIOD_NS * 0.45);
+    cfg_rst_n = 1'b1;
+    repeat (40) cfg_step();
   endtask
 
   task automatic test_run_enable();

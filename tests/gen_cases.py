@@ -41,14 +41,9 @@ def linear_drift():
     return [(32 * segment, 32) for segment in range(32)]
 
 
-def curved_drift(rng):
-    table = []
-    offset = 0
-    for segment in range(32):
-        slope = rng.randint(20, 44)
-        table.append((min(offset, 1023), slope))
-        offset += slope
-    return table
+def folded_drift(rng):
+    # every segment gives radii that can pair (650 and up), some saturate at 1023, so pairs use all segments
+    return [(rng.randint(620, 1000), rng.randint(0, 250)) for _ in range(32)]
 
 
 def bench_config(drift=None):
@@ -775,50 +770,61 @@ def case_malformed():
     case = Case("malformed", cfg, RoadPlan())
     phase = Phase()
     start_trailers(phase, 15)
+
+    # slot index: {lane: anomaly}; each anomaly below costs its lane one error, the ignored trailer bits none
+    plan = {
+        1: {0: "reserved"}, 2: {1: "stale"}, 3: {2: "lost"}, 5: {3: "silent"}, 6: {3: "silent_end"},
+        8: {0: "trailer_bits"}, 9: {1: "early_trailer", 0: "silent"}, 10: {1: "early_trailer_end", 0: "silent_end"},
+        11: {3: "ahead"}, 12: {2: "jump", 0: "ahead"}, 13: {1: "reserved"}, 14: {0: "stale"}, 15: {0: "lost"},
+        16: {3: "early_trailer", 1: "ahead"}, 17: {3: "early_trailer_end"}, 18: {3: "stale"}, 20: {2: "reserved",
+        0: "early_trailer"}, 21: {3: "reserved", 0: "early_trailer_end"}, 22: {2: "stale", 1: "lost"},
+        23: {2: "lost"},
+    }
     skipped = set()
-    for index in range(24):
+    for index in range(25):
         number = index % 16
         slot = track_slot(rng, times, number, [make_track(rng)], noise=4)
         for lane in range(4):
+            anomaly = plan.get(index, {}).get(lane)
             words = slot.lane_words(rng, lane)
             trailer = [model.trailer_word(number)]
             # reserved bits on a hit of a pair: dropped and counted
-            if index == 1 and lane == 0:
+            if anomaly == "reserved":
                 words[0] |= 0x3 << 12
-            # a stale hit and a stale trailer of the previous slot
-            if index == 2 and lane == 1:
-                words[3:3] = [noise_for(rng, 1)]
-                words[6:6] = [model.trailer_word(1)]
+            # a stale hit and a stale trailer of the previous slot, two errors
+            if anomaly == "stale":
+                words[3:3] = [noise_for(rng, (number - 1) % 16)]
+                words[6:6] = [model.trailer_word((number - 1) % 16)]
             # a lost trailer, implied by the next slot's first word
-            if index == 3 and lane == 2:
+            if anomaly == "lost":
                 trailer = []
-            # a lane silent for a slot and both trailers lost: one later word implies two trailers, one error
-            if index in (5, 6) and lane == 3:
+            # a silent slot and both trailers lost: one later word implies two trailers, one error
+            if anomaly in ("silent", "silent_end"):
                 trailer = []
-            if index == 6 and lane == 3:
+            if anomaly == "silent_end":
                 words = []
             # the ignored bits of a trailer
-            if index == 8 and lane == 0:
+            if anomaly == "trailer_bits":
                 trailer = [model.trailer_word(number) | 0x07FF_FFFF]
             # a trailer of the next slot closes the open slot as well
-            if index == 9 and lane == 1:
+            if anomaly == "early_trailer":
                 trailer = []
-            if index == 10 and lane == 1:
+            if anomaly == "early_trailer_end":
                 words = []
             # a hit eight slots ahead is stale
-            if index == 11 and lane == 3:
+            if anomaly == "ahead":
                 words.append(noise_for(rng, (number + 8) % 16))
             # a hit seven slots ahead ends the open slot and the six after it
-            if index == 12 and lane == 2:
+            if anomaly == "jump":
                 trailer.append(noise_for(rng, (number + 8) % 16))
-                skipped = set(range(13, 20))
+                skipped = set(range(index + 1, index + 8))
             if lane == 2 and index in skipped:
                 continue
             for word in words + trailer:
                 phase.add(lane, word)
     result = case.solve("p1", phase)
-    require(result.lane_errors == [1, 3, 2, 2], f"malformed: lane errors {result.lane_errors}")
-    require(len(result.primitives) == 24, f"malformed: {len(result.primitives)} primitives")
+    require(result.lane_errors == [7, 6, 6, 6], f"malformed: lane errors {result.lane_errors}")
+    require(len(result.primitives) == 25, f"malformed: {len(result.primitives)} primitives")
 
     # lanes a few words apart at the release: first trailers 4, 5, 5 and 4, so all restart on slot 6
     after = Phase()
@@ -1072,8 +1078,16 @@ def case_overflow():
 
 def case_random(seed):
     rng = random.Random(1000 + seed)
-    cfg = bench_config(curved_drift(rng))
+    cfg = bench_config(folded_drift(rng))
     cfg.pair_tol = rng.randint(60, 140)
+    cfg.k_p = rng.randint(11_000_000, 16_000_000)
+    cfg.c0 = rng.randint(23000, 29000)
+    cfg.c1 = rng.randint(650, 1000)
+    cfg.c2 = rng.randint(200, 350)
+    cfg.c3 = rng.randint(4000, 6500)
+    cfg.r1 = rng.randint(-1000, 500)
+    cfg.r2 = cfg.r1 + rng.randint(500, 1500)
+    cfg.r3 = cfg.r2 + rng.randint(500, 2000)
     cfg.cut_ty = rng.randint(120, 400)
     cfg.scale_up = rng.randint(10, 16)
     cfg.scale_down = rng.randint(10, 16)
@@ -1122,14 +1136,12 @@ def case_registers():
     case = Case("registers", cfg, RoadPlan())
     phase = Phase()
     start_trailers(phase, 3)
-    for index in range(40):
+    # long searches, so that the road-table accesses below meet the search in every stage
+    for index in range(90):
         number = (4 + index) % 16
-        slot = track_slot(rng, times, number, mixed_tracks(rng, 2), noise=6)
-        for _ in range(10):
-            extra = make_track(rng)
-            slot.units[0].extend(point_units(rng, times, number, *extra.points[0], views=(model.VIEW_X,)))
+        slot = fan_slot(rng, times, number, rng.randint(4, 12), up_points=rng.randint(2, 8))
         for lane in range(4):
-            slot.gaps[lane] = {i: rng.randint(1, 4) for i in range(60) if rng.random() < 0.5}
+            slot.gaps[lane] = {i: rng.randint(1, 3) for i in range(30) if rng.random() < 0.4}
         phase.add_slot(rng, slot)
     case.solve("p1", phase)
     case.finish_config()
@@ -1217,7 +1229,7 @@ def case_registers():
     script = ScriptWriter(model.RegisterFile(cfg))
     free = [[a for a in range(256) if a not in case.used[arm]] for arm in range(2)]
     used = [sorted(case.used[arm]) for arm in range(2)]
-    for step in range(12):
+    for step in range(16):
         arm = step % 2
         address = used[arm][step * 7 % len(used[arm])]
         script.read(model.ADDR_ROAD[arm] + 2 * address)
