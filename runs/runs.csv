@@ -1,0 +1,2 @@
+run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,utilization_pct
+place_01,place_01.rst,place,-7.473,-2350.6,-0.282,,,1724227,64556,52.1
