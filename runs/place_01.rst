@@ -88,8 +88,28 @@ Diagnosis and next steps
 No timing repair has run yet, and the placer was not timing-driven, so these slacks show the work
 left rather than a forecast. The register read of the drift table crosses the die within one cycle.
 The register port waits for an acknowledge, so a register on the read-back word would cost nothing
-at the port and take the crossing out of the cycle. The primitive registers (``trig_data``) miss
-at their inputs, on the close path out of the decision table. The output ports themselves meet
-their budget with 2.2 ns to spare.
+at the port and take the crossing out of the cycle, should it stay critical once the clock tree
+and wires are real. The primitive registers (``trig_data``) miss at their inputs, on the close
+path out of the decision table. The output ports themselves meet their budget with 2.2 ns to
+spare.
 
-Not run: clock tree, timing repair, global routing. The floorplan check passed (59 of 59 items).
+Timing repair trial
+-------------------
+
+To see how much of this the flow's later repair can take, ``repair_timing -setup`` was run once
+on the placed database in a separate session, followed by ``detailed_placement``. It took about
+12 minutes on 8 threads:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -7.473 |     -307.0 |    -2350.6 |   2117 |
+    final |      35 |     480 |      162 |      0 |   116 |    +0.2% |    0.001 |        0.0 |        0.0 |      0 |
+   worst slack max -0.05
+   tns max -0.59
+
+Most of the miss therefore comes from the ``sg13g2_buf_1`` trees that ``repair_design`` builds,
+which 480 resized cells and 162 buffers repair for 0.2% of area. The drift read path closed as well.
+The trial's database was not kept, and the flow's placement stage still ends after detailed
+placement without timing repair.
+
+Not run: clock tree, global routing. The floorplan check passed (59 of 59 items).
