@@ -21,7 +21,6 @@ module straw_trigger_tb;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
-  localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [31:0] ID_VALUE = 32'h5354_0001;
 
   // ports
@@ -237,7 +236,6 @@ module straw_trigger_tb;
   int          lane_gap [LANES] = '{default: 0};
   int          lane_generation [LANES] = '{default: 0};
   int          lane_started [LANES] = '{default: 0};
-  longint      lane_accepted [LANES] = '{default: 0};
   longint      lane_phase_accepted [LANES] = '{default: 0};
   longint      last_progress = 0;
 
@@ -265,7 +263,6 @@ module straw_trigger_tb;
     next_data = hit_data;
     for (int n = 0; n < LANES; n++) begin
       if (hit_valid[n] && hit_ready[n]) begin
-        lane_accepted[n]++;
         lane_phase_accepted[n]++;
         last_progress = cycle;
         if (lane_started[n] == lane_generation[n]) begin
