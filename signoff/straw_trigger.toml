@@ -19,3 +19,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 synth = "build/synth/straw_trigger.v"
 odb = "build/final/straw_trigger.odb"
 gds = "build/final/straw_trigger.gds"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
