@@ -1,8 +1,8 @@
 First placement of the full RTL
 ===============================
 
-The flow ran from a clean clone with ``make place picture check-floorplan``, from synthesis through
-detailed placement, in 7 minutes 39 seconds on 8 threads. The clock tree, timing repair and routing
+The flow ran from a clean clone at commit 0c18d02 with ``make place picture check-floorplan``,
+from synthesis through detailed placement, in 7 minutes 39 seconds on 8 threads. The clock tree, timing repair and routing
 were not run, so the slacks below use ideal clocks and placement parasitics at the slow corner
 (setup) and the fast corner (hold).
 

@@ -1,3 +1,4 @@
 run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,utilization_pct
 place_01,place_01.rst,place,-7.473,-2350.6,-0.282,,,1724227,64556,52.1
 place_01_repair,place_01.rst,place trial with repair_timing,-0.05,-0.59,,,,1727480,,
+place_02,place_02.rst,place,-2.483,-591.3,-0.282,,,1707400,63961,52.1
