@@ -9,6 +9,22 @@ sdc = ["flow/straw_trigger.sdc"]
 name = "shift"
 sdc = ["flow/straw_trigger_shift.sdc"]
 
+# clocks, resets and test inputs take the same drive and load as the data ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the shift mode has no budgets of its own, so the tester is held to the hit-stream budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
