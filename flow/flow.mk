@@ -41,7 +41,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pins scan pdn place picture
+.PHONY: FORCE synth floorplan pins scan pdn place picture resize
 FORCE:
 
 # synthesis
@@ -114,3 +114,12 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd width=1300
 
 picture: $(BUILD)/place/$(DESIGN).png
+
+# setup repair at placement
+$(BUILD)/resize/inputs: $(BUILD)/place/$(DESIGN).odb flow/resize.tcl flow/libraries.tcl $(SDC) FORCE
+	$(call hash_inputs,$(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
+
+$(BUILD)/resize/$(DESIGN).odb: $(BUILD)/resize/inputs
+	$(OPENROAD) -log $(BUILD)/resize/resize.log flow/resize.tcl
+
+resize: $(BUILD)/resize/$(DESIGN).odb
