@@ -2,7 +2,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci unit signoff-ci signoff-early check-floorplan check-floorplan-faults clean
+.PHONY: all ci unit signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture
 
 all: place
 
@@ -53,3 +53,8 @@ ci: unit signoff-ci place check-floorplan check-floorplan-faults signoff-early
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
 		$(BUILD)/floorplan_faults $(BUILD)/signoff_ci $(BUILD)/signoff_early
+
+# the README's layout picture, from the latest placed database
+doc-picture: $(BUILD)/place/$(DESIGN).png
+	klayout -zz -r flow/picture.py -rd design=$(BUILD)/place/$(DESIGN).def -rd png=doc/layout.png \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd width=520
