@@ -47,6 +47,7 @@ module kick_unit
   logic signed [26:0] partial_mass;
   logic signed [26:0] partial_mass_delay;
   logic signed [27:0] mass_wide;
+  logic signed [15:0] mass_saturated;
   logic signed [15:0] mass;
   logic signed [16:0] key_forward;
   logic signed [16:0] key_backward;
@@ -174,22 +175,24 @@ module kick_unit
     partial_mass_delay <= partial_mass;
   end
 
-  // stage 15: missing mass squared before saturation
-  always_ff @(posedge clk) begin
-    mass_wide <= 28'(partial_mass_delay) - 28'(c3_product[31:8]);
-  end
+  // stage 15: missing mass squared, saturated
+  assign mass_wide = 28'(partial_mass_delay) - 28'(c3_product[31:8]);
 
-  // stage 16: saturation, region and key
   always_comb begin
     if (mass_wide < -28'sd32768) begin
-      mass = -16'sd32768;
+      mass_saturated = -16'sd32768;
     end else if (mass_wide > 28'sd32767) begin
-      mass = 16'sd32767;
+      mass_saturated = 16'sd32767;
     end else begin
-      mass = mass_wide[15:0];
+      mass_saturated = mass_wide[15:0];
     end
   end
 
+  always_ff @(posedge clk) begin
+    mass <= mass_saturated;
+  end
+
+  // stage 16: region and key
   assign key_forward = 17'(mass) - 17'(cuts.m2_center);
   assign key_backward = 17'(cuts.m2_center) - 17'(mass);
   assign key_magnitude = key_forward[16] ? key_backward[15:0] : key_forward[15:0];
