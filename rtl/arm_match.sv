@@ -47,7 +47,7 @@ module arm_match
   endfunction
 
   // all six comparisons of a group side by side, then a one-hot select
-  function automatic score_t best_of_four(score_t group [4]);
+  function automatic score_t best_of_four(score_t [3:0] group);
     logic [3:0] wins;
     score_t     best;
     wins = '1;
@@ -138,9 +138,12 @@ module arm_match
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      up_count <= '{default: '0};
-      up_complete <= '{default: 1'b0};
-      up_lost <= '{default: 1'b0};
+      up_count[0] <= '0;
+      up_count[1] <= '0;
+      up_complete[0] <= 1'b0;
+      up_complete[1] <= 1'b0;
+      up_lost[0] <= 1'b0;
+      up_lost[1] <= 1'b0;
       lost_arms <= '0;
     end else begin
       if (up_arm_valid && !up_full) begin
@@ -185,12 +188,14 @@ module arm_match
   assign tail_pointer = write_pointer - 4'd1;
 
   // an arm that shares its cycle with the done of its slot carries the close itself
-  assign pushed = '{slot: push_arm ? down_arm.slot : down_done_slot,
-                    tx: down_arm.tx,
-                    ty: down_arm.ty,
-                    is_arm: push_arm,
-                    close: down_done_valid,
-                    lost: down_done_lost};
+  always_comb begin
+    pushed.slot = push_arm ? down_arm.slot : down_done_slot;
+    pushed.tx = down_arm.tx;
+    pushed.ty = down_arm.ty;
+    pushed.is_arm = push_arm;
+    pushed.close = down_done_valid;
+    pushed.lost = down_done_lost;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,9 +225,9 @@ module arm_match
     if (push) begin
       down_queue[write_pointer] <= pushed;
     end
+    // close and lost are the two lowest bits of an entry
     if (mark_tail) begin
-      down_queue[tail_pointer].close <= 1'b1;
-      down_queue[tail_pointer].lost <= down_done_lost;
+      down_queue[tail_pointer][1:0] <= {1'b1, down_done_lost};
     end
   end
 
@@ -271,9 +276,9 @@ module arm_match
     stage1_close <= head.close;
     stage1_lost <= head.lost || up_lost[head_half];
     for (int i = 0; i < UP_DEPTH; i++) begin
-      stage1_score[i].present <= 4'(i) < up_count[head_half];
-      stage1_score[i].score <= score_forward[i][16] ? score_backward[i][15:0] : score_forward[i][15:0];
-      stage1_score[i].index <= 3'(i);
+      stage1_score[i] <= {4'(i) < up_count[head_half],
+                          score_forward[i][16] ? score_backward[i][15:0] : score_forward[i][15:0],
+                          3'(i)};
     end
   end
 
@@ -292,8 +297,8 @@ module arm_match
     stage2_tx <= stage1_tx;
     stage2_close <= stage1_close;
     stage2_lost <= stage1_lost;
-    stage2_score[0] <= best_of_four(stage1_score[0:3]);
-    stage2_score[1] <= best_of_four(stage1_score[4:7]);
+    stage2_score[0] <= best_of_four({stage1_score[3], stage1_score[2], stage1_score[1], stage1_score[0]});
+    stage2_score[1] <= best_of_four({stage1_score[7], stage1_score[6], stage1_score[5], stage1_score[4]});
   end
 
   // stage 3: best arm and the cut; the half is read here, before its close is signalled
@@ -318,7 +323,9 @@ module arm_match
     close_lost <= stage2_lost;
   end
 
-  assign cand_close = '{valid: close_valid, slot: close_slot, lost: close_lost};
+  assign cand_close.valid = close_valid;
+  assign cand_close.slot = close_slot;
+  assign cand_close.lost = close_lost;
   assign closed_valid = close_valid;
   assign closed_slot = close_slot;
 
