@@ -1,0 +1,2 @@
+read_db $::env(STITCHED)
+write_verilog $::env(NETLIST)
