@@ -40,3 +40,9 @@ gds = "build/final/straw_trigger.gds"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed block, and functional operation holds the scan enable and test mode low"
