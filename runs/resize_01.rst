@@ -42,3 +42,19 @@ The first two are the kick unit's last stage, which saturates the mass, subtract
 clamps the key in one cycle. The hold miss at the fast corner is before the tree and before hold repair.
 
 Not run here: the clock tree, hold repair, routing and extraction.
+
+Second run
+----------
+
+At commit dd4f969 the kick unit saturates the mass one stage earlier, and ``make resize`` ran again
+(run ``resize_02``). Synthesis gave 63,643 cells and 10,017 flops. Placement missed by 3.337 ns before
+repair, and repair closed every path with a 0.034 ns margin:
+
+.. code-block:: text
+
+   final |       3 |     316 |      115 |      0 |    83 |    +0.1% |    0.104 |        0.0 |        0.0 |      0 | ...
+   0.034 cuts[205]                         u_search_down.scaled_dy[14]
+   0.069 u_decision_table.update_select[1] trig_data[22]
+
+The kick unit left the worst paths. The closest now are the downstream search's slope product and the
+decision table's close read into the primitive register.
