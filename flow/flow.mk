@@ -123,3 +123,5 @@ $(BUILD)/resize/$(DESIGN).odb: $(BUILD)/resize/inputs
 	$(OPENROAD) -log $(BUILD)/resize/resize.log flow/resize.tcl
 
 resize: $(BUILD)/resize/$(DESIGN).odb
+
+include flow/scan.mk

@@ -6,8 +6,8 @@ OPENROAD_PYTHON ?= openroad -python -exit -no_splash -threads $(THREADS)
 
 .PHONY: stitch
 
-# scan chains, stitched by location on the placed block
-$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/scan_stitch.py
+# scan chains, stitched by location on the placed and repaired block
+$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/resize/$(DESIGN).odb flow/scan_stitch.py
 	@mkdir -p $(@D)
 	$(OPENROAD_PYTHON) flow/scan_stitch.py --input $< --output $@ \
 		--report $(@D)/chains.txt --order $(@D)/chain_order.txt > $(@D)/stitch.log
