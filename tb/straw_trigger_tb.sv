@@ -417,6 +417,14 @@ module straw_trigger_tb;
            "acknowledge time");
     if (write && rdata !== '0)
       fail($sformatf("reg_rdata %08h on the acknowledge of a write to %04h", rdata, address));
+    // the master may hold the request after the acknowledge; reg_ack must stay high until it falls
+    if ($urandom_range(3) == 0) begin
+      repeat (1 + $urandom_range(1)) begin
+        cfg_step();
+        if (!reg_ack)
+          fail($sformatf("reg_ack fell while the request to %04h was held", address));
+      end
+    end
     reg_req = 1'b0;
     reg_busy = 1'b0;
     waited = 0;
@@ -683,6 +691,28 @@ module straw_trigger_tb;
     wait_reset_point();
     run_script("before");
     datapath_reset(1'b1);
+    test_mode_reset();
+  endtask
+
+  // with test_mode high the reset synchronisers are bypassed, so rst_n clears the port handshake at once,
+  // between clock edges; the edge monitors are off for this step
+  task automatic test_mode_reset();
+    monitors_on = 1'b0;
+    clk_step();
+    test_mode = 1'b1;
+    clk_step();
+    if (hit_ready != 4'b1111)
+      fail($sformatf("hit_ready %b in test mode with both resets released", hit_ready));
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (hit_ready != 4'b0000 || trig_valid)
+      fail($sformatf("hit_ready %b trig_valid %b a fraction of a cycle after rst_n fell in test mode", hit_ready,
+                     trig_valid));
+    clk_step();
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    repeat (READY_EDGES) clk_step();
   endtask
 
   task automatic test_malformed();

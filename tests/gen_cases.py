@@ -275,16 +275,19 @@ class Case:
         self.cut_short = set()
         self.model_words = {}
         self.skipped = {}
+        self.phase_cfg = {}
 
-    def solve(self, name, phase, continues=None):
-        # a phase that continues another one runs on without a data-path reset in between
+    def solve(self, name, phase, continues=None, cfg=None):
+        # a phase that continues another one runs on without a data-path reset in between; a phase may run on
+        # cut registers of its own, written while CONTROL.run is 0
+        cfg = cfg if cfg is not None else self.cfg
         words = phase.words()
         skip = 0
         if continues is not None:
             words = [before + after for before, after in zip(self.model_words[continues], words)]
             skip = len(self.results[continues].primitives) + self.skipped.get(continues, 0)
-        self.cfg.road = self.road.full_tables()
-        result = model.run(self.cfg, words)
+        cfg.road = self.road.full_tables()
+        result = model.run(cfg, words)
         if result.start_slot is None:
             raise CaseError(f"{self.name} {name}: a lane has no first trailer")
         for lane in range(4):
@@ -299,6 +302,7 @@ class Case:
         self.results[name] = result
         self.model_words[name] = words
         self.skipped[name] = skip
+        self.phase_cfg[name] = cfg
         return result
 
     def used_road(self):
@@ -320,7 +324,8 @@ class Case:
                 written[arm][address] = tables[arm][address]
         self.cfg.road = written
         for name in self.phases:
-            check = model.run(self.cfg, self.model_words[name])
+            self.phase_cfg[name].road = written
+            check = model.run(self.phase_cfg[name], self.model_words[name])
             if check.primitives[self.skipped[name]:] != self.results[name].primitives:
                 raise CaseError(f"{self.name} {name}: result depends on an unwritten road entry")
         writes = [(address, data) for address, data in self.cfg.register_writes(road=False)
@@ -519,11 +524,60 @@ def fan_slot(rng, times, number, down_points, up_points=1, up_ys=None, saturate=
     return slot
 
 
+def long_search_slot(rng, times, number, points):
+    # a fan slot, then many more queued points in each arm 200 units off in y, so that they form no arm and
+    # the downstream search never waits for room in the arm queue
+    slot = fan_slot(rng, times, number, 1)
+    track = make_track(rng)
+    for lane in (0, 2):
+        x, y = track.points[lane]
+        base = x >> 10 << 10
+        xs = [base + 300 + 110 * (index % 3) for index in range(points)]
+        far = y + (200 if y < 0 else -200)
+        slot.words[lane] = slot.words[lane] + fan_words(rng, times, number, xs, [far])
+    return slot
+
+
+def index_slot(rng, times, number, best, sign, window):
+    # eight upstream points on one x, whose y pairs lie three wires apart or more within each plane and inside
+    # the map cell; the one within the arm cut of the downstream arm's slope, on the given side of it,
+    # arrives as arm number best, and the others lie beyond the cut
+    for _ in range(1000):
+        track = make_track(rng)
+        (x1, y1), (x2, y2), (x3, y3), (x4, y4) = track.points
+        target = y2 - (y4 - y3)
+        choices = [(target + sign * step, plane) for step in range(1, 16) for plane in range(2)
+                   if snap(target + sign * step, plane) == target + sign * step]
+        nearest, plane = rng.choice(choices)
+        other = snap(nearest + 52, 1 - plane)
+        low, high = y2 - window[3] + 5, y2 - window[2] - 5
+        others = [(value, plane) for value in range(nearest - 210, nearest + 211, 105) if value != nearest]
+        others += [(value, 1 - plane) for value in range(other - 210, other + 211, 105)]
+        others = [(value, layer) for value, layer in others
+                  if low <= value <= high and value >> 11 == y2 >> 11 and abs(value - target) > 20]
+        if len(others) < 7:
+            continue
+        ys = rng.sample(others, 7)
+        ys.insert(best, (nearest, plane))
+        slot = track_slot(rng, times, number, [track])
+        words = pair_words(rng, times, number, model.VIEW_X, x1)
+        for value, layer in ys:
+            words += pair_words(rng, times, number, model.VIEW_Y, value, plane=layer)
+        slot.words[0] = words
+        return slot
+    raise CaseError("no track leaves room for eight upstream points")
+
+
 def case_candidates():
     rng = random.Random(202)
     cfg = bench_config()
+    # odd multiplier constants with mixed low bits, so that truncated products can end in any bit pattern
+    cfg.c1 = 843
+    cfg.c2 = 283
+    cfg.c3 = 5163
     times = RadiusTimes(cfg)
-    case = Case("candidates", cfg, RoadPlan(window=(-500, 500, -200, 200)))
+    plan_road = RoadPlan(window=(-500, 500, -300, 300))
+    case = Case("candidates", cfg, plan_road)
     phase = Phase()
     start_trailers(phase, 15)
     plan = [16, 1, "choice", "saturate", 0, 2, 2, 2, 2, 2, 2, 2, 2, 8, 3, 16, 16, 5, 1, 7, 16]
@@ -538,6 +592,24 @@ def case_candidates():
         else:
             slot = fan_slot(rng, times, number, kind)
         phase.add_slot(rng, slot)
+    number = len(plan)
+
+    # each of the eight kept upstream arms as the best match, with the downstream slope above and below it
+    indexed = number
+    for index in range(16):
+        slot = index_slot(rng, times, number % 16, index // 2, 1 if index % 2 else -1, plan_road.window)
+        phase.add_slot(rng, slot)
+        number += 1
+
+    # kick arithmetic at the carry boundaries of its truncated products, one candidate per slot
+    corners, missing = kick_corner_slopes(random.Random(203), cfg)
+    require(len(missing) <= 2, f"candidates: kick targets not met {missing}")
+    cornered = number
+    for up, down, rise in corners:
+        track = exact_track(rng, (up, down), rise)
+        phase.add_slot(rng, track_slot(rng, times, number % 16, [track], noise=2))
+        number += 1
+
     result = case.solve("p1", phase)
     counts = slot_counts(result)
     fields = primitive_fields(result)
@@ -547,59 +619,105 @@ def case_candidates():
             f"candidates: counts {counts}")
     require(counts[3] == 16 and 7 in fields[3]["cnt"], f"candidates: saturated slot {fields[3]}")
     require(len({f["best_region"] for f in fields if f["best_valid"]}) >= 3, "candidates: regions not spread")
+    require(arm_counts(result, 0)[indexed:indexed + 16] == [8] * 16, "candidates: eight upstream arms")
+    require(counts[indexed:indexed + 16] == [1] * 16, "candidates: best upstream arm")
+    require(counts[cornered:number] == [1] * len(corners), "candidates: kick corners")
+    require(all(f["best_key"] < 4095 for f in fields[cornered:number]), "candidates: kick corner keys")
     case.finish_config()
     return case
 
 
-def datapath_reset_phases(rng, times, case, first=0, malformed_first=True, latest=1):
-    # first part: a reserved-bit word in the first slot of lane 0, then lane 0 pauses inside the eleventh slot
-    # after lane 1 has written its map cell, so that the valid bit of an unsearched slot is set at the reset
+def region_track(rng, cfg, window):
+    # a track and four downstream x positions in its road cell whose candidates fall in the four regions, so
+    # that every field of the slot's decision-table entry is set; positions on a 56-unit grid of alternating
+    # planes, so that no two pairs of one plane lie closer than three wires
+    for _ in range(200):
+        track = make_track(rng)
+        (x1, y1), (x2, y2), (x3, y3), (x4, y4) = track.points
+        tx_u = model.sat16((x2 - x1) * cfg.scale_up)
+        ty_u = model.sat16((y2 - y1) * cfg.scale_up)
+        chosen = {}
+        for index in range(14):
+            plane = index % 2
+            position = snap(x4 - window[1] + 56 * index, plane)
+            if position >> 10 != x4 >> 10 or not window[0] <= x4 - position <= window[1]:
+                continue
+            tx_d = model.sat16((x4 - position) * cfg.scale_down)
+            region = model.kick(cfg, model.Candidate(0, tx_u, ty_u, tx_d)).region
+            chosen.setdefault(region, (position, plane))
+        if len(chosen) == 4:
+            return track, [chosen[region] for region in sorted(chosen)]
+    raise CaseError("no track gives all four regions")
+
+
+def datapath_reset_phases(rng, times, case, first=0, continuing=False, malformed_first=True, latest=1):
+    # first part: a reserved-bit word in the first slot of lane 0, ten slots, then a held slot whose four
+    # candidates (one per region) sit in the decision table for about 240 cycles, because its downstream
+    # arms are queued ahead of 240 points that form no arm. Lane 1 then writes its map cell of the next slot
+    # and every lane pauses, so that at the reset, 150 cycles after lane 0 has paused, a table entry is
+    # filled and the valid bit of an unsearched slot is set
     phase = Phase()
-    if first == 0:
-        start_trailers(phase, 15)
+    if not continuing:
+        start_trailers(phase, (first - 1) % 16)
     steady_traffic(rng, times, phase, first, 10, noise=(6, 12))
     if malformed_first:
         index = next(i for i, (_, word) in enumerate(phase.lanes[0]) if not word >> 31)
         gap, word = phase.lanes[0][index]
         phase.lanes[0][index] = (gap, word | 0x5 << 12)
-    pause = (first + 10) % 16
+    held = (first + 10) % 16
+    pause = (held + 1) % 16
+    region, downstream = region_track(rng, case.cfg, case.road.window)
+    slot = track_slot(rng, times, held, [region], noise=0)
+    x, y = region.points[2]
+    words = [pair_words(rng, times, held, model.VIEW_Y, y)]
+    words += [pair_words(rng, times, held, model.VIEW_X, position, plane) for position, plane in downstream]
+    xs = [(x >> 10 << 10) + 300 + 110 * (index % 3) for index in range(240)]
+    far = y + (200 if y < 0 else -200)
+    slot.words[2] = flatten(words) + fan_words(rng, times, held, xs, [far])
+    length = len(slot.words[2])
+    for lane in (0, 1, 3):
+        words = slot.lane_words(rng, lane)
+        slot.words[lane] = words + [noise_for(rng, held) for _ in range(length - len(words))]
+    phase.add_slot(rng, slot)
     track = make_track(rng)
     slot = track_slot(rng, times, pause, [track], noise=6)
-    slot.words[0] = slot.lane_words(rng, 0)
-    slot.gaps[0] = {2: 2000}
-    pause_at = len(phase.lanes[0]) + 2
+    slot.words[1] = slot.lane_words(rng, 1)
+    slot.gaps = [{0: 2000}, {len(slot.words[1]): 2000}, {0: 2000}, {0: 2000}]
+    pause_at = len(phase.lanes[0])
     phase.add_slot(rng, slot)
-    require(phase.lanes[0][pause_at][0] == 2000, "reset point")
     steady_traffic(rng, times, phase, pause + 1, 10, noise=(6, 12))
-    case.extra["reset_point"] = [pause_at, 300, 8]
+    case.extra["reset_point"] = [pause_at, 150, 8]
 
     # second part: the lanes start a different number of words before a trailer, and only one lane's first
-    # trailer is the slot before the paused one; the paused slot then comes again without its chamber 2 point,
-    # so only a stale valid bit could give it an arm
+    # trailer is the slot before the held one; the held slot comes again without candidates, so only a kept
+    # table entry could fill its primitive, and the paused slot without its chamber 2 point, so only a stale
+    # valid bit could give it an arm
     after = Phase()
     for lane in range(4):
         if lane != latest:
-            after.add(lane, noise_for(rng, (pause - 2) % 16))
-            after.add(lane, model.trailer_word((pause - 2) % 16))
+            after.add(lane, noise_for(rng, (held - 2) % 16))
+            after.add(lane, model.trailer_word((held - 2) % 16))
         for _ in range(2 + lane):
-            after.add(lane, noise_for(rng, (pause - 1) % 16))
-        after.add(lane, model.trailer_word((pause - 1) % 16))
+            after.add(lane, noise_for(rng, (held - 1) % 16))
+        after.add(lane, model.trailer_word((held - 1) % 16))
+    after.add_slot(rng, track_slot(rng, times, held, [], noise=4))
     slot = track_slot(rng, times, pause, [track], noise=4)
     slot.units[1] = []
     after.add_slot(rng, slot)
-    steady_traffic(rng, times, after, pause + 1, 14, noise=(4, 12))
+    steady_traffic(rng, times, after, pause + 1, 13, noise=(4, 12))
 
-    # the same slot with its chamber 2 point must give a candidate, or the probe shows nothing
+    # the paused slot with its chamber 2 point must give a candidate, or the probe shows nothing
     probe = Phase()
     probe.lanes = [list(lane) for lane in after.lanes]
     whole = track_slot(rng, times, pause, [track], noise=0)
-    start = 4 if latest == 1 else 6
-    probe.lanes[1] = (probe.lanes[1][:start] + [(0, word) for word in whole.lane_words(rng, 1)]
-                      + probe.lanes[1][start:])
+    start = next(index for index, (_, word) in enumerate(after.lanes[1])
+                 if word >> 31 and model.Hit.decode(word).slot == held)
+    probe.lanes[1] = (probe.lanes[1][:start + 1] + [(0, word) for word in whole.lane_words(rng, 1)]
+                      + probe.lanes[1][start + 1:])
     cfg = case.cfg
     cfg.road = case.road.full_tables()
     check = model.run(cfg, probe.words())
-    require(model.decode_primitive(check.primitives[0])["best_valid"] == 1, "reset probe gives no candidate")
+    require(model.decode_primitive(check.primitives[1])["best_valid"] == 1, "reset probe gives no candidate")
     return phase, after
 
 
@@ -614,7 +732,8 @@ def case_reset_datapath():
     require(result.lane_errors[0] == 1, "reset_datapath: lane 0 error missing")
     result = case.solve("p2", after)
     require(result.start_slot == 10, "reset_datapath: start slot")
-    require(primitive_fields(result)[0]["best_valid"] == 0, "reset_datapath: slot 10 must have no candidate")
+    require(primitive_fields(result)[0]["cnt"] == (0, 0, 0, 0), "reset_datapath: slot 10 must have no candidate")
+    require(primitive_fields(result)[1]["best_valid"] == 0, "reset_datapath: slot 11 must have no candidate")
     case.finish_config()
     registers = case.running_registers()
     script = ScriptWriter(registers)
@@ -660,7 +779,7 @@ def case_reset_config():
     cfg = bench_config()
     times = RadiusTimes(cfg)
     case = Case("reset_config", cfg, RoadPlan())
-    before, after = datapath_reset_phases(rng, times, case, latest=3)
+    before, after = datapath_reset_phases(rng, times, case, first=12, latest=3)
     case.cut_short.add("p1")
     case.solve("p1", before)
     case.solve("p2", after)
@@ -670,6 +789,10 @@ def case_reset_config():
     script = ScriptWriter(registers)
     script.read(model.ADDR_LANE_ERRORS)
     script.read(model.ADDR_R2)
+    # the last access before the reset writes a drift segment again with its own value; the reset must clear
+    # it all the same, and the write must not be repeated after the release
+    offset, slope = cfg.drift[9]
+    script.write(model.ADDR_DRIFT + 9, offset << 16 | slope)
     case.scripts["before"] = script.steps
     case.scripts["cleared"] = config_reset_scripts(case)
     return case
@@ -684,10 +807,12 @@ def case_run_enable():
     start_trailers(first, 6)
     steady_traffic(rng, times, first, 7, 12, noise=(4, 10))
     case.solve("p1", first)
-    second, third = datapath_reset_phases(rng, times, case, first=3, malformed_first=False, latest=2)
+    second, third = datapath_reset_phases(rng, times, case, first=3, continuing=True, malformed_first=False,
+                                          latest=2)
     case.cut_short.add("p2")
     case.solve("p2", second, continues="p1")
-    result = case.solve("p3", third)
+    steep = steep_cuts(model.Config(**vars(cfg)), -20000)
+    result = case.solve("p3", third, cfg=steep)
     require(result.start_slot == 13, f"run_enable: start slot {result.start_slot}")
     case.finish_config()
     script = ScriptWriter(model.RegisterFile(model.Config()))
@@ -695,12 +820,17 @@ def case_run_enable():
     script.read(model.ADDR_STATUS)
     script.read(model.ADDR_ID)
     case.scripts["held"] = script.steps
-    script = ScriptWriter(model.RegisterFile(cfg))
+    script = ScriptWriter(model.RegisterFile(model.Config(**vars(cfg))))
     script.read(model.ADDR_CONTROL)
     script.read(model.ADDR_STATUS)
     for address in COUNTER_ADDRESSES:
         script.read(address)
     script.read(model.ADDR_CUT_TY)
+    # new cuts for the third part, written while the data path is held
+    for address, data in steep.register_values():
+        if address in (model.ADDR_SCALE, model.ADDR_CUT_TY, model.ADDR_BEAM):
+            script.write(address, data)
+            script.read(address)
     case.scripts["stopped"] = script.steps
     return case
 
@@ -751,6 +881,20 @@ def case_backpressure():
             slot.gaps[lane] = {i: rng.randint(1, 4) for i in range(20) if rng.random() < 0.2}
         phase.add_slot(rng, slot)
         number += 1
+
+    # the map lanes pause while the queue lanes end seven empty slots: the slot-end FIFOs fill, and the end
+    # events behind them wait in the output and spare registers of the queue lanes
+    for index in range(7):
+        slot = track_slot(rng, times, number % 16, [], noise=0)
+        for lane in (1, 3):
+            slot.noise[lane] = [noise_for(rng, slot.number) for _ in range(2)]
+            if index == 0:
+                slot.gaps[lane] = {0: 400}
+        phase.add_slot(rng, slot)
+        number += 1
+    slot = track_slot(rng, times, number % 16, [make_track(rng)], noise=3)
+    phase.add_slot(rng, slot)
+    number += 1
     result = case.solve("p1", phase)
     ups = arm_counts(result, 0)
     downs = arm_counts(result, 1)
@@ -983,7 +1127,39 @@ def case_views():
         phase.add_slot(rng, slot)
         number += 1
 
+    # on one lane in each slot the x pair misses the radius tolerance by one, above or below, so that arm and
+    # its candidate must not form; the probe radii put zeros in the low bits of the upper bound and ones in
+    # those of the lower bound, so a bound one step too wide shows
+    missed = number
+    misses = [(cfg.pair_sum + cfg.pair_tol - high, high + 1) for high in (832, 896)]
+    misses += [(cfg.pair_sum - cfg.pair_tol - low, low - 1) for low in (767, 1023)]
+    for index in range(16):
+        lane = index % 4
+        probe_radius, partner_radius = misses[index // 4]
+        track = make_track(rng)
+        slot = Slot(number % 16)
+        for other in range(4):
+            x, y = track.points[other]
+            units = point_units(rng, times, slot.number, x, y)
+            if other == lane:
+                hits = pair_hits(slot.number, model.VIEW_X, x)
+                rng.shuffle(hits)
+                (partner_layer, partner_straw, _), (probe_layer, probe_straw, _) = hits
+                units[0] = [model.hit_word(slot.number, model.VIEW_X, partner_layer, partner_straw,
+                                           times.time(rng, partner_radius)),
+                            model.hit_word(slot.number, model.VIEW_X, probe_layer, probe_straw,
+                                           times.time(rng, probe_radius))]
+            slot.words[other] = flatten(units)
+        phase.add_slot(rng, slot)
+        number += 1
+
     result = case.solve("p1", phase)
+    wider = model.Config(**vars(cfg))
+    wider.pair_tol += 1
+    wider.road = case.road.full_tables()
+    check = model.run(wider, case.model_words["p1"])
+    require(all(count == 0 for count in slot_counts(result)[missed:missed + 16]), "views: a missed pair pairs")
+    require(all(count == 1 for count in slot_counts(check)[missed:missed + 16]), "views: miss probe")
     ups = arm_counts(result, 0)
     require(all(ups[i] >= 1 for i in range(24)), "views: a view order forms no arm")
     require(all(ups[pairing + i] == 1 for i in range(len(shapes))), f"views: window entries {ups[pairing:]}")
@@ -1015,9 +1191,97 @@ def bound_track(rng, slopes, rise, used):
     raise CaseError("no free road cell")
 
 
+def exact_slopes(low, high):
+    # slopes that two snapped points span exactly: within 5 of a multiple of the 35-unit wire pitch
+    return [value for value in range(low, high + 1) if (value + 5) % 35 <= 10]
+
+
+def exact_track(rng, slopes, rise):
+    # points of both arms that span exactly the given x slopes and one rise, so the kick unit sees chosen
+    # slopes; each arm within one map cell, so the identity road entries serve it
+    for _ in range(20000):
+        points = []
+        for arm in range(2):
+            first = (snap(rng.randint(-4300, 4300), 0), snap(rng.randint(-4300, 4300), 0))
+            second = (first[0] + slopes[arm], first[1] + rise)
+            points += [first, second]
+        if max(abs(value) for point in points for value in point) > 4400:
+            continue
+        if any(snap(x, 0) != x or snap(y, 0) != y for x, y in points):
+            continue
+        if cell_of(*points[0]) != cell_of(*points[1]) or cell_of(*points[2]) != cell_of(*points[3]):
+            continue
+        return Track(points, [{model.VIEW_X: x, model.VIEW_Y: y} for x, y in points])
+    raise CaseError("no exact track fits the map cells")
+
+
+def kick_targets(cfg):
+    # truncated products whose dropped bits sit at a carry boundary, so that an error in a low partial
+    # product or carry bit reaches the kept bits; each with a key below its limit, so m2 shows exactly
+    targets = [("r all ones", lambda k: k.p * k.q & 0xFFFF == 0xFFFF),
+               ("r dropped zero", lambda k: k.q != 0 and k.r != 0 and k.p * k.q & 0xFFFF == 0)]
+    for bit in range(1, 16):
+        targets.append((f"r carry {bit}", lambda k, bit=bit: not k.q >> bit & 1
+                        and k.p * k.q & 0xFFFF >= 0x10000 - (1 << bit)))
+    targets += [("c1 all ones", lambda k: cfg.c1 * k.p & 0xFF == 0xFF),
+                ("c1 dropped zero", lambda k: cfg.c1 * k.p & 0xFF == 0),
+                ("c2 all ones", lambda k: cfg.c2 * k.ad & 0xFF == 0xFF),
+                ("c2 dropped zero", lambda k: cfg.c2 * k.ad & 0xFF == 0),
+                ("c3 all ones", lambda k: cfg.c3 * k.r & 0xFF == 0xFF),
+                ("c3 dropped zero", lambda k: k.r != 0 and cfg.c3 * k.r & 0xFF == 0)]
+    for bit in range(1, 8):
+        targets.append((f"c1 carry {bit}", lambda k, bit=bit: not k.p >> bit & 1
+                        and cfg.c1 * k.p & 0xFF >= 0x100 - (1 << bit)))
+        targets.append((f"c2 carry {bit}", lambda k, bit=bit: not k.ad >> bit & 1
+                        and cfg.c2 * k.ad & 0xFF >= 0x100 - (1 << bit)))
+        targets.append((f"c3 carry {bit}", lambda k, bit=bit: not k.r >> bit & 1
+                        and cfg.c3 * k.r & 0xFF >= 0x100 - (1 << bit)))
+    return targets
+
+
+def kick_corner_slopes(rng, cfg):
+    # one (upstream slope, downstream slope, rise) for each target that slopes within the road windows meet;
+    # pairs of slopes whose m2 cannot show in the key are skipped before the rises are tried
+    ups = exact_slopes(-480, 480)
+    rises = exact_slopes(-280, 280)
+    rng.shuffle(ups)
+    rng.shuffle(rises)
+    targets = kick_targets(cfg)
+    found = {}
+    for up in ups:
+        for down in rng.sample(ups, 60):
+            plain = model.kick(cfg, model.Candidate(0, model.sat16(up * cfg.scale_up), cfg.beam_ty,
+                                                    model.sat16(down * cfg.scale_down)))
+            if plain.m2 <= cfg.m2_center - 4095:
+                continue
+            for rise in rises[:80]:
+                candidate = model.Candidate(0, model.sat16(up * cfg.scale_up), model.sat16(rise * cfg.scale_up),
+                                            model.sat16(down * cfg.scale_down))
+                result = model.kick(cfg, candidate)
+                if result.key >= 4095:
+                    continue
+                for name, test in targets:
+                    if name not in found and test(result):
+                        found[name] = (up, down, rise)
+        if len(found) == len(targets):
+            break
+    return [found[name] for name, _ in targets if name in found], [name for name, _ in targets if name not in found]
+
+
+def steep_cuts(cfg, beam):
+    # the largest slope scale, so that wide arms saturate tx and ty, and the beam far off to one side, so that
+    # the beam offsets saturate as well; every arm pair passes the cut
+    cfg.scale_up = 255
+    cfg.scale_down = 255
+    cfg.cut_ty = 0xFFFF
+    cfg.beam_tx = beam
+    cfg.beam_ty = beam
+    return cfg
+
+
 def case_overflow():
     rng = random.Random(909)
-    cfg = bench_config()
+    cfg = steep_cuts(bench_config(), 20000)
     times = RadiusTimes(cfg)
     plan = RoadPlan(window=(-500, 500, -120, 120))
     case = Case("overflow", cfg, plan)
@@ -1136,12 +1400,18 @@ def case_registers():
     case = Case("registers", cfg, RoadPlan())
     phase = Phase()
     start_trailers(phase, 3)
-    # long searches, so that the road-table accesses below meet the search in every stage
+    # long searches, so that the road-table accesses below meet the search in every stage; every other slot
+    # early on queues 200 points in each arm, which the search issues on 200 consecutive cycles, so that an
+    # access that waited for a gap in the points would miss its acknowledge time
+    long_rng = random.Random(1112)
     for index in range(90):
         number = (4 + index) % 16
-        slot = fan_slot(rng, times, number, rng.randint(4, 12), up_points=rng.randint(2, 8))
-        for lane in range(4):
-            slot.gaps[lane] = {i: rng.randint(1, 3) for i in range(30) if rng.random() < 0.4}
+        if 1 <= index <= 24 and index % 2 == 1:
+            slot = long_search_slot(long_rng, times, number, 200)
+        else:
+            slot = fan_slot(rng, times, number, rng.randint(4, 12), up_points=rng.randint(2, 8))
+            for lane in range(4):
+                slot.gaps[lane] = {i: rng.randint(1, 3) for i in range(30) if rng.random() < 0.4}
         phase.add_slot(rng, slot)
     case.solve("p1", phase)
     case.finish_config()
