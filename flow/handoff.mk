@@ -24,6 +24,9 @@ $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the final stage writes its netlist beside the database
+$(HANDOFF_FROM)/$(DESIGN).v: $(HANDOFF_DATABASE) ;
+
 $(HANDOFF)/$(DESIGN).v: $(HANDOFF_FROM)/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -44,7 +47,7 @@ $(HANDOFF)/work/timing_model.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-# one session for each corner, so that no view takes another corner's clock-to-output
+# functional mode, one session for each corner so that no view takes another corner's clock-to-output
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/work/timing_model.sdc $(HANDOFF_DATABASE) \
 		flow/handoff_timing.tcl flow/routed.tcl
 	CORNER=$* SIGNOFF_MODE=1 $(OPENROAD) -log $(HANDOFF)/work/timing_$*.log flow/handoff_timing.tcl
