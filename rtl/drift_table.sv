@@ -17,6 +17,23 @@ module drift_table
 );
 
   logic [31:0][19:0] segment_entry;
+  logic              write_enable_held;
+  logic [4:0]        write_index_held;
+  logic [19:0]       write_entry_held;
+
+  // the write comes from the register side across the die, so it lands in flops here first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_held <= 1'b0;
+    end else begin
+      write_enable_held <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index_held <= write_index;
+    write_entry_held <= write_entry;
+  end
 
   // one gated clock per entry replaces the write-enable multiplexers
   for (genvar e = 0; e < 32; e++) begin : g_entry
@@ -25,7 +42,7 @@ module drift_table
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_enable && write_index == 5'(e)) || !rst_n),
+      .enable      ((write_enable_held && write_index_held == 5'(e)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -34,7 +51,7 @@ module drift_table
       if (!rst_n) begin
         stored_entry <= '0;
       end else begin
-        stored_entry <= write_entry;
+        stored_entry <= write_entry_held;
       end
     end
 

@@ -95,6 +95,7 @@ module road_search
   logic               scaled_hit;
   logic signed [23:0] scaled_dx;
   logic signed [23:0] scaled_dy;
+  logic [7:0]         scale_held;
 
   point_queue u_queue (
     .clk            (clk),
@@ -249,11 +250,16 @@ module road_search
     end
   end
 
+  // the scale register lies with the other cuts across the die, so a local copy feeds the product
+  always_ff @(posedge clk) begin
+    scale_held <= scale;
+  end
+
   always_ff @(posedge clk) begin
     hit_dx    <= dx;
     hit_dy    <= dy;
-    scaled_dx <= $signed({{9{hit_dx[14]}}, hit_dx}) * $signed({16'd0, scale});
-    scaled_dy <= $signed({{9{hit_dy[14]}}, hit_dy}) * $signed({16'd0, scale});
+    scaled_dx <= $signed({{9{hit_dx[14]}}, hit_dx}) * $signed({16'd0, scale_held});
+    scaled_dy <= $signed({{9{hit_dy[14]}}, hit_dy}) * $signed({16'd0, scale_held});
   end
 
   // arm and done outputs
