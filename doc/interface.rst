@@ -374,8 +374,10 @@ therefore written low word first and read low word first.
 Loading a configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-After either reset, CONTROL.run is 0 and the data path is held in reset. Software writes the cut registers,
-the 32 drift segments and both road tables, and then writes CONTROL.run = 1. ``Config.register_writes()``
+After ``cfg_rst_n``, and at power-up, CONTROL.run is 0 and the data path is held in reset. Software writes
+the cut registers, the 32 drift segments and both road tables, and then writes CONTROL.run = 1. A
+``rst_n`` alone leaves CONTROL.run and the configuration as they were, so the data path restarts as soon as
+``rst_n`` is released. ``Config.register_writes()``
 of the reference model gives this sequence for a configuration.
 
 Resets at the ports

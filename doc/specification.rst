@@ -651,8 +651,9 @@ then loses.
 * ``cfg_rst_n`` alone clears the register port, the cut registers, the drift table and CONTROL, and with
   them the data path, since it must not run on cleared values. The road tables keep their contents. The
   pass-through runs on.
-* CONTROL.run = 0 holds the data path in reset as ``rst_n`` does. Its reset value is 0, so after either reset
-  the data path stays idle until software has loaded the tables and set CONTROL.run.
+* CONTROL.run = 0 holds the data path in reset as ``rst_n`` does. Only ``cfg_rst_n`` clears it, so after
+  power-up or a configuration reset the data path stays idle until software has loaded the tables and set
+  CONTROL.run. After ``rst_n`` alone CONTROL.run keeps its value and the data path restarts at release.
 
 The interface document gives when the ports drop at the assertion of each reset and when the first
 access after its release is taken.
