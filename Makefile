@@ -2,7 +2,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci unit signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture
+.PHONY: all ci unit signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture power-sources
 
 all: place
 
@@ -58,3 +58,7 @@ clean:
 doc-picture: $(BUILD)/place/$(DESIGN).png
 	klayout -zz -r flow/picture.py -rd design=$(BUILD)/place/$(DESIGN).def -rd png=doc/layout.png \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd width=520
+
+# supply feed points for the drop analysis, at the chip's assumed TopMetal2 strap crossings
+power-sources: $(BUILD)/final/$(DESIGN).odb flow/power_sources.py
+	$(OPENROAD_PYTHON) flow/power_sources.py --db $< --output signoff/power_sources.toml

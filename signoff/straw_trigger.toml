@@ -1,4 +1,4 @@
-include = "signoff/straw_trigger.limits.toml"
+include = ["signoff/straw_trigger.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [[mode]]
