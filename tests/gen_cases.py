@@ -568,6 +568,24 @@ def index_slot(rng, times, number, best, sign, window):
     raise CaseError("no track leaves room for eight upstream points")
 
 
+def sweep_slot(rng, times, number, cfg, window):
+    # seven downstream points in each region's position, then two that fail the arm cut in y
+    track, downstream = region_track(rng, cfg, window)
+    x3, y3 = track.points[2]
+    cut = cfg.cut_ty // cfg.scale_down + 1
+    off = next(value for step in range(cut, cut + 40)
+               for value in (y3 + step, y3 - step) if snap(value, 1) == value and value >> 11 == y3 >> 11)
+    words = pair_words(rng, times, number, model.VIEW_Y, y3)
+    for _ in range(7):
+        for position, plane in downstream:
+            words += pair_words(rng, times, number, model.VIEW_X, position, plane)
+    words += pair_words(rng, times, number, model.VIEW_Y, off, plane=1)
+    words += pair_words(rng, times, number, model.VIEW_X, downstream[0][0], downstream[0][1])
+    slot = track_slot(rng, times, number, [track])
+    slot.words[2] = words
+    return slot
+
+
 def case_candidates():
     rng = random.Random(202)
     cfg = bench_config()
@@ -601,6 +619,15 @@ def case_candidates():
         phase.add_slot(rng, slot)
         number += 1
 
+    # every slot number with seven or more candidates in each region, so that every count bit of every entry
+    # reaches a primitive; the last downstream arm fails the cut, so the close takes a cycle of its own and
+    # the primitive comes from the table's close read and not from the bypass
+    swept = number
+    for _ in range(16):
+        slot = sweep_slot(rng, times, number % 16, cfg, plan_road.window)
+        phase.add_slot(rng, slot)
+        number += 1
+
     # kick arithmetic at the carry boundaries of its truncated products, one candidate per slot
     corners, missing = kick_corner_slopes(random.Random(203), cfg)
     require(len(missing) <= 2, f"candidates: kick targets not met {missing}")
@@ -621,6 +648,7 @@ def case_candidates():
     require(len({f["best_region"] for f in fields if f["best_valid"]}) >= 3, "candidates: regions not spread")
     require(arm_counts(result, 0)[indexed:indexed + 16] == [8] * 16, "candidates: eight upstream arms")
     require(counts[indexed:indexed + 16] == [1] * 16, "candidates: best upstream arm")
+    require(all(f["cnt"] == (7, 7, 7, 7) for f in fields[swept:swept + 16]), "candidates: table sweep")
     require(counts[cornered:number] == [1] * len(corners), "candidates: kick corners")
     require(all(f["best_key"] < 4095 for f in fields[cornered:number]), "candidates: kick corner keys")
     case.finish_config()
@@ -629,24 +657,25 @@ def case_candidates():
 
 def region_track(rng, cfg, window):
     # a track and four downstream x positions in its road cell whose candidates fall in the four regions, so
-    # that every field of the slot's decision-table entry is set; positions on a 56-unit grid of alternating
-    # planes, so that no two pairs of one plane lie closer than three wires
+    # that every field of the slot's decision-table entry is set; two positions of one plane lie three wires
+    # apart or more, so that no hit pairs with a hit of another pair
     for _ in range(200):
         track = make_track(rng)
         (x1, y1), (x2, y2), (x3, y3), (x4, y4) = track.points
         tx_u = model.sat16((x2 - x1) * cfg.scale_up)
         ty_u = model.sat16((y2 - y1) * cfg.scale_up)
-        chosen = {}
-        for index in range(14):
-            plane = index % 2
-            position = snap(x4 - window[1] + 56 * index, plane)
-            if position >> 10 != x4 >> 10 or not window[0] <= x4 - position <= window[1]:
-                continue
-            tx_d = model.sat16((x4 - position) * cfg.scale_down)
-            region = model.kick(cfg, model.Candidate(0, tx_u, ty_u, tx_d)).region
-            chosen.setdefault(region, (position, plane))
-        if len(chosen) == 4:
-            return track, [chosen[region] for region in sorted(chosen)]
+        options = [[], [], [], []]
+        for position in range(x4 - window[1], x4 - window[0] + 1):
+            for plane in range(2):
+                if snap(position, plane) != position or position >> 10 != x4 >> 10:
+                    continue
+                tx_d = model.sat16((x4 - position) * cfg.scale_down)
+                options[model.kick(cfg, model.Candidate(0, tx_u, ty_u, tx_d)).region].append((position, plane))
+        if not all(options):
+            continue
+        for chosen in itertools.product(*(rng.sample(choices, min(6, len(choices))) for choices in options)):
+            if all(a[1] != b[1] or abs(a[0] - b[0]) >= 105 for a, b in itertools.combinations(chosen, 2)):
+                return track, list(chosen)
     raise CaseError("no track gives all four regions")
 
 
