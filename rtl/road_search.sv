@@ -88,6 +88,12 @@ module road_search
   logic signed [9:0]  dx_max;
   logic signed [9:0]  dy_min;
   logic signed [9:0]  dy_max;
+  logic signed [15:0] bound_x_low;
+  logic signed [15:0] bound_x_high;
+  logic signed [15:0] bound_y_low;
+  logic signed [15:0] bound_y_high;
+  logic signed [15:0] second_x;
+  logic signed [15:0] second_y;
   logic               match;
   logic               hit;
   logic signed [14:0] hit_dx;
@@ -229,16 +235,27 @@ module road_search
   assign road_en  = road_read_data[47];
   assign map_read = stage_point[6] && road_en;
 
-  // window and slot check
-  assign dx_min = stage_window[9][39:30];
-  assign dx_max = stage_window[9][29:20];
-  assign dy_min = stage_window[9][19:10];
-  assign dy_max = stage_window[9][9:0];
-  assign dx     = $signed({second_point.x[13], second_point.x}) - $signed({stage_x[9][13], stage_x[9]});
-  assign dy     = $signed({second_point.y[13], second_point.y}) - $signed({stage_y[9][13], stage_y[9]});
-  assign match  = stage_point[9] && stage_en[9] && second_valid && second_point.slot == stage_slot[9]
-               && dx >= $signed({{5{dx_min[9]}}, dx_min}) && dx <= $signed({{5{dx_max[9]}}, dx_max})
-               && dy >= $signed({{5{dy_min[9]}}, dy_min}) && dy <= $signed({{5{dy_max[9]}}, dy_max});
+  // window and slot check: the bounds move onto x1 and y1 a stage early, since x2 - x1 >= dx_min is
+  // x2 >= x1 + dx_min, so the cycle of the map read data holds only the compares
+  assign dx_min = stage_window[8][39:30];
+  assign dx_max = stage_window[8][29:20];
+  assign dy_min = stage_window[8][19:10];
+  assign dy_max = stage_window[8][9:0];
+
+  always_ff @(posedge clk) begin
+    bound_x_low  <= 16'(stage_x[8]) + 16'(dx_min);
+    bound_x_high <= 16'(stage_x[8]) + 16'(dx_max);
+    bound_y_low  <= 16'(stage_y[8]) + 16'(dy_min);
+    bound_y_high <= 16'(stage_y[8]) + 16'(dy_max);
+  end
+
+  assign second_x = 16'(second_point.x);
+  assign second_y = 16'(second_point.y);
+  assign dx       = $signed({second_point.x[13], second_point.x}) - $signed({stage_x[9][13], stage_x[9]});
+  assign dy       = $signed({second_point.y[13], second_point.y}) - $signed({stage_y[9][13], stage_y[9]});
+  assign match    = stage_point[9] && stage_en[9] && second_valid && second_point.slot == stage_slot[9]
+                 && second_x >= bound_x_low && second_x <= bound_x_high
+                 && second_y >= bound_y_low && second_y <= bound_y_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
