@@ -18,7 +18,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 detailed_placement
 
 # Liberty's fanout limit of 8 holds on the tree too, so a leaf drives at most 8 sinks. Dummy loads
-# are left out, since the tree builder stops on them with CTS-0118 while both corners are loaded.
+# are left out, since the tree builder stops on them here with CTS-0118.
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -54,7 +54,7 @@ foreach net [$block getNets] {
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
     set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_split_$split]
-    set output [odb::dbNet_create $block clock_split_$split]
+    set output [odb::dbNet_create $block clock_split_net_$split]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
