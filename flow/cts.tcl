@@ -129,7 +129,7 @@ foreach inst [$block getInsts] {
   }
   set name memory_clock_[llength $memory_buffers]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[lindex $pins 0] getNet]
   [$buffer findITerm X] connect $output
