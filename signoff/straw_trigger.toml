@@ -31,9 +31,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# a stage other than final can be judged in part with -D stage=NAME
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/straw_trigger.v"
-odb = "build/final/straw_trigger.odb"
+odb = "build/$stage/straw_trigger.odb"
 gds = "build/final/straw_trigger.gds"
 
 [power]
@@ -46,3 +50,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed block, and functional operation holds the scan enable and test mode low"
+
+# resets enter through two-flop synchronisers in each clock domain that uses them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_data_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronised on assertion and release into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_port_reset_sync.stage1", "u_cfg_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronised on assertion and release into cfg_clk and into clk"
+
+# register port handshake: request and completion levels through two-flop synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["complete", "request"]
+reason = "four-phase handshake levels between cfg_clk and clk"
+
+# request fields and read data are held stable while the handshake level is up
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_data", "request_address"]
+reason = "held in cfg_clk flops from before the request rises until the completion is seen, and sampled in clk only when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["complete_data"]
+reason = "held in clk flops from before the completion rises until the next request, and sampled in cfg_clk only when the synchronised completion rises"
