@@ -218,6 +218,21 @@ def test_lane_window_forgets_entries_at_slot_end():
     assert control.step(model.WindowEntry(3, 0, 1, 10, 875)) is not None
 
 
+@pytest.mark.xfail(strict=True, reason="open: only the latest coordinate of each view is kept, so x1 is lost")
+def test_two_tracks_view_by_view_keep_both_true_points():
+    cfg = linear_drift_config()
+    lane = model.Lane(cfg, start_slot=3)
+    x1, y1 = 70 * 60 + 17 - 4480, 70 * 50 + 52 - 4480
+    x2, y2 = 70 * 20 + 17 - 4480, 70 * 90 + 52 - 4480
+    words = (view_hits(3, model.VIEW_X, x1) + view_hits(3, model.VIEW_X, x2)
+             + view_hits(3, model.VIEW_Y, y1) + view_hits(3, model.VIEW_Y, y2))
+    points = []
+    for word in words:
+        points.extend(item for item in lane.step(word) if isinstance(item, model.Point))
+    assert model.Point(x1, y1, 3) in points
+    assert model.Point(x2, y2, 3) in points
+
+
 def test_slot_align_latest_first_trailer():
     assert model.slot_align([3, 5, 4, 5]) == 6
     assert model.slot_align([14, 1, 15, 0]) == 2
