@@ -841,7 +841,14 @@ def case_run_enable():
     case.cut_short.add("p2")
     case.solve("p2", second, continues="p1")
     steep = steep_cuts(model.Config(**vars(cfg)), -20000)
+    # two slots whose upstream slopes in x and y exceed the beam by more than the 16-bit range
+    last = model.Hit.decode(third.lanes[0][-1][1]).slot
+    for index in range(2):
+        slot = track_slot(rng, times, (last + 1 + index) % 16, [exact_track(rng, (100 + 35 * index, 170), 105)])
+        third.add_slot(rng, slot)
     result = case.solve("p3", third, cfg=steep)
+    kicks = [model.kick(steep, event) for event in result.match_events if isinstance(event, model.Candidate)]
+    require(any(k.txb == 32767 and k.tyb == 32767 for k in kicks), "run_enable: beam offsets do not saturate")
     require(result.start_slot == 13, f"run_enable: start slot {result.start_slot}")
     case.finish_config()
     script = ScriptWriter(model.RegisterFile(model.Config()))
@@ -1354,6 +1361,10 @@ def case_overflow():
 
     result = case.solve("p1", phase)
     require(result.lost_points == [300 - 256, 270 - 256], f"overflow: lost points {result.lost_points}")
+    candidates = [event for event in result.match_events if isinstance(event, model.Candidate)]
+    kicks = [model.kick(cfg, candidate) for candidate in candidates]
+    require(any(abs(c.tx_d - c.tx_u) > 32767 for c in candidates), "overflow: slope difference beyond 16 bits")
+    require(any(k.txb == -32768 for k in kicks) and any(k.tyb == -32768 for k in kicks), "overflow: beam offsets")
     fields = primitive_fields(result)
     require(fields[2]["lost"] == 1 and fields[5]["lost"] == 1, "overflow: lost flags")
     require(fields[3]["lost"] == 0, "overflow: flag leaks into the next slot")
