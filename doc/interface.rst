@@ -384,7 +384,9 @@ Resets at the ports
 -------------------
 
 Both reset inputs are asynchronous and active low. Each is synchronised by two flops in every clock domain
-that uses it, on assertion and on release, unless ``test_mode`` is high.
+that uses it, on assertion and on release, unless ``test_mode`` is high. Since assertion is synchronous as
+well, a reset must stay low for at least three ``cfg_clk`` cycles (75 ns) with both clocks running, so
+that every domain sees it. A shorter pulse can be missed by one domain and not by another.
 
 .. list-table:: Effect of each reset
    :header-rows: 1

@@ -82,3 +82,25 @@ reason = "held in cfg_clk flops from before the request rises until the completi
 scheme = "qualified"
 from = ["complete_data"]
 reason = "held in clk flops from before the completion rises until the next request, and sampled in cfg_clk only when the synchronised completion rises"
+
+# code that no input reaches
+
+[[coverage.exclude]]
+module = "config_regs"
+text = ["default: begin"]
+reason = "state is reset to IDLE and every transition goes to one of the six listed codes, so the two unused codes of the three-bit state are never reached"
+
+[[coverage.exclude]]
+module = "kick_unit"
+text = ["end else if (mass_wide > 28'sd32767) begin"]
+reason = "C0 is a signed 16-bit register (at most 32767) and the three subtracted terms are products of unsigned values, so m2 never exceeds 32767 before saturation and only the lower clamp can act"
+
+[[coverage.exclude]]
+module = "point_builder"
+text = ["out_point.x <= source_x > 15'sd8191", "out_point.y <= source_y > 15'sd8191"]
+reason = "a view coordinate is a wire position (-4480 to 4462) plus or minus at most 20, so x and y stay within 4482 and the rotated u/v point within (2 x 4482 x 181) >> 8 = 6337, so the sat14 clamp of the specification never acts"
+
+[[coverage.exclude]]
+module = "decision_table"
+text = ["end else if (update_select[i]) begin"]
+reason = "an entry's clock gate opens only for a close or an update of that entry, or while the reset is asserted, which takes the reset branch. Only scan_en, held low in the functional mode, opens it otherwise"
