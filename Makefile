@@ -2,7 +2,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci unit signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture power-sources
+.PHONY: all ci unit scan-shift signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture power-sources
 
 all: place
 
@@ -13,10 +13,11 @@ unit:
 	$(MAKE) -f tests/unit/frontend.mk
 	$(MAKE) -f tests/unit/core.mk
 	$(MAKE) -f tests/unit/backend.mk
+	$(MAKE) -f tests/xcheck/xcheck.mk
 
 # sign-off of sources, bench and mutants
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # constraints and placement of the placed block
 signoff-early: $(BUILD)/place/$(DESIGN).odb
@@ -48,7 +49,11 @@ check-floorplan-faults: $(BUILD)/place/$(DESIGN).odb
 	  echo "PASS fault $$name: $$(grep -F -m1 "FAIL $$expected" $$log)"; \
 	done
 
-ci: unit signoff-ci place check-floorplan check-floorplan-faults signoff-early
+ci: unit signoff-ci place check-floorplan check-floorplan-faults signoff-early scan-shift
+
+# every chain flushed in shift mode on the stitched block
+scan-shift: $(BUILD)/stitch/$(DESIGN).odb
+	$(MAKE) -f tests/scan/scan.mk STITCHED=$< BUILD=$(BUILD)/scan_shift
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
