@@ -4,3 +4,7 @@ place_01_repair,place_01.rst,place trial with repair_timing,-0.05,-0.59,,,,17274
 place_02,place_02.rst,place,-2.483,-591.3,-0.282,,,1707400,63961,52.1
 resize_01,resize_01.rst,place + setup repair,-0.282,-0.94,-0.282,,,1708855,63783,52.0
 resize_02,resize_01.rst,place + setup repair,0.034,0.0,-0.282,,,1704668,63643,52.0
+run2_cts,full_01.rst,clock tree + repair,-0.186,-0.786,0.024,,,,63305,58.4
+run2_grt,full_01.rst,global route + repair,-0.690,-0.985,0.036,0,,,63305,58.6
+run3_cts,full_01.rst,clock tree + repair,-0.118,-0.628,0.033,,,,63901,58.3
+run3_grt,full_01.rst,global route + repair,-0.218,-1.360,0.048,0,,,63901,58.4
