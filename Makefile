@@ -2,7 +2,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci unit scan-shift signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture power-sources
+.PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture power-sources
 
 all: place
 
@@ -67,3 +67,8 @@ doc-picture: $(BUILD)/place/$(DESIGN).png
 # supply feed points for the drop analysis, at the chip's assumed TopMetal2 strap crossings
 power-sources: $(BUILD)/final/$(DESIGN).odb flow/power_sources.py
 	$(OPENROAD_PYTHON) flow/power_sources.py --db $< --output signoff/power_sources.toml
+
+# the whole block to GDS and its hand-off views, then sign-off and the project's own checks
+signoff: gds handoff scan-shift
+	$(MAKE) -f tests/xcheck/xcheck.mk
+	signoff run $(SIGNOFF_CONFIG)

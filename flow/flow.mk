@@ -125,3 +125,8 @@ $(BUILD)/resize/$(DESIGN).odb: $(BUILD)/resize/inputs
 resize: $(BUILD)/resize/$(DESIGN).odb
 
 include flow/scan.mk
+
+# stages after placement start from the stitched block
+PLACED := $(BUILD)/stitch/$(DESIGN).odb
+include flow/backend.mk
+include flow/handoff.mk
