@@ -738,7 +738,9 @@ over the core area.
      - 1,807.68 x 1,387.26 um, 3,766 sites by 367 rows (est.)
 
 The floorplan script recomputes the outline from the synthesized netlist and the macro sizes, so the
-figures above move with synthesis. The die adds 16 sites and two rows of margin on every side for the
+figures above move with synthesis. The built netlist is about twice the planned size: its standard cells
+with scan flops take 1,131,516 um2 (run resize_01), which gives a core of 2,036.16 x 1,564.92 um at 52.0%.
+The band heights below scale with it. The die adds 16 sites and two rows of margin on every side for the
 edge pins.
 
 Rows and bands
