@@ -8,3 +8,7 @@ run2_cts,full_01.rst,clock tree + repair,-0.186,-0.786,0.024,,,,63305,58.4
 run2_grt,full_01.rst,global route + repair,-0.690,-0.985,0.036,0,,,63305,58.6
 run3_cts,full_01.rst,clock tree + repair,-0.118,-0.628,0.033,,,,63901,58.3
 run3_grt,full_01.rst,global route + repair,-0.218,-1.360,0.048,0,,,63901,58.4
+backend_01_cts,backend_01.rst,clock tree + repair (capped),-0.571,-23.606,0.053,,,1858783,,57.6
+backend_01_grt,backend_01.rst,global route + repair (capped),-0.082,-0.936,0.052,0,,1863315,,57.7
+backend_01_route,backend_01.rst,detailed route,,,,0,0,,,
+backend_01_final,backend_01.rst,finish (extracted),-0.962,-6.028,-0.026,0,0,1863506,,57.7
