@@ -71,3 +71,43 @@ and take 13 to 18 minutes an iteration on 6 threads:
    Viol/Layer      Metal2 Metal3 Metal4 Metal5
    Metal Spacing     2496     43     38      1
    Short             1841    105     55     15
+
+Routed and extracted result of run2
+-----------------------------------
+
+``run2`` reached 0 routing violations after 35 router passes, including eight stubborn-tile passes of up
+to 30 minutes, and two antenna rounds (8, then 2 nets) each followed by another detailed route. The
+route stage took about 2 hours 35 minutes on 6 threads. Fill, extraction with the kit's rules and the
+GDS followed:
+
+.. code-block:: text
+
+   drc_markers 0
+   antenna_rounds 2
+   antenna_nets 0
+   setup_wns_ns -2.041
+   setup_tns_ns -28.848
+   hold_wns_ns -0.005
+   hold_wns_slow_ns -0.073
+   setup_violations 127
+   hold_violations 7
+   slew_violations 16
+   capacitance_violations 8
+
+Extracted setup is 1.35 ns worse than at global route. The worst path is the downstream search's window
+compare, the one that the bounds rewrite of commit 1a230de removes (``run3``):
+
+.. code-block:: text
+
+   -2.041 u_search_down.stage_x[2][14]               u_search_down.hit
+   -0.646 u_search_up.u_map.ram_write_address[3]     u_search_up.u_map.overwrite_seen
+   -0.514 scan_en                                    u_search_down.u_map.cell_valid[168]
+
+The ``scan_en`` paths are timed only because the flow's constraints leave the scan enable free, so that
+hold repair sees the shift paths. Sign-off's functional mode holds it low. The decision-table loop meets
+with 0.574 ns to spare at the slow corner, extracted, with no multicycle or false path on it (excerpt in
+``decision_loop_run2.txt``). The seven hold misses at the fast corner are SRAM data inputs of the
+downstream queue, up to 5 ps.
+
+Sign-off was started on this database, in six groups side by side. The figures it gives are in the
+pending list and the README.

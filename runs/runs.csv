@@ -12,3 +12,4 @@ backend_01_cts,backend_01.rst,clock tree + repair (capped),-0.571,-23.606,0.053,
 backend_01_grt,backend_01.rst,global route + repair (capped),-0.082,-0.936,0.052,0,,1863315,,57.7
 backend_01_route,backend_01.rst,detailed route,,,,0,0,,,
 backend_01_final,backend_01.rst,finish (extracted),-0.962,-6.028,-0.026,0,0,1863506,,57.7
+run2_final,full_01.rst,route + fill + extraction,-2.041,-28.848,-0.005,0,0,1865131,63305,58.6
