@@ -1,0 +1,22 @@
+# ECO round on the extracted final database, read after the flow: make -f flow/flow.mk -f flow/eco.mk eco
+.PHONY: eco
+
+export ECO_HOLD_MARGIN := 0.1
+
+$(BACKEND)/final/$(DESIGN).spef: $(BACKEND)/final/$(DESIGN).odb ;
+
+$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN).spef flow/eco.tcl flow/summary.tcl \
+		flow/libraries.tcl $(SDC) FORCE
+	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
+		$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
+
+# repair, legalisation of the changed cells, incremental routing, fill, extracted timing
+$(BACKEND)/eco/$(DESIGN).odb: $(BACKEND)/eco/inputs
+	$(OPENROAD) -log $(BACKEND)/eco/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+
+$(BACKEND)/eco/$(DESIGN).gds: $(BACKEND)/eco/$(DESIGN).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(BACKEND)/eco/$(DESIGN).def -rd top_name=$(DESIGN) \
+		-rd layer_map=$(PLATFORM)/sg13g2.map -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+		-rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd output=$@
+
+eco: $(BACKEND)/eco/$(DESIGN).gds
