@@ -16,21 +16,28 @@ channel between the first two rows, and the arm match, kick unit and decision ta
 
 ## Targets and results
 
-Placement figures come from run ``resize_02`` at commit dd4f969, the bench figure from the top-level bench
-at the current commit, and the routed figures from runs ``run2`` (commit 41aa9e2) and ``run3`` (commit
-1a230de) in runs/full_01.rst. The design is not signed off.
+The design is not signed off. The routed figures come from run ``run2`` at commit 41aa9e2 (runs/full_01.rst),
+judged by `signoff run` in six groups on its final database and GDS. Placement figures come from run
+``resize_02`` (commit dd4f969), the throughput figure from the top-level bench at the current commit.
+Figures that rest on the kit's SRAM Liberty views are as good as those views; placement-stage timing is an
+estimate.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Compute clock, setup | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | placed and repaired: WNS +0.034 ns; after the tree -0.118 ns and at global route -0.218 ns (run3) | open: routed, extracted timing not yet judged by sign-off |
-| Hold | slow and fast corners, 0.05 ns uncertainty | after the tree and at global route: +0.048 ns at the fast corner (run3) | open: not yet judged after extraction |
-| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle (bench run `workload`) | met on RTL |
-| Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met on RTL |
-| Standard cells (estimate) | about 31,000 | 63,643 without buffers and ties at `WINDOW_DEPTH` 6 | far above the estimate, see below |
-| Utilization entering placement | 52%, scan flops counted | 52.0% (58.4% after the tree and repair) | met |
-| Outline | rectangle, 1.3:1 | 2,036.16 x 1,564.92 um core | met |
-| Static IR drop | 3% per rail | not yet run | open |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants, size, gatesim on the synthesized netlist, crossings and structure on the tree database, and the early constraint check pass | open |
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | -2.610 ns on 48 endpoints, extracted (run2); +0.034 ns at placement (resize_02) | open, see signoff/pending |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | fast +0.025 ns, typical -0.003 ns, slow -0.047 ns (run2) | open |
+| Shift mode | 50 ns | setup +0.019 ns at the slow corner, hold as in the functional mode (run2) | open (hold) |
+| Decision-table loop | one cycle, no exception | +0.574 ns at the slow corner, extracted (run2, runs/decision_loop_run2.txt) | met |
+| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle (bench run `workload`) | met on RTL and on the final netlist |
+| Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met |
+| Standard cells (estimate) | about 31,000 | 63,284 logic cells at `WINDOW_DEPTH` 6 (run2) | far above the estimate, see below |
+| Utilization | 52% entering placement, scan flops counted | 52.0% entering placement, 58.6% routed | met |
+| Outline | rectangle, 1.3:1 | 2,034.24 x 1,564.92 um core, 2,049.60 x 1,580.04 um die | met |
+| Static IR drop | 3% per rail | 0.12% (1.45 mV) at 110 mW, fed only at the assumed TopMetal2 crossings (run2) | met |
+| Routing, antennas, grid, macros, placement | clean | clean (run2) | met |
+| Equivalence, structure, crossings, gate simulation, coverage, mutants | pass | pass (run2; coverage and mutants also in CI) | met |
+| RTL against final netlist | pass | 44 registers reported (register naming, see signoff/pending) | open |
+| Sign-off | SIGNOFF PASS | open items in signoff/pending | open |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
