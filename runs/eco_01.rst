@@ -80,6 +80,10 @@ route, pin access included (8 min 54 s in the second round).
 Figures
 -------
 
+The figures before the round are the trial's, read again by the stage from the extracted database
+(build/eco_dev/trial/eco/summary_before.txt). The round had not reached its extraction when this record
+was written, so it has no figures after the round yet.
+
 ==========================  ===========  ===========
 Figure                      Before       After
 ==========================  ===========  ===========
@@ -100,4 +104,16 @@ Design area (um2)           1,863,506
 Not run or still open
 ---------------------
 
+- The run was still in its second detailed route (after the first round of antenna diodes) when this
+  record was written, 61 minutes after it started. Fill, extraction, the timing reports, the summary
+  and the GDS of the round have therefore not been seen, and neither the setup repair (0.014 ns at the
+  slow corner with unextracted new nets) nor the hold repair is yet confirmed by extraction.
+- The stage's failure on remaining routing or antenna violations has not yet been seen to trigger, and
+  the retry after ``DRT-1231`` was never needed, so it is untested.
+- The set of touched nets is wider than it needs to be: a cell whose input moved to a new buffer has
+  its output net rerouted as well.
+- Each antenna round reruns pin access and the router's whole-block iterations, about 17 minutes or
+  more on 4 threads. Two rounds are allowed.
+- The make fragment must be named after flow/flow.mk on the command line, and a test on a copied
+  database needs ``-o`` on the copied final database, or make rebuilds it from the route stage.
 - Sign-off was not run on the result.
