@@ -37,6 +37,8 @@ estimate.
 | Routing, antennas, grid, macros, placement | clean | clean (run2) | met |
 | Equivalence, structure, crossings, gate simulation, coverage, mutants | pass | pass (run2; coverage and mutants also in CI) | met |
 | RTL against final netlist | pass | 44 registers reported (register naming, see signoff/pending) | open |
+| LVS | clean | clean (run2) | met |
+| DRC | clean | not finished: the kit's deck with its extra rules was still running after 40 minutes (run2) | open |
 | Sign-off | SIGNOFF PASS | open items in signoff/pending | open |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
