@@ -80,40 +80,31 @@ route, pin access included (8 min 54 s in the second round).
 Figures
 -------
 
-The figures before the round are the trial's, read again by the stage from the extracted database
-(build/eco_dev/trial/eco/summary_before.txt). The round had not reached its extraction when this record
-was written, so it has no figures after the round yet.
+The round finished after 1 hour 36 minutes on 4 threads (peak 6.9 GB): three detailed routes of about
+30 minutes each, the first with 0 violations and 6 antenna nets, the second with 0 and 1, the third clean.
+The figures after the round come from its own extraction (build/eco_dev/trial/eco/summary.txt).
 
 ==========================  ===========  ===========
 Figure                      Before       After
 ==========================  ===========  ===========
-Setup WNS, slow (ns)        -0.962
-Setup TNS, slow (ns)        -6.028
-Setup failures              23
-Hold WNS, fast (ns)         -0.026
-Hold TNS, fast (ns)         -0.040
-Hold failures               3
-Slew violations             18
-Capacitance violations      7
-Fanout violations           12
-Routing violations          0
-Instances (with fill)       210,316
-Design area (um2)           1,863,506
+Setup WNS, slow (ns)        -0.962       -1.041
+Setup TNS, slow (ns)        -6.03        -137.1
+Setup failures              23           320
+Hold WNS, fast (ns)         -0.026       +0.100
+Hold failures               3            0
+Slew / cap / fanout         18 / 7 / 12  16 / 9 / 3
+Routing faults / antennas   0 / 0        0 / 0
 ==========================  ===========  ===========
 
-Not run or still open
----------------------
+The round fixed hold and routed clean, but made setup much worse. The repair ran on the SPEF alone
+(``EST-0027 no estimated parasitics``), so every net that it created or changed was timed without wire
+and reported as met (+0.014 ns). After extraction the new worst path is a ``sg13g2_buf_1`` fanout buffer
+that the round added in the ``scan_en`` tree to the clock gates' test pins, driving 0.31 pF at a 1.94 ns
+slew (-1.04 ns). Sign-off holds ``scan_en`` low, but the flow's constraints leave it free. Hold buffers
+also raised the slew on several SRAM ``A_DIN`` pins to 0.64 to 0.85 ns against 0.6 ns, and the old 3.73 ns
+slew on ``_209125_/Y`` stayed.
 
-- The run was still in its second detailed route (after the first round of antenna diodes) when this
-  record was written, 61 minutes after it started. Fill, extraction, the timing reports, the summary
-  and the GDS of the round have therefore not been seen, and neither the setup repair (0.014 ns at the
-  slow corner with unextracted new nets) nor the hold repair is yet confirmed by extraction.
-- The stage's failure on remaining routing or antenna violations has not yet been seen to trigger, and
-  the retry after ``DRT-1231`` was never needed, so it is untested.
-- The set of touched nets is wider than it needs to be: a cell whose input moved to a new buffer has
-  its output net rerouted as well.
-- Each antenna round reruns pin access and the router's whole-block iterations, about 17 minutes or
-  more on 4 threads. Two rounds are allowed.
-- The make fragment must be named after flow/flow.mk on the command line, and a test on a copied
-  database needs ``-o`` on the copied final database, or make rebuilds it from the route stage.
-- Sign-off was not run on the result.
+Not settled: the stage needs wire estimates for the nets it changes while keeping extracted values for
+the rest, and the touched-net set is too wide (103 changed cells rerouted 1,293 nets). The stage ends
+with success even when timing gets worse, since it fails only on routing or antenna faults, and that
+failure path has not been seen to fire. It is not in the main flow. Sign-off was not run on its output.

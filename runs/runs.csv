@@ -13,4 +13,4 @@ backend_01_grt,backend_01.rst,global route + repair (capped),-0.082,-0.936,0.052
 backend_01_route,backend_01.rst,detailed route,,,,0,0,,,
 backend_01_final,backend_01.rst,finish (extracted),-0.962,-6.028,-0.026,0,0,1863506,,57.7
 run2_final,full_01.rst,route + fill + extraction,-2.041,-28.848,-0.005,0,0,1865131,63305,58.6
-eco_01,eco_01.rst,ECO round on the trial final (not finished),,,,,,,,
+eco_01,eco_01.rst,ECO round on the trial final,-1.041,-137.1,0.100,0,0,,,
