@@ -10,14 +10,18 @@ export CTS_BUFFER_DISTANCE := 200
 export MEMORY_CLOCK_LEAD := 0.5
 
 # repair settings
-export HOLD_MARGIN := 0.05
+# Extracted hold at the slow corner came out up to 0.1 ns below the global-route figure on the
+# memories' address inputs, and extracted setup some tenths of a nanosecond below it.
+export HOLD_MARGIN := 0.1
+export SETUP_MARGIN := 0.1
+export ELECTRICAL_MARGIN := 20
 export SETUP_REPAIR_TNS ?= 100
 export SETUP_REPAIR_ITERATIONS ?= -1
 export HOLD_REPAIR_ITERATIONS ?= -1
 
 # clock tree and repair at both corners
-$(BACKEND)/cts/inputs: $(PLACED) flow/cts.tcl flow/summary.tcl flow/libraries.tcl $(SDC) FORCE
-	$(call hash_inputs,$(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(MEMORY_CLOCK_LEAD) $(HOLD_MARGIN) \
+$(BACKEND)/cts/inputs: $(PLACED) flow/cts.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
+	$(call hash_inputs,$(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(MEMORY_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ELECTRICAL_MARGIN) \
 		$(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 $(BACKEND)/cts/$(DESIGN).odb: $(BACKEND)/cts/inputs
@@ -31,8 +35,8 @@ export GRT_ADJUST_METAL3 := 0.5
 export GRT_ADJUST_UPPER := 0.15
 
 # global route, repair with its parasitics, antenna diodes
-$(BACKEND)/grt/inputs: $(BACKEND)/cts/$(DESIGN).odb flow/grt.tcl flow/summary.tcl flow/libraries.tcl $(SDC) FORCE
-	$(call hash_inputs,$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) \
+$(BACKEND)/grt/inputs: $(BACKEND)/cts/$(DESIGN).odb flow/grt.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
+	$(call hash_inputs,$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ELECTRICAL_MARGIN) \
 		$(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 $(BACKEND)/grt/$(DESIGN).odb: $(BACKEND)/grt/inputs
@@ -52,7 +56,7 @@ route: $(BACKEND)/route/$(DESIGN).odb
 # fill, final views and extracted timing at both corners
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
-$(BACKEND)/final/inputs: $(BACKEND)/route/$(DESIGN).odb flow/finish.tcl flow/summary.tcl flow/libraries.tcl $(SDC) FORCE
+$(BACKEND)/final/inputs: $(BACKEND)/route/$(DESIGN).odb flow/finish.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BACKEND)/final/$(DESIGN).odb: $(BACKEND)/final/inputs

@@ -15,6 +15,43 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # thousands of loads on one net, so every load gets its own tie cell.
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+
+# The stitch joins the scan ports straight to the chains' end flops, so each gets a port buffer here,
+# placed at its pin and legalised below.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach {direction ports} {input {scan_in scan_en test_mode} output {scan_out}} {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[lsearch -exact $ports [regsub {\[.*} $name {}]] < 0} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {$direction eq "input" && [llength $loads] == 1 && [string match sg13g2_buf* [lindex $loads 0]]} {
+      continue
+    }
+    set index [regsub -all {[^0-9]} $name {}]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_[regsub {\[.*} $name {}]$index]
+    set port_net [odb::dbNet_create $block port_net_[regsub {\[.*} $name {}]$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {$direction eq "input"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm X] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 4000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
 detailed_placement
 
 # Liberty's fanout limit of 8 holds on the tree too, so a leaf drives at most 8 sinks. Dummy loads
@@ -220,8 +257,9 @@ write_summary $stage
 file rename -force $stage/summary.txt $stage/summary_tree.txt
 
 # repair at both corners
-repair_design
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+# Extraction adds capacitance to the global-route estimate, so slew and capacitance keep a margin.
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose

@@ -14,7 +14,8 @@ export MACRO_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)
 export SLOW_LIBS := $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 export FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
-export LAYER_RC := $(PLATFORM)/setRC.tcl
+export PLATFORM_RC := $(PLATFORM)/setRC.tcl
+export LAYER_RC := flow/layer_rc.tcl
 
 # run settings
 export THREADS := 8
@@ -95,7 +96,7 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 
 # placement
-$(BUILD)/place/inputs: $(BUILD)/pdn/$(DESIGN).odb flow/constraints.tcl flow/place.tcl flow/libraries.tcl $(SDC) FORCE
+$(BUILD)/place/inputs: $(BUILD)/pdn/$(DESIGN).odb flow/constraints.tcl flow/place.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(PLACE_DENSITY) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 # Placement starts only from constraints that name existing objects and leave no endpoint free.
@@ -116,7 +117,7 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.py
 picture: $(BUILD)/place/$(DESIGN).png
 
 # setup repair at placement
-$(BUILD)/resize/inputs: $(BUILD)/place/$(DESIGN).odb flow/resize.tcl flow/libraries.tcl $(SDC) FORCE
+$(BUILD)/resize/inputs: $(BUILD)/place/$(DESIGN).odb flow/resize.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 $(BUILD)/resize/$(DESIGN).odb: $(BUILD)/resize/inputs

@@ -49,8 +49,9 @@ write_summary $stage
 file rename -force $stage/summary.txt $stage/summary_routed.txt
 
 # repair with global-route parasitics, rerouting what moved
-repair_design
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+# Extraction adds capacitance to the global-route estimate, so slew and capacitance keep a margin.
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
 global_route -start_incremental
 detailed_placement

@@ -49,11 +49,16 @@ set_input_delay {*}$configuration -min 0.0 [get_ports {reg_req reg_write reg_add
 set_output_delay {*}$configuration -max 10.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$configuration -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
-# scan ports have no functional budget; chains 0 to 6 shift on clk and chain 7 on cfg_clk
-set_input_delay {*}$compute 0.0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$configuration 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$compute 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$configuration 0.0 [get_ports {scan_out[7]}]
+# scan ports take the hit-stream budget, chains 0 to 6 on clk and chain 7 on cfg_clk
+set_input_delay {*}$compute 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$compute -max 2.9 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$compute -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$configuration -max 2.9 [get_ports {scan_in[7]}]
+set_input_delay {*}$configuration -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$compute -max 2.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$compute -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$configuration -max 2.9 [get_ports {scan_out[7]}]
+set_output_delay {*}$configuration -min 0.0 [get_ports {scan_out[7]}]
 
 # The register port crosses between clk and cfg_clk as toggles through two-flop synchronisers, with address,
 # data and read data held stable until the acknowledge. The bound keeps the held words within one clk period.

@@ -25,6 +25,20 @@ output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# scan data ports keep the hit-stream budget in the functional mode as well
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.9]
+load_ff = 10
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
