@@ -1,6 +1,7 @@
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture power-sources
 
@@ -69,6 +70,7 @@ power-sources: $(BUILD)/final/$(DESIGN).odb flow/power_sources.py
 	$(OPENROAD_PYTHON) flow/power_sources.py --db $< --output signoff/power_sources.toml
 
 # the whole block to GDS and its hand-off views, then sign-off and the project's own checks
-signoff: gds handoff scan-shift
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
+signoff: gds handoff scan-shift power-sources
 	$(MAKE) -f tests/xcheck/xcheck.mk
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
