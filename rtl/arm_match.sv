@@ -39,6 +39,8 @@ module arm_match
     logic [2:0]  index;
   } score_t;
 
+  localparam int SCORE_WIDTH = $bits(score_t);
+
   function automatic score_t better(score_t low, score_t high);
     if (low.present && (!high.present || low.score <= high.score)) begin
       return low;
@@ -118,7 +120,7 @@ module arm_match
   logic [15:0] stage1_tx;
   logic        stage1_close;
   logic        stage1_lost;
-  score_t      stage1_score [UP_DEPTH];
+  logic [UP_DEPTH*SCORE_WIDTH-1:0] stage1_score;
 
   logic        stage2_valid;
   logic        stage2_is_arm;
@@ -126,7 +128,7 @@ module arm_match
   logic [15:0] stage2_tx;
   logic        stage2_close;
   logic        stage2_lost;
-  score_t      stage2_score [2];
+  logic [2*SCORE_WIDTH-1:0] stage2_score;
   score_t      best;
   logic        close_valid;
   logic [3:0]  close_slot;
@@ -276,9 +278,9 @@ module arm_match
     stage1_close <= head.close;
     stage1_lost <= head.lost || up_lost[head_half];
     for (int i = 0; i < UP_DEPTH; i++) begin
-      stage1_score[i] <= {4'(i) < up_count[head_half],
-                          score_forward[i][16] ? score_backward[i][15:0] : score_forward[i][15:0],
-                          3'(i)};
+      stage1_score[i*SCORE_WIDTH +: SCORE_WIDTH] <= {4'(i) < up_count[head_half],
+                                                    score_forward[i][16] ? score_backward[i][15:0] : score_forward[i][15:0],
+                                                    3'(i)};
     end
   end
 
@@ -297,12 +299,12 @@ module arm_match
     stage2_tx <= stage1_tx;
     stage2_close <= stage1_close;
     stage2_lost <= stage1_lost;
-    stage2_score[0] <= best_of_four({stage1_score[3], stage1_score[2], stage1_score[1], stage1_score[0]});
-    stage2_score[1] <= best_of_four({stage1_score[7], stage1_score[6], stage1_score[5], stage1_score[4]});
+    stage2_score[0 +: SCORE_WIDTH] <= best_of_four(stage1_score[0 +: 4*SCORE_WIDTH]);
+    stage2_score[SCORE_WIDTH +: SCORE_WIDTH] <= best_of_four(stage1_score[4*SCORE_WIDTH +: 4*SCORE_WIDTH]);
   end
 
   // stage 3: best arm and the cut; the half is read here, before its close is signalled
-  assign best = better(stage2_score[0], stage2_score[1]);
+  assign best = better(stage2_score[0 +: SCORE_WIDTH], stage2_score[SCORE_WIDTH +: SCORE_WIDTH]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

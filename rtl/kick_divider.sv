@@ -8,19 +8,19 @@ module kick_divider (
 
   localparam int STAGES = 8;
 
-  logic [14:0] remainder [STAGES+1];
-  logic [15:0] digits [STAGES+1];
-  logic [14:0] divisor_at [STAGES+1];
-  logic [16:0] triple_at [STAGES+1];
+  logic [(STAGES+1)*15-1:0] remainder;
+  logic [(STAGES+1)*16-1:0] digits;
+  logic [(STAGES+1)*15-1:0] divisor_at;
+  logic [(STAGES+1)*17-1:0] triple_at;
   logic        saturated [STAGES+1];
 
   // prepare stage: three times the divisor, and the overflow test
   // a quotient of 65536 or more shows in the top dividend byte, which also covers a zero divisor
   always_ff @(posedge clk) begin
-    remainder[0] <= {7'd0, dividend[23:16]};
-    digits[0] <= '0;
-    divisor_at[0] <= divisor;
-    triple_at[0] <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
+    remainder[0 +: 15] <= {7'd0, dividend[23:16]};
+    digits[0 +: 16] <= '0;
+    divisor_at[0 +: 15] <= divisor;
+    triple_at[0 +: 17] <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
     saturated[0] <= divisor[14:8] == 7'd0 && dividend[23:16] >= divisor[7:0];
   end
 
@@ -35,10 +35,10 @@ module kick_divider (
     logic [1:0]  digit;
     logic [14:0] next_remainder;
 
-    assign partial = {remainder[s], dividend[HIGH_BIT], dividend[HIGH_BIT-1]};
-    assign minus_one = {1'b0, partial} - {3'b000, divisor_at[s]};
-    assign minus_two = {1'b0, partial} - {2'b00, divisor_at[s], 1'b0};
-    assign minus_three = {1'b0, partial} - {1'b0, triple_at[s]};
+    assign partial = {remainder[s*15 +: 15], dividend[HIGH_BIT], dividend[HIGH_BIT-1]};
+    assign minus_one = {1'b0, partial} - {3'b000, divisor_at[s*15 +: 15]};
+    assign minus_two = {1'b0, partial} - {2'b00, divisor_at[s*15 +: 15], 1'b0};
+    assign minus_three = {1'b0, partial} - {1'b0, triple_at[s*17 +: 17]};
 
     always_comb begin
       if (!minus_three[17]) begin
@@ -57,15 +57,15 @@ module kick_divider (
     end
 
     always_ff @(posedge clk) begin
-      remainder[s+1] <= next_remainder;
-      digits[s+1] <= {digits[s][13:0], digit};
-      divisor_at[s+1] <= divisor_at[s];
-      triple_at[s+1] <= triple_at[s];
+      remainder[(s+1)*15 +: 15] <= next_remainder;
+      digits[(s+1)*16 +: 16] <= {digits[s*16 +: 14], digit};
+      divisor_at[(s+1)*15 +: 15] <= divisor_at[s*15 +: 15];
+      triple_at[(s+1)*17 +: 17] <= triple_at[s*17 +: 17];
       saturated[s+1] <= saturated[s];
     end
   end
 
-  assign quotient = saturated[STAGES] ? 16'hFFFF : digits[STAGES];
-  assign divisor_out = divisor_at[STAGES];
+  assign quotient = saturated[STAGES] ? 16'hFFFF : digits[STAGES*16 +: 16];
+  assign divisor_out = divisor_at[STAGES*15 +: 15];
 
 endmodule

@@ -55,8 +55,8 @@ module kick_unit
 
   logic       valid_pipe [LATENCY];
   logic       close_valid_pipe [LATENCY];
-  logic [3:0] slot_pipe [LATENCY];
-  logic [3:0] close_slot_pipe [LATENCY];
+  logic [LATENCY*4-1:0] slot_pipe;
+  logic [LATENCY*4-1:0] close_slot_pipe;
   logic       close_lost_pipe [LATENCY];
 
   // side band beside the arithmetic
@@ -77,12 +77,12 @@ module kick_unit
   end
 
   always_ff @(posedge clk) begin
-    slot_pipe[0] <= cand.slot;
-    close_slot_pipe[0] <= cand_close.slot;
+    slot_pipe[0 +: 4] <= cand.slot;
+    close_slot_pipe[0 +: 4] <= cand_close.slot;
     close_lost_pipe[0] <= cand_close.lost;
     for (int i = 1; i < LATENCY; i++) begin
-      slot_pipe[i] <= slot_pipe[i-1];
-      close_slot_pipe[i] <= close_slot_pipe[i-1];
+      slot_pipe[i*4 +: 4] <= slot_pipe[(i-1)*4 +: 4];
+      close_slot_pipe[i*4 +: 4] <= close_slot_pipe[(i-1)*4 +: 4];
       close_lost_pipe[i] <= close_lost_pipe[i-1];
     end
   end
@@ -211,9 +211,9 @@ module kick_unit
   end
 
   assign kick_valid = valid_pipe[LATENCY-1];
-  assign kick_slot = slot_pipe[LATENCY-1];
+  assign kick_slot = slot_pipe[(LATENCY-1)*4 +: 4];
   assign kick_close.valid = close_valid_pipe[LATENCY-1];
-  assign kick_close.slot = close_slot_pipe[LATENCY-1];
+  assign kick_close.slot = close_slot_pipe[(LATENCY-1)*4 +: 4];
   assign kick_close.lost = close_lost_pipe[LATENCY-1];
 
 endmodule
