@@ -39,7 +39,9 @@ module hit_window
   logic [1:0]                probe_layer;
   logic [6:0]                probe_straw;
   logic [9:0]                probe_radius;
-  logic [7:0]                probe_neighbour_straw;
+  logic [WINDOW_DEPTH-1:0]   probe_key_equal;
+  logic [WINDOW_DEPTH-1:0]   probe_same_straw;
+  logic [WINDOW_DEPTH-1:0]   probe_neighbour_straw;
   logic signed [12:0]        probe_radius_low;
   logic signed [12:0]        probe_radius_high;
   logic signed [13:0]        probe_coordinate_above;
@@ -49,8 +51,11 @@ module hit_window
   logic signed [12:0]        sum_minus_radius;
   logic [15:0]               radius_scaled;
   logic [4:0]                radius_quarters;
+  logic [7:0]                in_neighbour_straw;
 
   entry_t [WINDOW_DEPTH-1:0] window;
+  entry_t [WINDOW_DEPTH-1:0] window_next;
+  entry_t                    probe_entry;
   logic [WINDOW_DEPTH-1:0]   window_valid;
   logic                      window_clk;
   logic                      window_shift;
@@ -73,6 +78,12 @@ module hit_window
 
   assign sum_minus_radius = $signed({2'b0, pair_sum}) - $signed({3'b0, in_radius});
 
+  // The key and straw compares are made a cycle early against the window as the new probe will
+  // find it, since the window shifts in the old probe on the same edge that loads the new one.
+  assign probe_entry        = {probe_slot, probe_view, probe_layer, probe_straw, probe_radius};
+  assign window_next        = probe_valid ? {window[WINDOW_DEPTH-2:0], probe_entry} : window;
+  assign in_neighbour_straw = in_layer[0] ? {1'b0, in_straw} + 8'd1 : {1'b0, in_straw} - 8'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_valid <= 1'b0;
@@ -89,7 +100,12 @@ module hit_window
       probe_layer            <= in_layer;
       probe_straw            <= in_straw;
       probe_radius           <= in_radius;
-      probe_neighbour_straw  <= in_layer[0] ? {1'b0, in_straw} + 8'd1 : {1'b0, in_straw} - 8'd1;
+      for (int i = 0; i < WINDOW_DEPTH; i++) begin
+        probe_key_equal[i]       <= {window_next[i].slot, window_next[i].view, window_next[i].layer}
+                                 == {in_slot, in_view, in_layer[1], !in_layer[0]};
+        probe_same_straw[i]      <= window_next[i].straw == in_straw;
+        probe_neighbour_straw[i] <= {1'b0, window_next[i].straw} == in_neighbour_straw;
+      end
       probe_radius_low       <= sum_minus_radius - $signed({3'b0, pair_tol});
       probe_radius_high      <= sum_minus_radius + $signed({3'b0, pair_tol});
       probe_coordinate_above <= wire_position + $signed({9'd0, radius_quarters});
@@ -100,19 +116,13 @@ module hit_window
   // compare the probe with every entry; the partner wire lies 35 units above the probe's when the
   // partner has the same straw behind an even probe or the neighbouring straw behind an odd one
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_compare
-    logic key_equal;
-    logic same_straw;
-    logic neighbour_straw;
     logic radius_fits;
 
-    assign key_equal       = {window[i].slot, window[i].view, window[i].layer}
-                          == {probe_slot, probe_view, probe_layer[1], !probe_layer[0]};
-    assign same_straw      = window[i].straw == probe_straw;
-    assign neighbour_straw = {1'b0, window[i].straw} == probe_neighbour_straw;
-    assign radius_fits     = $signed({3'b0, window[i].radius}) >= probe_radius_low
-                          && $signed({3'b0, window[i].radius}) <= probe_radius_high;
-    assign entry_match[i]  = window_valid[i] && key_equal && (same_straw || neighbour_straw) && radius_fits;
-    assign entry_above[i]  = same_straw ^ probe_layer[0];
+    assign radius_fits    = $signed({3'b0, window[i].radius}) >= probe_radius_low
+                         && $signed({3'b0, window[i].radius}) <= probe_radius_high;
+    assign entry_match[i] = window_valid[i] && probe_key_equal[i]
+                         && (probe_same_straw[i] || probe_neighbour_straw[i]) && radius_fits;
+    assign entry_above[i] = probe_same_straw[i] ^ probe_layer[0];
   end
 
   // newest match wins
