@@ -56,7 +56,7 @@ route: $(BACKEND)/route/$(DESIGN).odb
 # fill, final views and extracted timing at both corners
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
-$(BACKEND)/final/inputs: $(BACKEND)/route/$(DESIGN).odb flow/finish.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
+$(BACKEND)/final/inputs: $(BACKEND)/route/$(DESIGN).odb flow/finish.tcl flow/parasitics.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BACKEND)/final/$(DESIGN).odb: $(BACKEND)/final/inputs

@@ -9,15 +9,11 @@ source flow/summary.tcl
 set stage $::env(BACKEND)/eco
 file mkdir $stage
 
+source flow/parasitics.tcl
+
 # extracted parasitics, with the constraints read between two readings as at the finish
-foreach scene {slow fast} {
-  read_spef -corner $scene $source/straw_trigger.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-foreach scene {slow fast} {
-  read_spef -corner $scene $source/straw_trigger.spef
-}
+extract_corners $stage
+read_corners $stage
 
 write_summary $stage
 file rename -force $stage/summary.txt $stage/summary_before.txt
@@ -54,9 +50,36 @@ proc cell_states {} {
 global_route -start_incremental
 set before [cell_states]
 
-# repair with the extracted parasitics
+# The scan enable and test mode trees stay as built.
+set test_nets {}
+set frontier [list [[ord::get_db_block] findNet scan_en] [[ord::get_db_block] findNet test_mode]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend test_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend frontier [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
+set_dont_touch [get_nets $test_nets]
+puts "eco: [llength $test_nets] scan enable and test mode nets kept"
+
+# Electrical repair may split a net, and the new part is timed without wire until the next extraction.
 repair_design
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+
+# Setup repair only resizes cells, so that every net keeps its extracted wire. It runs in the
+# functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Hold buffers sit beside their loads, where a new net has little wire.
+unset_dont_touch [get_nets $test_nets]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
 
 # Only new and resized cells may move: the rest are locked for legalisation and placed again after it.
@@ -190,17 +213,8 @@ write_db $stage/straw_trigger.odb
 write_def $stage/straw_trigger.def
 write_verilog -remove_cells $fillers $stage/straw_trigger.v
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage/straw_trigger.spef
-
-foreach scene {slow fast} {
-  read_spef -corner $scene $stage/straw_trigger.spef
-}
-read_sdc $::env(SDC)
-foreach scene {slow fast} {
-  read_spef -corner $scene $stage/straw_trigger.spef
-}
+extract_corners $stage
+read_corners $stage
 
 report_checks -path_delay max -scenes slow -group_path_count 50 -fields {slew capacitance fanout} -digits 3 > $stage/setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 50 -digits 3 > $stage/hold_fast.rpt

@@ -19,20 +19,9 @@ write_db $stage/straw_trigger.odb
 write_def $stage/straw_trigger.def
 write_verilog -remove_cells $fillers $stage/straw_trigger.v
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage/straw_trigger.spef
-
-# The constraints are read between two readings of the parasitics: the port budgets take their
-# reference register from the extracted tree, and set_load holds only once the parasitics follow it.
-foreach scene {slow fast} {
-  read_spef -corner $scene $stage/straw_trigger.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-foreach scene {slow fast} {
-  read_spef -corner $scene $stage/straw_trigger.spef
-}
+source flow/parasitics.tcl
+extract_corners $stage
+read_corners $stage
 
 report_checks -path_delay max -scenes slow -group_path_count 50 -fields {slew capacitance fanout} -digits 3 > $stage/setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 50 -digits 3 > $stage/hold_fast.rpt
