@@ -3,7 +3,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture power-sources
+.PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture doc-routed-picture power-sources
 
 all: place
 
@@ -64,6 +64,10 @@ clean:
 doc-picture: $(BUILD)/place/$(DESIGN).png
 	klayout -zz -r flow/picture.py -rd design=$(BUILD)/place/$(DESIGN).def -rd png=doc/layout.png \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd width=520
+
+# the README's routed picture, from the final GDS
+doc-routed-picture: $(BUILD)/final/$(DESIGN).gds flow/routed_picture.py
+	klayout -zz -r flow/routed_picture.py -rd gds=$< -rd png=doc/layout_routed.png -rd width=1300
 
 # supply feed points for the drop analysis, at the chip's assumed TopMetal2 strap crossings
 power-sources: $(BUILD)/final/$(DESIGN).odb flow/power_sources.py

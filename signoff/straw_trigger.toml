@@ -52,7 +52,7 @@ stage = "final"
 [files]
 synth = "build/synth/straw_trigger.v"
 odb = "build/$stage/straw_trigger.odb"
-gds = "build/final/straw_trigger.gds"
+gds = "build/$stage/straw_trigger.gds"
 
 [power]
 workload = "test=workload"
