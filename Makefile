@@ -65,16 +65,16 @@ doc-picture: $(BUILD)/place/$(DESIGN).png
 	klayout -zz -r flow/picture.py -rd design=$(BUILD)/place/$(DESIGN).def -rd png=doc/layout.png \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd width=520
 
-# the README's routed picture, from the final GDS
-doc-routed-picture: $(BUILD)/final/$(DESIGN).gds flow/routed_picture.py
+# the README's routed picture, from the signed GDS
+doc-routed-picture: $(BUILD)/eco/$(DESIGN).gds flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd gds=$< -rd png=doc/layout_routed.png -rd width=1300
 
 # supply feed points for the drop analysis, at the chip's assumed TopMetal2 strap crossings
-power-sources: $(BUILD)/final/$(DESIGN).odb flow/power_sources.py
+power-sources: $(BUILD)/eco/$(DESIGN).odb flow/power_sources.py
 	$(OPENROAD_PYTHON) flow/power_sources.py --db $< --output signoff/power_sources.toml
 
-# the whole block to GDS and its hand-off views, then sign-off and the project's own checks
+# the whole block to GDS through the ECO round, its hand-off views, then sign-off and the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
-signoff: gds handoff scan-shift power-sources
+signoff: eco handoff scan-shift power-sources
 	$(MAKE) -f tests/xcheck/xcheck.mk
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

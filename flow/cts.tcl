@@ -33,13 +33,19 @@ foreach {direction ports} {input {scan_in scan_en test_mode} output {scan_out}} 
     }
     set index [regsub -all {[^0-9]} $name {}]
     set buffer [odb::dbInst_create $block $buffer_master port_buffer_[regsub {\[.*} $name {}]$index]
-    set port_net [odb::dbNet_create $block port_net_[regsub {\[.*} $name {}]$index]
-    $bterm disconnect
-    $bterm connect $port_net
+    # The port keeps the net of its own name, since a netlist names a port's net after the port.
     if {$direction eq "input"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm X] connect $net
+      set load_net [odb::dbNet_create $block port_load_[regsub {\[.*} $name {}]$index]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $load_net
     } else {
+      set port_net [odb::dbNet_create $block port_net_[regsub {\[.*} $name {}]$index]
+      $bterm disconnect
+      $bterm connect $port_net
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $port_net
     }

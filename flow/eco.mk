@@ -1,4 +1,4 @@
-# ECO round on the extracted final database, read after the flow: make -f flow/flow.mk -f flow/eco.mk eco
+# ECO round on the extracted final database: resizing, hold buffers, incremental routing, fill and extraction
 .PHONY: eco
 
 export ECO_HOLD_MARGIN := 0.1

@@ -130,4 +130,5 @@ include flow/scan.mk
 # stages after placement start from the stitched block
 PLACED := $(BUILD)/stitch/$(DESIGN).odb
 include flow/backend.mk
+include flow/eco.mk
 include flow/handoff.mk

@@ -1,4 +1,4 @@
-HANDOFF_FROM ?= $(or $(BACKEND),$(BUILD))/final
+HANDOFF_FROM ?= $(or $(BACKEND),$(BUILD))/eco
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_ESTIMATE ?= 0
 export HANDOFF_FROM HANDOFF HANDOFF_ESTIMATE
@@ -19,12 +19,12 @@ HANDOFF_PINS := $(foreach edge,readout_west readout_east north south,$(HANDOFF)/
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
 	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_PINS)
 
-# layout and netlist as the final stage wrote them
+# layout and netlist as the ECO stage wrote them
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the final stage writes its netlist beside the database
+# the ECO stage writes its netlist beside the database
 $(HANDOFF_FROM)/$(DESIGN).v: $(HANDOFF_DATABASE) ;
 
 $(HANDOFF)/$(DESIGN).v: $(HANDOFF_FROM)/$(DESIGN).v

@@ -45,9 +45,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# a stage other than final can be judged in part with -D stage=NAME
+# the ECO round gives the signed layout; an earlier stage can be judged in part with -D stage=NAME
 [vars]
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "build/synth/straw_trigger.v"
