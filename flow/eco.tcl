@@ -11,9 +11,9 @@ file mkdir $stage
 
 source flow/parasitics.tcl
 
-# extracted parasitics, with the constraints read between two readings as at the finish
-extract_corners $stage
-read_corners $stage
+# The finish's extraction at each corner. Extracting here instead leaves wires that the router
+# then refuses (DRT-1010, a non-orthogonal Metal2 wire).
+read_corners $source
 
 write_summary $stage
 file rename -force $stage/summary.txt $stage/summary_before.txt
