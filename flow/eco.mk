@@ -5,7 +5,7 @@ export ECO_HOLD_MARGIN := 0.1
 
 $(BACKEND)/final/$(DESIGN).spef $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef: $(BACKEND)/final/$(DESIGN).odb ;
 
-$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/parasitics.tcl flow/summary.tcl \
+$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/eco_long_nets.tcl flow/parasitics.tcl flow/summary.tcl \
 		flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
 		$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))

@@ -10,6 +10,7 @@ set stage $::env(BACKEND)/eco
 file mkdir $stage
 
 source flow/parasitics.tcl
+source flow/eco_long_nets.tcl
 
 # The finish's extraction at each corner. Extracting here instead leaves wires that the router
 # then refuses (DRT-1010, a non-orthogonal Metal2 wire).
@@ -75,6 +76,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+
+# Nets over 250 um across that still lie on a failing path get a strong buffer beside the driver. Until
+# the next extraction the timer leaves the extracted wire on the driver's side, so these paths read
+# worse here than they are routed, and no further repair is based on them.
+set long_buffers [buffer_long_nets 250 sg13g2_buf_8]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
@@ -245,6 +251,7 @@ puts $summary "antenna_nets $antennas"
 puts $summary "cells_added $added"
 puts $summary "cells_resized $resized"
 puts $summary "cells_removed $removed"
+puts $summary "long_net_buffers $long_buffers"
 puts $summary "nets_rewired $unwired"
 close $summary
 
