@@ -173,9 +173,11 @@ takes three stages (est.).
 Hit window
 ~~~~~~~~~~
 
-The window holds the last ``WINDOW_DEPTH`` hits of the lane (8 in ``straw_pkg``), each as slot, view, layer,
+The window holds the last ``WINDOW_DEPTH`` hits of the lane (6 in ``straw_pkg``), each as slot, view, layer,
 straw and radius with a valid bit. Entry 0 is the newest. Every hit is compared with all entries in one
-cycle and is then shifted in, so the next hit sees it. The window moves only when a hit or a slot end
+cycle and is then shifted in, so the next hit sees it. The slot, view, layer and straw comparisons are
+made as the hit enters the probe register, against the window as it will stand one cycle later, so the
+probe cycle holds only the radius test and the choice of the newest match. The window moves only when a hit or a slot end
 passes (its clock is gated). Every slot end, real or implied, clears all valid bits, because an entry
 left from 16 slots earlier would otherwise carry the same 4-bit slot. The data-path reset also clears
 every valid bit.
@@ -739,7 +741,7 @@ over the core area.
 
 The floorplan script recomputes the outline from the synthesized netlist and the macro sizes, so the
 figures above move with synthesis. The built netlist is about twice the planned size: its standard cells
-with scan flops take 1,131,516 um2 (run resize_01), which gives a core of 2,036.16 x 1,564.92 um at 52.0%.
+with scan flops take 1,147,120 um2 (run4), which gives a core of 2,045.76 x 1,572.48 um at 52.0%.
 The band heights below scale with it. The die adds 16 sites and two rows of margin on every side for the
 edge pins.
 

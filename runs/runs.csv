@@ -14,3 +14,8 @@ backend_01_route,backend_01.rst,detailed route,,,,0,0,,,
 backend_01_final,backend_01.rst,finish (extracted),-0.962,-6.028,-0.026,0,0,1863506,,57.7
 run2_final,full_01.rst,route + fill + extraction,-2.041,-28.848,-0.005,0,0,1865131,63305,58.6
 eco_01,eco_01.rst,ECO round on the trial final,-1.041,-137.1,0.100,0,0,,,
+run4_place,full_02.rst,place + setup repair,-0.581,-3.245,-0.285,,,1727032,64749,52.0
+run4_cts,full_02.rst,clock tree + repair,-0.333,-3.816,0.083,,,1893608,,58.9
+run4_grt,full_02.rst,global route + repair,-0.067,-0.162,0.000,0,,1904300,,59.2
+run4_final,full_02.rst,route + fill + extraction (flow),-0.539,-0.658,0.059,0,0,1904420,64749,59.2
+run4_signoff,full_02.rst,sign-off (slow corner extracted +12% C),-1.034,-1.96,0.082,0,,,,

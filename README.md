@@ -16,29 +16,30 @@ channel between the first two rows, and the arm match, kick unit and decision ta
 
 ## Targets and results
 
-The design is not signed off. The routed figures come from run ``run2`` at commit 41aa9e2 (runs/full_01.rst),
-judged by `signoff run` in six groups on its final database and GDS. Placement figures come from run
-``resize_02`` (commit dd4f969), the throughput figure from the top-level bench at the current commit.
-Figures that rest on the kit's SRAM Liberty views are as good as those views; placement-stage timing is an
-estimate.
+The design is not signed off. The routed figures come from run ``run4``: one `make signoff` from a clean
+checkout of commit be65e35 to GDS, the hand-off views and the whole sign-off (runs/full_02.rst). The ECO
+round joined the chain after that run (commit 8dbee0a and later), so run4's layout is the finish's, not
+the ECO's. The throughput figure comes from the top-level bench at the current commit. Figures that rest
+on the kit's SRAM Liberty views are as good as those views.
 
-| Target | Required | Measured | Status |
+| Target | Required | Measured (run4 unless named) | Status |
 |---|---|---|---|
-| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | -2.610 ns on 48 endpoints, extracted (run2); +0.034 ns at placement (resize_02) | open, see signoff/pending |
-| Hold | slow, typical and fast corners, 0.05 ns uncertainty | fast +0.025 ns, typical -0.003 ns, slow -0.047 ns (run2) | open |
-| Shift mode | 50 ns | setup +0.019 ns at the slow corner, hold as in the functional mode (run2) | open (hold) |
-| Decision-table loop | one cycle, no exception | +0.574 ns at the slow corner, extracted (run2, runs/decision_loop_run2.txt) | met |
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | -1.034 ns on 7 endpoints, 1.96 ns in all, extracted; typical +2.088 ns, fast +2.712 ns | open, see signoff/pending |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | fast +0.082 ns, typical +0.142 ns, slow +0.208 ns | met |
+| Shift mode | 50 ns | setup +0.492 ns at the slow corner, hold as in the functional mode | met |
+| Decision-table loop | one cycle, no exception | +0.506 ns at the slow corner in the finish's extracted timing (nominal capacitance), and none of sign-off's seven failing endpoints lies in the table; no multicycle or false path on it | met |
 | Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle (bench run `workload`) | met on RTL and on the final netlist |
 | Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met |
-| Standard cells (estimate) | about 31,000 | 63,284 logic cells at `WINDOW_DEPTH` 6 (run2) | far above the estimate, see below |
-| Utilization | 52% entering placement, scan flops counted | 52.0% entering placement, 58.6% routed | met |
-| Outline | rectangle, 1.3:1 | 2,034.24 x 1,564.92 um core, 2,049.60 x 1,580.04 um die | met |
-| Static IR drop | 3% per rail | 0.12% (1.45 mV) at 110 mW, fed only at the assumed TopMetal2 crossings (run2) | met |
-| Routing, antennas, grid, macros, placement | clean | clean (run2) | met |
-| Equivalence, structure, crossings, gate simulation, coverage, mutants | pass | pass (run2; coverage and mutants also in CI) | met |
-| RTL against final netlist | pass | 44 registers reported (register naming, see signoff/pending) | open |
-| LVS | clean | clean (run2) | met |
-| DRC | clean | not finished: the kit's deck with its extra rules was still running after 40 minutes (run2) | open |
+| Standard cells (estimate) | about 31,000 | 64,749 logic cells at `WINDOW_DEPTH` 6 | far above the estimate, see below |
+| Utilization | 52% entering placement, scan flops counted | 52.0% entering placement, 59.2% routed | met |
+| Outline | rectangle, 1.3:1 | 2,045.76 x 1,572.48 um core, 2,061.12 x 1,587.60 um die | met |
+| Static IR drop | 3% per rail | 0.12% (1.40 mV), fed only at the assumed TopMetal2 crossings | met |
+| Routing, antennas, grid, macros, placement | clean | clean | met |
+| Electrical limits | slew and capacitance of the Liberty views | slew up to 2.859 ns against 2.507 ns on 13 pins, capacitance up to 407 fF against 300 fF on 9 pins | open |
+| Netlist structure | no undriven pin, no fighting drivers | 8 scan-input port buffers wrongly joined (fixed in commit 8dbee0a, not yet rerun) | open |
+| Equivalence, crossings, gate simulation, coverage, mutants, RTL against final netlist | pass | pass | met |
+| LVS | clean | clean | met |
+| DRC | clean | no result yet: the kit's deck with its extra rules was still running when this table was written | open |
 | Sign-off | SIGNOFF PASS | open items in signoff/pending | open |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
@@ -46,12 +47,24 @@ range nearest the estimate. The kick unit alone holds about 12,000 cells (five 1
 radix-4 divider), the four lanes about 16,000, and synthesis for delay adds about 30% over the default
 map (50,239 cells at depth 8 with the default map). The outline follows from the synthesized area.
 
+The worst failing endpoints in the report are the upstream search's hit flag (-1.034 ns), the downstream
+map's valid-bit read (-0.403 ns) and three lane drift-table lookups from the drift segment registers
+(-0.271 ns at worst). The worst path lies inside the upstream search, whose logic the placer splits across the
+pairing-memory row, so that two of its nets run about 900 um around the memories. The ECO round now in
+the chain buffers such nets beside their drivers and resizes the rest; it has not yet been judged by a
+whole sign-off run.
+
 Open design-review findings DR-16 (unequal slot lengths throttle a map lane) and DR-17 (two tracks in one
 slot lose a true point) are listed in doc/design_review.rst and the specification's known limits.
 
+## RTL freeze
+
+The RTL is frozen at commit be65e35, the source of run4. From there on every RTL change names its reason
+in its commit message: a sign-off report, a design-review finding or a failing test.
+
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (24 minutes from a clean clone on 8 threads):
+The test command, which CI runs through `.ci/run` (17 minutes from a clean clone of commit be65e35):
 
     make ci
 
@@ -62,9 +75,11 @@ database, and the scan-shift simulation of the stitched block.
 
 `make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins,
 scan swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, fill and
-extraction, GDS), writes the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at three corners,
-netlist, SDC of both modes, pin lists of every edge), and runs the sign-off and the project's own checks.
-It takes about four hours on 6 threads, most of it in detailed routing.
+extraction, the ECO round, GDS), writes the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at
+three corners, netlist, SDC of both modes, pin lists of every edge), renews the supply feed points, and
+runs the scan-shift simulation, the four-state simulation and the whole sign-off. Without the ECO round
+it took 1 hour 45 minutes to the GDS on 10 threads (run4), and the sign-off about another hour and a half,
+most of it in the kit's DRC deck. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 Tools used: the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
