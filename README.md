@@ -14,6 +14,12 @@ The picture shows the placed block (written by `make doc-picture`): the pairing 
 macro rows, the road tables in the lowest row, the lanes in the north band, the searches and the memory
 channel between the first two rows, and the arm match, kick unit and decision table in the south band.
 
+![Routed block](doc/layout_routed.png)
+
+The routed block of run4 (written by `make doc-routed-picture` from the GDS): Metal2 blue, Metal3 green,
+Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories in grey. The
+memory channel and the central corridor between the memory pairs carry most of the Metal4 and Metal5.
+
 ## Targets and results
 
 The design is not signed off. The routed figures come from run ``run4``: one `make signoff` from a clean
