@@ -29,7 +29,7 @@ it. Bench runs are named by their ``+test`` argument. Open findings stay in the 
      - Each map has 2 x 128 valid flops, set on write, read with the cell, cleared by half on release and
        all cleared by the data-path reset. Overwrites are counted from the bit.
      - ``views`` (cell left unwritten for 16 slots, overwrite), ``reset_datapath``, gate-level simulation
-       from random starts (run2)
+       from random starts (run2, run4)
    * - DR-3
      - A chamber-1 lane sends part of its slot after the other lane's trailer, so a search started on that
        trailer misses points or waits for ever.
@@ -76,7 +76,7 @@ it. Bench runs are named by their ``+test`` argument. Open findings stay in the 
      - Resets are synchronised on assertion as well as release. Port handshake outputs drop at a clock edge,
        the logic behind them one cycle later.
      - ``reset_datapath`` and ``reset_config`` (handshake outputs checked on every edge), crossings check
-       (run2), four-state simulation of each reset
+       (run2, run4), four-state simulation of each reset
    * - DR-10
      - Scan flops are larger than plain flops, so a core sized from the plain netlist ends above 52%.
      - medium
@@ -94,14 +94,14 @@ it. Bench runs are named by their ``+test`` argument. Open findings stay in the 
      - high
      - Followpins join TopMetal1 straps by via stacks. Metal5 carries the SRAM stripes. The pass-through runs
        in a corridor through the memory channel.
-     - grid check at the floorplan, sign-off grid and drop checks (run2), global-route congestion with no
-       overflow (runs run2 and run3)
+     - grid check at the floorplan, sign-off grid and drop checks (run2, run4), global-route congestion with no
+       overflow (runs run2, run3 and run4)
    * - DR-13
      - A grid fed at every strap shows a low drop while the chip's own TopMetal2 drop adds to it.
      - medium
      - Sources only at the assumed chip strap crossings (75.6 um pitch). The integration notes state the
        chip's share. The block keeps the full 3% limit that the requirements give it.
-     - sign-off drop check with the stated sources (0.12% in run2)
+     - sign-off drop check with the stated sources (0.12% in run2 and run4)
    * - DR-14
      - One slot with more than 256 first-chamber points: the lane stalls on the full queue, its trailer never
        arrives, and the block hangs until reset.
