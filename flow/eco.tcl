@@ -67,8 +67,8 @@ while {[llength $frontier] > 0} {
 set_dont_touch [get_nets $test_nets]
 puts "eco: [llength $test_nets] scan enable and test mode nets kept"
 
-# Electrical repair may split a net, and the new part is timed without wire until the next extraction.
-repair_design
+# No electrical repair here: a buffer that it puts on a long net is timed without wire and came out of
+# the trial round on run4 driving 151 fF from a sg13g2_buf_1, with the slew misses grown from 13 to 32.
 
 # Setup repair only resizes cells, so that every net keeps its extracted wire. It runs in the
 # functional mode.
