@@ -19,3 +19,4 @@ run4_cts,full_02.rst,clock tree + repair,-0.333,-3.816,0.083,,,1893608,,58.9
 run4_grt,full_02.rst,global route + repair,-0.067,-0.162,0.000,0,,1904300,,59.2
 run4_final,full_02.rst,route + fill + extraction (flow),-0.539,-0.658,0.059,0,0,1904420,64749,59.2
 run4_signoff,full_02.rst,sign-off (slow corner extracted +12% C),-1.034,-1.96,0.082,0,,,,
+eco4,eco_02.rst,ECO round on run4 final (resize + electrical + hold),-0.826,-20.83,-0.073,0,0,1905407,,59.2
