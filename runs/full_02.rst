@@ -99,4 +99,13 @@ and drove the port's old net, and a netlist names a port's net after the port, s
 out driven twice and the buffers' inputs undriven. Commit 8dbee0a moves the loads instead, which the
 database and a written netlist of the stitched block confirm.
 
-The drc result and the run's recorded figures (runs/signoff.csv) are given in the README.
+The drc check passed, the kit's main and extra rules on the whole GDS, after 109 minutes, the longest
+check of the run. The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL straw_trigger (not signed off): 25 passed; failed: structure, slack, electrical, sdc;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The run's figures were recorded in runs/signoff.csv (power 113.58 mW, setup -1.034 ns, hold +0.082 ns,
+4,220,720 um of wire).

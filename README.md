@@ -39,14 +39,14 @@ on the kit's SRAM Liberty views are as good as those views.
 | Standard cells (estimate) | about 31,000 | 64,749 logic cells at `WINDOW_DEPTH` 6 | far above the estimate, see below |
 | Utilization | 52% entering placement, scan flops counted | 52.0% entering placement, 59.2% routed | met |
 | Outline | rectangle, 1.3:1 | 2,045.76 x 1,572.48 um core, 2,061.12 x 1,587.60 um die | met |
-| Static IR drop | 3% per rail | 0.12% (1.40 mV), fed only at the assumed TopMetal2 crossings | met |
+| Static IR drop | 3% per rail | 0.12% (1.40 mV) at 113.6 mW, fed only at the assumed TopMetal2 crossings | met |
 | Routing, antennas, grid, macros, placement | clean | clean | met |
 | Electrical limits | slew and capacitance of the Liberty views | slew up to 2.859 ns against 2.507 ns on 13 pins, capacitance up to 407 fF against 300 fF on 9 pins | open |
 | Netlist structure | no undriven pin, no fighting drivers | 8 scan-input port buffers wrongly joined (fixed in commit 8dbee0a, not yet rerun) | open |
 | Equivalence, crossings, gate simulation, coverage, mutants, RTL against final netlist | pass | pass | met |
 | LVS | clean | clean | met |
-| DRC | clean | no result yet: the kit's deck with its extra rules was still running when this table was written | open |
-| Sign-off | SIGNOFF PASS | open items in signoff/pending | open |
+| DRC | clean | clean, the kit's main and extra rules (109 minutes); the memories are the kit's black boxes | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, electrical and structure fail as listed in signoff/pending, and sdc failed only on pending rows that no longer failed, since removed | open |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
