@@ -1,16 +1,24 @@
 straw_trigger integration notes
 ===============================
 
-``straw_trigger`` is delivered as one hard macro for the IHP SG13G2 process. It holds about 70,000 placed
-instances, six of them SRAMs, runs on a 140 MHz compute clock and a 40 MHz configuration clock, and uses
-Metal1 to TopMetal1. TopMetal2 is left to the chip, which must bring the supplies to the block on TopMetal2
-and may cross the block with signals on TopMetal2 only. A 130-bit readout bus of the front-end receiver, the
-west neighbour, passes through the block to the east neighbour with two register stages.
+``straw_trigger`` is delivered as one hard macro for the IHP SG13G2 process. It holds 86,547 instances
+besides filler cells, six of them SRAMs, runs on a 140 MHz compute clock and a 40 MHz configuration clock,
+and uses Metal1 to TopMetal1. TopMetal2 is left to the chip, which must bring the supplies to the block on
+TopMetal2 and may cross the block with signals on TopMetal2 only. A 130-bit readout bus of the front-end
+receiver, the west neighbour, passes through the block to the east neighbour with two register stages.
 
-The figures in these notes come from the placed database after setup repair (``make resize``) of commit
-7ab2452, unless stated otherwise. The outline, the pins and the supply straps are set by the floorplan and
-power-grid stages, which the later stages do not change. Timing figures of that database are
-placement-stage estimates.
+The figures in these notes come from run4, unless stated otherwise. run4 is one ``make signoff`` from a
+clean checkout of commit be65e35, which took the block from synthesis to GDS, wrote the hand-off views and
+ran the whole sign-off. The flow after run4 adds an ECO round on the routed database, and that round's
+layout has not yet been judged. The outline, the pins and the supply straps are set by the floorplan and
+power-grid stages and do not change in the ECO round or in any other later stage. Timing figures are
+sign-off results on run4's extracted layout.
+
+run4 is DRC and LVS clean and meets hold at every corner, with its worst hold slack of +0.082 ns at the
+fast corner. It meets setup at the typical and fast corners but not yet at the slow corner, where the
+worst setup slack is -1.034 ns. Sign-off also finds 13 pins over the slew limit at the slow corner and up
+to 9 pins over the capacitance limit. run4's views therefore serve chip planning and are not yet for
+delivery.
 
 Outline
 -------
@@ -25,9 +33,11 @@ placed, leaves 16 sites and two rows on every side for the edge pins.
    * - Item
      - Value
    * - macro size (LEF ``SIZE``)
-     - 2,049.60 x 1,580.04 um
+     - 2,061.12 x 1,587.60 um
    * - core
-     - 7.68 um to 2,041.92 um in x, 7.56 um to 1,572.48 um in y
+     - 2,045.76 x 1,572.48 um, from 7.68 um to 2,053.44 um in x and from 7.56 um to 1,580.04 um in y
+   * - core utilization after routing
+     - 59.2%
    * - class and orientation
      - ``BLOCK``, placed unrotated (R0), since each pin side faces the unit it connects to
    * - layers used
@@ -53,13 +63,13 @@ centres.
    * - north
      - ``hit_data``, ``hit_valid``, ``hit_ready``
      - 136
-     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 230.40 to 293.76 um, lane 1 738.72 to
-       802.08 um, lane 2 1,247.52 to 1,310.88 um and lane 3 1,755.84 to 1,819.20 um. Each lane's
+     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 231.84 to 295.20 um, lane 1 743.04 to
+       806.40 um, lane 2 1,254.72 to 1,318.08 um and lane 3 1,765.92 to 1,829.28 um. Each lane's
        ``hit_valid`` and ``hit_ready`` follow its 32 data bits.
    * - west
      - ``readout_in``
      - 130
-     - 0.84 um pitch, bit 0 at the bottom (y = 840.42 um), bit 129 at y = 948.78 um
+     - 0.84 um pitch, bit 0 at the bottom (y = 834.54 um), bit 129 at y = 942.90 um
    * - east
      - ``readout_out``
      - 130
@@ -67,9 +77,9 @@ centres.
    * - south
      - scan ports, ``trig_*``, ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, register port
      - 138
-     - 1.92 um pitch. ``clk`` at the centre (x = 1,024.80 um), the trigger primitive just west of it and
-       ``rst_n`` just east. The scan ports lie at x = 499.20 to 531.84 um and the register port with
-       ``cfg_clk`` and ``cfg_rst_n`` at x = 1,452.00 to 1,613.28 um.
+     - 1.92 um pitch. ``clk`` at the centre (x = 1,030.56 um), the trigger primitive just west of it and
+       ``rst_n`` just east. The scan ports lie at x = 502.08 to 534.72 um and the register port with
+       ``cfg_clk`` and ``cfg_rst_n`` at x = 1,460.64 to 1,621.92 um.
 
 The exact position of every pin is in the generated pin lists (see Hand-off views).
 
@@ -78,28 +88,37 @@ Power
 
 The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are vertical TopMetal1 straps,
 4.0 um wide, 27 for each net. Each net repeats at a 75.6 um pitch. The first VSS strap runs from x = 23.68
-to 27.68 um and each VDD strap lies 37.8 um east of a VSS strap. The straps run from y = 6.93 um to
-1,573.11 um (VSS) and from 7.34 um to 1,572.70 um (VDD). Inside the block the Metal1 followpins reach the
+to 27.68 um, each VDD strap lies 37.8 um east of a VSS strap, and the last VDD strap runs from
+x = 2,027.08 to 2,031.08 um. The straps run from y = 6.93 um to 1,580.67 um (VSS) and from 7.34 um to
+1,580.26 um (VDD). Inside the block the Metal1 followpins reach the
 straps through via stacks, and each SRAM is fed by Metal5 stripes joined to the straps.
 
 The block's static IR drop is limited to 3% of the supply on each rail, with current fed only where the
 chip's TopMetal2 straps are assumed to cross the block's straps. The assumption is horizontal TopMetal2
-straps for VDD and for VSS, each net at a 75.6 um pitch over the whole block. The chip's own static drop
-down to those crossings, about 0.7% (est.), adds to the block's, so a cell of the block sees up to about
-3.7% drop. The block's drop has not been analysed yet.
+straps for VDD and for VSS, each net at a 75.6 um pitch over the whole block. Sign-off analysed run4 this
+way, with 567 such crossings on VDD and 540 on VSS, at the sign-off power of 113.58 mW (typical corner,
+switching activity from simulation). The worst static drop is 1.40 mV (0.12%) on VDD and 1.02 mV (0.08%) on
+VSS. The chip's own static drop down to those crossings, about 0.7% (est.), adds to the block's, so a cell
+of the block sees up to about 0.8% drop.
 
-A trial top that read the trial LEF (see Hand-off views), placed the block and ran ``pdngen`` with TopMetal2
-straps at this pitch joined every TopMetal1 strap of both nets through a macro grid with only
-``add_pdn_connect -layers {TopMetal1 TopMetal2}``, with 567 vias on each net.
+A trial top that read the trial LEF of an earlier placed database (commit 7ab2452, see Hand-off views),
+placed the block and ran ``pdngen`` with TopMetal2 straps at this pitch joined every TopMetal1 strap of
+both nets through a macro grid with only ``add_pdn_connect -layers {TopMetal1 TopMetal2}``, with 567 vias
+on each net. That LEF had the same strap count, width and x positions as run4's, on a smaller outline, and
+the trial has not been repeated with run4's LEF.
 
 Clocks
 ------
 
 ``clk`` (7.142 ns, 140 MHz) runs the data path, the SRAMs, the pass-through and the configuration storage.
-It enters at the centre of the south edge, and the block's clock tree is built from there northward
-through the gap between the SRAMs. The Liberty views of the routed block include that tree's insertion
-delay in every arc, so the chip's tree reaches the block's ``clk`` pin ahead of the chip's own registers by
-about that delay.
+It enters at the centre of the south edge, and the block's clock tree is built from there northward through
+the gap between the SRAMs. The Liberty views of the routed block include that tree's insertion delay in
+every arc, so the chip's tree reaches the block's ``clk`` pin ahead of the chip's own registers by about
+that delay. In run4 the earliest ``clk`` sink is an SRAM clock pin, reached 1.33 ns after the ``clk`` pin at
+the slow corner and 0.60 ns at the fast corner, and the latest register is reached at 2.66 ns and 1.26 ns.
+These figures come from the final stage's timing on the nominal extraction. At sign-off the reference
+registers of the port budgets receive ``clk`` 2.27 ns after the pin at the slow corner, 1.42 ns at the
+typical corner and 0.96 ns at the fast corner.
 
 ``cfg_clk`` (25 ns, 40 MHz) runs only the ``cfg_clk`` side of the register port. It is asynchronous to
 ``clk``. The block crosses between the two clocks internally through two-flop synchronisers, and no path
@@ -171,11 +190,20 @@ is what remains of the period after the external delay and the 0.2 ns setup unce
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
+   * - ``scan_in`` and ``scan_out`` bits 0 to 6
+     - ``clk``
+     - 2.9 ns
+     - 4.04 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 2.9 ns
+     - 21.9 ns
 
 The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
 10 fF. The resets carry no budget of their own. Their spread across the block is bounded to 7.0 ns. The
-scan ports are timed only in the shift mode, against the clock of their chain (chains 0 to 6 on ``clk``,
-chain 7 on ``cfg_clk``), with 10 ns each way at 50 ns.
+scan data ports are timed in both modes against the clock of their chain, chains 0 to 6 on ``clk`` and
+chain 7 on ``cfg_clk``. In the functional mode they carry the 2.9 ns budget of the hit streams, and in
+the shift mode 10 ns each way at 50 ns. Every scan port has a buffer at its pin.
 
 Readout pass-through
 --------------------
@@ -194,10 +222,12 @@ this alignment and the order on the database, and writes no list if either fails
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database (``build/final/straw_trigger.odb``) into
-``build/handoff/``. Each timing view is written in an OpenROAD session of its own with only its corner
-loaded, from the functional constraints without ``set_driving_cell``, so that neither another corner's
-clock-to-output nor the assumed input driver enters its arcs.
+``make handoff`` builds the views from the routed and extracted database into ``build/handoff/``. In run4,
+``make signoff`` ran it on the final stage's database (``build/final/straw_trigger.odb``). The flow after
+run4 builds the views from the database of the ECO round (``build/eco/``). Each timing view is written in an
+OpenROAD session of its own with only its corner loaded, from the functional constraints without
+``set_driving_cell``, so that neither another corner's clock-to-output nor the assumed input driver enters
+its arcs.
 
 .. list-table:: Views
    :header-rows: 1
@@ -216,8 +246,8 @@ clock-to-output nor the assumed input driver enters its arcs.
      - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C (SRAMs at -55 C, as the
        kit characterises them), functional mode with ``scan_en`` and ``test_mode`` low
    * - ``straw_trigger_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics extracted with the kit's rules. The rules hold one model, so the three files hold the
-       same extraction.
+     - parasitics of the routed wires, extracted once at nominal with the kit's rules, which hold one
+       model. The same extraction is written unchanged to all three files.
    * - ``straw_trigger_func.sdc``, ``straw_trigger_shift.sdc``
      - the block's constraints of each mode as timed on this layout, written by ``write_sdc``, with the
        reference registers of the port budgets named
@@ -225,22 +255,29 @@ clock-to-output nor the assumed input driver enters its arcs.
      - every signal pin of the edge in order along it (south to north, or west to east): order, pin, edge,
        layer and centre in um
 
-The views have so far been built only as a trial, from the placed database named at the top of these notes
-(``HANDOFF_FROM`` names its folder and ``HANDOFF_ESTIMATE=1`` allows estimated parasitics). The targets took
-3.5 minutes in sequence with four threads, and the Liberty views run side by side under ``make -j``. Views
-from an unrouted database are never delivered, and without ``HANDOFF_ESTIMATE=1`` the parasitics target
-stops on one.
+Sign-off extracts the same nominal parasitics and then scales every capacitance by +12% for the slow corner
+and by -12% for the fast corner. run4's hand-off files equal sign-off's typical extraction, so the slow
+file holds less capacitance and the fast file more than sign-off timed with.
+
+run4's netlist is wrong at the eight ``scan_in`` pins. Each pin's net is written under an internal name,
+so the netlist shows the pin on its port buffer's output and leaves the net that feeds the buffer, directly
+or through a hold buffer, without a driver. Sign-off reports these nets as undriven and as having drivers
+that fight. The layout connects each pin to the input side as intended.
+
+``HANDOFF_FROM`` names the database folder, and ``HANDOFF_ESTIMATE=1`` allows views with estimated
+parasitics from a placed database for trials. An earlier trial built the views that way from the placed
+database of commit 7ab2452. The Liberty views run side by side under ``make -j``. Views from an unrouted
+database are never delivered, and without ``HANDOFF_ESTIMATE=1`` the parasitics target stops on one.
 
 Estimates
 ---------
 
-* The SRAM figures rest on the kit's Liberty models and LEF abstracts of the six macros. The SRAM read path
-  and the clock lead at the SRAM clock pins are estimates until the routed block is extracted.
-* Timing of the placed database uses estimated parasitics and ideal clocks, and the trial views written
-  from it have no insertion delay in their arcs.
-* The chip's share of static drop is an estimate for the assumed TopMetal2 grid.
-* The extracted parasitics come from a single nominal model at every corner.
-* The block's static drop has not been analysed, so its 3% is a limit and not yet a result.
+* The SRAM figures rest on the kit's Liberty models and LEF abstracts of the six macros.
+* The chip's share of static drop is an estimate for the assumed TopMetal2 grid, and the block's drop
+  was analysed with current fed only at that grid's assumed crossings.
+* The hand-off Liberty views are timed on the nominal extraction at every corner. At the slow corner they
+  are therefore more optimistic than sign-off. In run4 the slow view's own session found a worst setup
+  slack of -0.539 ns against -1.034 ns at sign-off.
 
 What the chip supplies
 ----------------------
