@@ -262,7 +262,9 @@ file holds less capacitance and the fast file more than sign-off timed with.
 run4's netlist is wrong at the eight ``scan_in`` pins. Each pin's net is written under an internal name,
 so the netlist shows the pin on its port buffer's output and leaves the net that feeds the buffer, directly
 or through a hold buffer, without a driver. Sign-off reports these nets as undriven and as having drivers
-that fight. The layout connects each pin to the input side as intended.
+that fight. The layout connects each pin to the input side as intended. Since commit 8dbee0a the port
+keeps the net of its own name and the buffer drives a new net towards the chain, which a netlist written
+from the stitched block shows; no whole run has yet judged it.
 
 ``HANDOFF_FROM`` names the database folder, and ``HANDOFF_ESTIMATE=1`` allows views with estimated
 parasitics from a placed database for trials. An earlier trial built the views that way from the placed
