@@ -20,3 +20,6 @@ run4_grt,full_02.rst,global route + repair,-0.067,-0.162,0.000,0,,1904300,,59.2
 run4_final,full_02.rst,route + fill + extraction (flow),-0.539,-0.658,0.059,0,0,1904420,64749,59.2
 run4_signoff,full_02.rst,sign-off (slow corner extracted +12% C),-1.034,-1.96,0.082,0,,,,
 eco4,eco_02.rst,ECO round on run4 final (resize + electrical + hold),-0.826,-20.83,-0.073,0,0,1905407,,59.2
+run5_final,full_03.rst,route + fill + extraction at each corner (flow),-1.611,-3.492,0.035,0,0,1904217,64749,59.2
+run5_eco,full_03.rst,ECO round: resize + long-net buffers + hold (flow),0.008,0.0,0.066,0,0,1905233,64749,59.2
+run5_signoff,full_03.rst,sign-off (slow corner extracted +12% C),0.110,0.0,0.099,0,,,,
