@@ -20,6 +20,11 @@ worst setup slack is -1.034 ns. Sign-off also finds 13 pins over the slew limit 
 to 9 pins over the capacitance limit. run4's views therefore serve chip planning and are not yet for
 delivery.
 
+run5 (commit d30d5fa) adds the ECO round after the finish, with the same RTL, outline, pins and straps.
+Its sign-off meets setup at every corner (+0.110 ns at the slow corner) and hold at every corner (+0.099 ns
+at the fast corner), and still finds 13 pins over the slew limit and 13 over the capacitance limit at the
+slow corner. Its views replace run4's once its DRC and LVS have ended.
+
 Outline
 -------
 
