@@ -23,7 +23,7 @@ delivery.
 run5 (commit d30d5fa) adds the ECO round after the finish, with the same RTL, outline, pins and straps.
 Its sign-off meets setup at every corner (+0.110 ns at the slow corner) and hold at every corner (+0.099 ns
 at the fast corner), and still finds 13 pins over the slew limit and 13 over the capacitance limit at the
-slow corner. Its views replace run4's once its DRC and LVS have ended.
+slow corner. Its LVS is clean. Its views replace run4's once its DRC has ended.
 
 Outline
 -------

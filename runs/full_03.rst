@@ -66,7 +66,7 @@ Sign-off
 --------
 
 The whole sign-off started in the same make call at 06:09 on the ECO round's database and GDS. At the
-time of this record every check but lvs and drc had ended:
+time of this record every check but drc had ended, and lvs had passed (11 of 11 items, 1,868 s):
 
 .. code-block:: text
 

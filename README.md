@@ -25,7 +25,7 @@ memory channel and the central corridor between the memory pairs carry most of t
 The design is not signed off: the electrical limits are still missed on 13 pins. The routed figures come
 from two whole `make signoff` runs from clean checkouts. ``run5`` (commit d30d5fa, runs/full_03.rst) has
 the flow as it stands, with the ECO round after the finish; its sign-off was still in the DRC deck when
-this table was written, so its DRC and LVS lines and the recorded figures are run4's. ``run4`` (commit
+this table was written, so its DRC line and the recorded figures are run4's. ``run4`` (commit
 be65e35, runs/full_02.rst) ended before the ECO round joined the chain and ran the whole sign-off,
 DRC included. Both runs have the same RTL. The throughput figure comes from the top-level bench at the
 current commit. Figures that rest on the kit's SRAM Liberty views are as good as those views.
@@ -46,9 +46,9 @@ current commit. Figures that rest on the kit's SRAM Liberty views are as good as
 | Electrical limits | slew and capacitance of the Liberty views | slew up to 2.598 ns against 2.507 ns on 13 pins, capacitance up to 408.1 fF against 300 fF on 13 pins (run5) | open, see signoff/pending |
 | Netlist structure | no undriven pin, no fighting drivers | clean (run5) | met |
 | Equivalence, crossings, gate simulation, coverage, mutants, RTL against final netlist, constraints | pass | pass (run5) | met |
-| LVS | clean | clean (run4) | met on run4 |
+| LVS | clean | clean (run5, and run4) | met |
 | DRC | clean | clean, the kit's main and extra rules (109 minutes, run4); the memories are the kit's black boxes | met on run4 |
-| Sign-off | SIGNOFF PASS | run5: every check judged so far passes except electrical, which is on the pending list; run4: SIGNOFF FAIL | open |
+| Sign-off | SIGNOFF PASS | run5: every check but drc has ended, and all pass except electrical, which is on the pending list; run4: SIGNOFF FAIL | open |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
