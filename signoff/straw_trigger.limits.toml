@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 130000
 
 [limits]
 ir_drop_pct = 3
@@ -63,3 +63,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_hits_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3400000
