@@ -40,16 +40,39 @@ module point_map
   logic           ram_read_enable;
   logic [7:0]     ram_read_address;
 
+  logic           item_valid;
+  logic           item_ready;
+  logic           item_end;
+  point_t         item_point;
+  logic [3:0]     item_slot;
+
+  // the buffer takes the lane's points while both halves are held, so that a long search does not
+  // stall the lane
+  map_buffer u_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_end    (in_end),
+    .in_point  (in_point),
+    .in_slot   (in_slot),
+    .out_valid (item_valid),
+    .out_ready (item_ready),
+    .out_end   (item_end),
+    .out_point (item_point),
+    .out_slot  (item_slot)
+  );
+
   // two slots at most are held, one in each half; slot s+2 waits until slot s is released.
   // valid bits are set from the memory write flops, a cycle after the item is taken, which is
   // still before the end event of the slot can be taken and the search can read the half
-  assign slot_distance = in_slot - release_slot;
-  assign in_ready      = started && slot_distance[3:1] == 3'd0;
-  assign accept_point  = in_valid && in_ready && !in_end;
-  assign accept_end    = in_valid && in_ready && in_end;
+  assign slot_distance = item_slot - release_slot;
+  assign item_ready    = started && slot_distance[3:1] == 3'd0;
+  assign accept_point  = item_valid && item_ready && !item_end;
+  assign accept_end    = item_valid && item_ready && item_end;
 
   // cell from the top bits of x and y, offset binary
-  assign write_address = {in_slot[0], !in_point.x[13], in_point.x[12:10], !in_point.y[13], in_point.y[12:11]};
+  assign write_address = {item_slot[0], !item_point.x[13], item_point.x[12:10], !item_point.y[13], item_point.y[12:11]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,7 +91,7 @@ module point_map
         cell_valid[{release_slot[0], 7'd0} +: 128] <= '0;
       end
       if (accept_end) begin
-        half_ended[in_slot[0]] <= 1'b1;
+        half_ended[item_slot[0]] <= 1'b1;
       end
       if (ram_write_enable) begin
         cell_valid[ram_write_address] <= 1'b1;
@@ -93,7 +116,7 @@ module point_map
   always_ff @(posedge clk) begin
     ram_write_enable  <= accept_point;
     ram_write_address <= write_address;
-    ram_write_data    <= in_point;
+    ram_write_data    <= item_point;
     ram_read_enable   <= read;
     ram_read_address  <= read_address;
   end

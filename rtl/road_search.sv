@@ -133,7 +133,7 @@ module road_search
     .in_slot      (map_slot),
     .release_slot (release_slot),
     .half_ended   (half_ended),
-    .release_half (stage_marker[LAST]),
+    .release_half (stage_marker[7]),
     .read         (map_read),
     .read_address ({stage_slot[6][0], road_read_data[46:40]}),
     .read_point   (second_point),
@@ -231,7 +231,8 @@ module road_search
     .read_data  (road_read_data)
   );
 
-  // map cell named by the road entry
+  // map cell named by the road entry; the marker frees the half at stage 7, a cycle after the last
+  // point's valid bit and memory read have been sampled
   assign road_en  = road_read_data[47];
   assign map_read = stage_point[6] && road_en;
 

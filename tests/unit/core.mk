@@ -17,6 +17,7 @@ SEARCH_RTL := rtl/straw_pkg.sv \
               rtl/pairing_ram.sv \
               rtl/road_ram.sv \
               rtl/point_queue.sv \
+              rtl/map_buffer.sv \
               rtl/point_map.sv \
               rtl/road_search.sv
 
