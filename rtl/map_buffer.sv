@@ -18,10 +18,10 @@ module map_buffer
 );
 
   localparam int INDEX_WIDTH = $clog2(MAP_BUFFER_DEPTH);
+  localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(MAP_BUFFER_DEPTH - 1);
 
   typedef struct packed {
     logic               last;
-    logic [3:0]         slot;
     logic signed [13:0] x;
     logic signed [13:0] y;
   } item_t;
@@ -33,6 +33,8 @@ module map_buffer
   logic [INDEX_WIDTH:0]   count;
   logic                   push;
   logic                   pop;
+  logic                   refill;
+  logic [3:0]             head_slot;
 
   assign in_ready = count != (INDEX_WIDTH + 1)'(MAP_BUFFER_DEPTH);
   assign push     = in_valid && in_ready;
@@ -40,7 +42,7 @@ module map_buffer
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_index] <= {in_end, in_slot, in_point.x, in_point.y};
+      entry[write_index] <= {in_end, in_point.x, in_point.y};
     end
   end
 
@@ -51,25 +53,38 @@ module map_buffer
       count       <= '0;
     end else begin
       if (push) begin
-        write_index <= write_index + 1'b1;
+        write_index <= write_index == LAST_INDEX ? '0 : write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= read_index + 1'b1;
+        read_index <= read_index == LAST_INDEX ? '0 : read_index + 1'b1;
       end
       count <= count + (INDEX_WIDTH + 1)'(push) - (INDEX_WIDTH + 1)'(pop);
     end
   end
 
-  // a point's own slot field equals the slot of its item
+  // the lane sends its items in slot order, one end for each slot, so the slot is stored only for
+  // an item that arrives at an empty head and counted from there
+  assign refill = push && (count == '0 || (count == (INDEX_WIDTH + 1)'(1) && pop));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_slot <= '0;
+    end else if (refill) begin
+      head_slot <= in_slot;
+    end else if (pop && head.last) begin
+      head_slot <= head_slot + 4'd1;
+    end
+  end
+
   assign head      = entry[read_index];
   assign out_valid = count != '0;
   assign out_end   = head.last;
-  assign out_slot  = head.slot;
+  assign out_slot  = head_slot;
 
   always_comb begin
     out_point.x    = head.x;
     out_point.y    = head.y;
-    out_point.slot = head.slot;
+    out_point.slot = head_slot;
   end
 
 endmodule

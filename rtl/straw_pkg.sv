@@ -3,7 +3,7 @@ package straw_pkg;
   parameter int WINDOW_DEPTH = 6;
   parameter int LANES = 4;
   parameter int SLOTS = 16;
-  parameter int MAP_BUFFER_DEPTH = 16;
+  parameter int MAP_BUFFER_DEPTH = 10;
 
   typedef struct packed {
     logic        trailer;

@@ -29,7 +29,7 @@ REGISTER_RTL := $(SEARCH_RTL) \
                 rtl/register_port.sv \
                 rtl/config_regs.sv
 
-BENCHES := core_passthrough_tb core_road_search_tb_up core_road_search_tb_down core_register_tb
+BENCHES := core_passthrough_tb core_map_buffer_tb core_road_search_tb_up core_road_search_tb_down core_register_tb
 
 # the kit's SRAM models need FUNCTIONAL; the timing-check branch has no behaviour in Verilator
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -79,6 +79,12 @@ vectors:
 $(BUILD)/obj_core_passthrough_tb/sim: tests/unit/core_passthrough_tb.sv rtl/passthrough.sv
 	verilator $(VERILATOR_FLAGS) --top-module core_passthrough_tb -Mdir $(@D) -o sim rtl/passthrough.sv $<
 
+MAP_BUFFER_RTL := rtl/straw_pkg.sv \
+                  rtl/map_buffer.sv
+
+$(BUILD)/obj_core_map_buffer_tb/sim: tests/unit/core_map_buffer_tb.sv $(MAP_BUFFER_RTL)
+	verilator $(VERILATOR_FLAGS) --top-module core_map_buffer_tb -Mdir $(@D) -o sim $(MAP_BUFFER_RTL) $<
+
 $(BUILD)/obj_core_road_search_tb_up/sim: tests/unit/core_road_search_tb.sv $(SEARCH_RTL)
 	verilator $(VERILATOR_FLAGS) --top-module core_road_search_tb -GUPSTREAM=1 -Mdir $(@D) -o sim \
 	  $(KIT) $(SEARCH_RTL) $<
@@ -94,6 +100,10 @@ $(BUILD)/obj_core_register_tb/sim: tests/unit/core_register_tb.sv $(REGISTER_RTL
 $(BUILD)/icarus_core_passthrough_tb.vvp: tests/unit/core_passthrough_tb.sv rtl/passthrough.sv
 	mkdir -p $(@D)
 	iverilog $(ICARUS_FLAGS) -s core_passthrough_tb -o $@ rtl/passthrough.sv $<
+
+$(BUILD)/icarus_core_map_buffer_tb.vvp: tests/unit/core_map_buffer_tb.sv $(MAP_BUFFER_RTL)
+	mkdir -p $(@D)
+	iverilog $(ICARUS_FLAGS) -s core_map_buffer_tb -o $@ $(MAP_BUFFER_RTL) $<
 
 $(BUILD)/icarus_core_road_search_tb_up.vvp: tests/unit/core_road_search_tb.sv $(SEARCH_RTL)
 	mkdir -p $(@D)

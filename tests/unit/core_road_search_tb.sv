@@ -24,7 +24,6 @@ module core_road_search_tb;
   int          cycle = 0;
   int          queue_sent = 0;
   int          map_sent = 0;
-  int          map_ends = 0;
   int          events_seen = 0;
   int          dones_seen = 0;
   int          closes_given = 0;
@@ -34,8 +33,20 @@ module core_road_search_tb;
   int          register_reads = 0;
   int          register_writes = 0;
   int          longest_wait = 0;
+  int          buffer_items;
+  int          held = 0;
+  int          most_held = 0;
+  int          full_cycles = 0;
+  int          map_taken = 0;
+  int          smallest_gap = TIMEOUT;
+  bit          written [2] = '{1'b0, 1'b0};
+  logic [3:0]  written_slot [2];
+  bit          read_seen [2] = '{1'b0, 1'b0};
+  logic [3:0]  read_slot [2];
+  int          read_cycle [2];
   bit          started = 1'b0;
   bit          loaded = 1'b0;
+  bit          search_started = 1'b0;
 
   logic [3:0]  start_slot = '0;
   logic        start_release = 1'b0;
@@ -164,6 +175,7 @@ module core_road_search_tb;
     seed = settings[8];
     void'($urandom(seed));
     scale = settings[6][7:0];
+    buffer_items = settings[7];
 
     repeat (4) @(posedge clk);
     #0.5;
@@ -182,6 +194,7 @@ module core_road_search_tb;
       end
     end
     loaded = 1'b1;
+    repeat (settings[21]) @(posedge clk);
 
     @(posedge clk);
     #0.5;
@@ -218,8 +231,20 @@ module core_road_search_tb;
     if (settings[18] != 0 && register_reads + register_writes < 100) begin
       fail("too few register accesses during the search");
     end
+    if (map_taken != settings[1] || held != 0) begin
+      fail($sformatf("the map took %0d of %0d items, %0d still held", map_taken, settings[1], held));
+    end
+    if (settings[19] != 0 && most_held < buffer_items) begin
+      fail($sformatf("the map buffer never filled, at most %0d items held", most_held));
+    end
+    if (settings[20] != 0 && smallest_gap > int'(settings[20])) begin
+      fail($sformatf("no release raced a write, the closest write of slot s + 2 came %0d cycles after the last read of slot s",
+                     smallest_gap));
+    end
     $display("%s: %0d events, queue stalls %0d, map stalls %0d, register reads %0d writes %0d, longest wait %0d",
              case_dir, events_seen, queue_stalls, map_stalls, register_reads, register_writes, longest_wait);
+    $display("%s: map buffer at most %0d items, full for %0d cycles, closest write after a release %0d cycles",
+             case_dir, most_held, full_cycles, smallest_gap);
     if (failures == 0) begin
       $display("PASS %s", case_dir);
     end else begin
@@ -255,21 +280,14 @@ module core_road_search_tb;
     queue_valid = 1'b0;
   end
 
-  // map lane
+  // map lane, from the table load on when it runs ahead of the start
   initial begin
-    wait (started);
+    wait (settings[21] != 0 ? loaded : started);
     repeat (settings[12]) @(posedge clk);
     while (map_sent < settings[1]) begin
       @(posedge clk);
       if (map_valid && map_ready) begin
-        // slot s + 2 only after the done event of slot s
-        if (map_ends >= 2 && dones_seen + int'(done_valid) < map_ends - 1) begin
-          fail($sformatf("map item of slot index %0d taken with %0d slots done", map_ends, dones_seen));
-        end
         map_sent++;
-        if (map_end) begin
-          map_ends++;
-        end
       end else if (map_valid) begin
         map_stalls++;
       end
@@ -287,6 +305,88 @@ module core_road_search_tb;
       end
     end
     map_valid = 1'b0;
+  end
+
+  // map buffer: the lane side is refused exactly when the buffer holds its full count, and the items
+  // leave in order, each exactly once
+  always @(posedge clk) begin
+    logic [36:0] expected;
+    int          next;
+    if (rst_n) begin
+      if (map_ready !== (held != buffer_items)) begin
+        fail($sformatf("map_ready %b with %0d items held", map_ready, held));
+      end
+      if (dut.u_map.item_valid !== (held != 0)) begin
+        fail($sformatf("buffer output valid %b with %0d items held", dut.u_map.item_valid, held));
+      end
+      if (dut.u_map.item_valid && dut.u_map.item_ready && !search_started) begin
+        fail("map item taken before the search started");
+      end
+      if (dut.u_map.item_valid && dut.u_map.item_ready) begin
+        expected = map_items[map_taken];
+        if (dut.u_map.item_end !== expected[36] || dut.u_map.item_slot !== expected[35:32]
+            || !expected[36] && dut.u_map.item_point !== expected[31:0]) begin
+          fail($sformatf("map item %0d leaves the buffer as %b %h %h, expected %h", map_taken, dut.u_map.item_end,
+                         dut.u_map.item_slot, dut.u_map.item_point, expected));
+        end
+        map_taken++;
+      end
+      next = held + int'(map_valid && map_ready) - int'(dut.u_map.item_valid && dut.u_map.item_ready);
+      held = next;
+      if (held > most_held) begin
+        most_held = held;
+      end
+      if (held == buffer_items) begin
+        full_cycles++;
+      end
+      if (start_release) begin
+        search_started = 1'b1;
+      end
+    end
+  end
+
+  // map memory: slot s + 2 is written only into a freed half, and no read of slot s comes at or after
+  // such a write or after the release of its half; a write on the edge of a read counts as before it
+  always @(posedge clk) begin
+    logic [3:0] slot;
+    logic [3:0] distance;
+    int         half;
+    if (rst_n && dut.u_map.ram_write_enable) begin
+      slot     = dut.u_map.ram_write_data.slot;
+      half     = int'(dut.u_map.ram_write_address[7]);
+      distance = slot - dut.release_slot;
+      if (distance > 4'd1) begin
+        fail($sformatf("slot %0d written with slot %0d not yet freed", slot, dut.release_slot));
+      end
+      if (slot[0] != dut.u_map.ram_write_address[7]) begin
+        fail($sformatf("slot %0d written into half %0d", slot, half));
+      end
+      if (!written[half] || written_slot[half] != slot) begin
+        if (read_seen[half] && read_slot[half] == slot - 4'd2 && cycle - read_cycle[half] < smallest_gap) begin
+          smallest_gap = cycle - read_cycle[half];
+        end
+      end
+      written[half]      = 1'b1;
+      written_slot[half] = slot;
+    end
+    if (rst_n && dut.u_map.ram_read_enable) begin
+      slot     = dut.stage_slot[7];
+      half     = int'(dut.u_map.ram_read_address[7]);
+      distance = slot - dut.release_slot;
+      if (distance > 4'd1) begin
+        fail($sformatf("slot %0d read after its half was freed", slot));
+      end
+      if (slot[0] != dut.u_map.ram_read_address[7]) begin
+        fail($sformatf("slot %0d read from half %0d", slot, half));
+      end
+      if (written[half] && written_slot[half] == slot + 4'd2) begin
+        fail($sformatf("slot %0d read from cell %h after slot %0d was written into its half", slot,
+                       dut.u_map.ram_read_address, written_slot[half]));
+      end
+      read_seen[half]  = 1'b1;
+      read_slot[half]  = slot;
+      read_cycle[half] = cycle;
+    end
   end
 
   // register traffic on the road table during the search

@@ -15,6 +15,9 @@ import straw_model as model  # noqa: E402
 
 SETTINGS = 32
 
+# items held by the point buffer ahead of each map write
+MAP_BUFFER_ITEMS = 16
+
 
 def write_hex(path, values, width):
     digits = (width + 3) // 4
@@ -139,6 +142,7 @@ def road_case(writer, bench, name, rng, slots, start, scale, settings, road=None
     values[4] = search.map_overwrites
     values[5] = start
     values[6] = scale
+    values[7] = MAP_BUFFER_ITEMS
     for key, value in settings.items():
         values[SETTING_INDEX[key]] = value
     write_hex(path / "settings.hex", values, 32)
@@ -160,6 +164,9 @@ SETTING_INDEX = {
     "expect_map_stall": 16,
     "expect_queue_stall": 17,
     "expect_register": 18,
+    "expect_buffer_full": 19,
+    "race_gap": 20,
+    "map_early": 21,
 }
 
 
@@ -262,8 +269,94 @@ def road_cases(writer, rng):
                    "register_percent": 60, "close_delay": 20, "pop_percent": 60, "expect_register": 1})
 
 
+def buffer_cases(writer, rng):
+    for bench in ("core_road_search_tb_up", "core_road_search_tb_down"):
+        tag = bench.rsplit("_", 1)[1]
+
+        # alternating long and short slots at full rate: the map lane runs ahead of the search into the
+        # point buffer, fills it and then waits for the release of slot s
+        start = 2
+        slots = []
+        for i in range(16):
+            size = 100 if i % 2 == 0 else 10
+            first, second = track_slot(rng, 0, 8, size - 8, size - 8, 200)
+            slots.append(relabel(first, second, model.slot_add(start, i)))
+        road_case(writer, bench, f"road_{tag}_buffer_full", rng, slots, start, 13,
+                  {"seed": rng.randrange(1 << 31), "queue_valid_percent": 100, "map_valid_percent": 100,
+                   "register_percent": 0, "close_delay": 0, "pop_percent": 100, "expect_map_stall": 1,
+                   "expect_buffer_full": 1})
+
+        # a map lane with gaps against a slow arm queue and register traffic: the buffer fills and drains
+        # many times, and the map lane stalls with an item held on its port
+        start = 11
+        slots = []
+        for i in range(40):
+            first, second = track_slot(rng, 0, rng.randrange(5, 25), rng.randrange(10, 40), rng.randrange(0, 10), 300)
+            slots.append(relabel(first, second, model.slot_add(start, i)))
+        road_case(writer, bench, f"road_{tag}_buffer_stall", rng, slots, start, 60,
+                  {"seed": rng.randrange(1 << 31), "queue_valid_percent": 90, "map_valid_percent": 70,
+                   "register_percent": 5, "close_delay": 30, "pop_percent": 15, "expect_map_stall": 1,
+                   "expect_buffer_full": 1})
+
+        # release against the buffered write: the last first-chamber point of slot s reads the cell
+        # that the first map point of slot s + 2 writes, and that point waits at the head of the buffer
+        start = 6
+        fixed = model.Point(-700, 1500, 0)
+        road = random_road(rng, 0, 0)
+        road[model.road_address(fixed)] = model.road_entry(1, model.map_cell(fixed), -60, 60, -60, 60)
+        slots = []
+        for i in range(32):
+            slot = model.slot_add(start, i)
+            extra_first, extra_second = track_slot(rng, slot, rng.randrange(0, 3), rng.randrange(0, 2),
+                                                   rng.randrange(0, 3), 200)
+            shift = rng.randrange(-30, 31)
+            first = extra_first + [model.Point(fixed.x + shift, fixed.y - shift, slot)]
+            second = [model.Point(fixed.x + shift + rng.randrange(-20, 21), fixed.y - shift, slot)] + extra_second
+            slots.append((first, second))
+        road_case(writer, bench, f"road_{tag}_race", rng, slots, start, 13,
+                  {"seed": rng.randrange(1 << 31), "queue_valid_percent": 40, "map_valid_percent": 100,
+                   "queue_delay": 200, "register_percent": 0, "close_delay": 5, "pop_percent": 100,
+                   "expect_map_stall": 1, "race_gap": 3}, road=road)
+
+
+        # the map lane starts before the search and fills the buffer; nothing may reach the map
+        # before the start, even for items of the slot that the map half pointers hold after reset
+        start = 1
+        slots = []
+        for i in range(12):
+            first, second = track_slot(rng, 0, rng.randrange(2, 10), rng.randrange(0, 4), rng.randrange(0, 8), 200)
+            slots.append(relabel(first, second, model.slot_add(start, i)))
+        road_case(writer, bench, f"road_{tag}_early_map", rng, slots, start, 13,
+                  {"seed": rng.randrange(1 << 31), "queue_valid_percent": 80, "map_valid_percent": 100,
+                   "register_percent": 0, "close_delay": 10, "pop_percent": 60, "expect_map_stall": 1,
+                   "expect_buffer_full": 1, "map_early": 80})
+
+
 def relabel(first, second, slot):
     return ([model.Point(p.x, p.y, slot) for p in first], [model.Point(p.x, p.y, slot) for p in second])
+
+
+# map buffer on its own: items, depth, seed, lane and map rates in percent, the length of the phases
+# in which the map side is held off, a cycle for a reset in mid-traffic, a full buffer expected
+
+def map_buffer_cases(writer, rng):
+    for name, items, in_percent, out_percent, phase, reset_cycle, expect_full in [
+            ("map_buffer_random", 3000, 70, 60, 0, 0, 0),
+            ("map_buffer_fill", 2000, 100, 100, 40, 0, 1),
+            ("map_buffer_full_rate", 3000, 100, 100, 0, 0, 0),
+            ("map_buffer_slow_map", 2000, 90, 30, 0, 0, 1),
+            ("map_buffer_reset", 2000, 80, 70, 25, 700, 1)]:
+        path = writer.folder("core_map_buffer_tb", name)
+        values = [0] * SETTINGS
+        values[0] = items
+        values[1] = MAP_BUFFER_ITEMS + (1 if writer.corrupt else 0)
+        values[2] = rng.randrange(1 << 31)
+        values[3] = in_percent
+        values[4] = out_percent
+        values[5] = phase
+        values[6] = reset_cycle
+        values[7] = expect_full
+        write_hex(path / "settings.hex", values, 32)
 
 
 # register port
@@ -328,6 +421,8 @@ def main():
     write_hex(args.out / "passthrough" / "settings.hex", [2 + (1 if args.corrupt else 0)] + [0] * 31, 32)
     road_cases(writer, rng)
     register_cases(writer, rng)
+    buffer_cases(writer, random.Random(args.seed + 1))
+    map_buffer_cases(writer, random.Random(args.seed + 2))
     writer.finish()
 
 
