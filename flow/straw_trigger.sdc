@@ -60,12 +60,13 @@ set_output_delay {*}$compute -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_o
 set_output_delay {*}$configuration -max 2.9 [get_ports {scan_out[7]}]
 set_output_delay {*}$configuration -min 0.0 [get_ports {scan_out[7]}]
 
-# The register port crosses between clk and cfg_clk as toggles through two-flop synchronisers, with address,
-# data and read data held stable until the acknowledge. The bound keeps the held words within one clk period.
+# The register port crosses between clk and cfg_clk as a four-phase level handshake, the request and the
+# completion each through a two-flop synchroniser, with address, write data and read data held stable in
+# flops until the other side has seen the level. The bound keeps the held words within one clk period.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# completion toggle and read data back to the register port, bounded alike
+# completion level and read data back to the register port, bounded alike
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# held words are captured only after a synchronised toggle, so no hold relation exists across the crossing
+# held words are captured only after a synchronised level change, so no hold relation exists across the crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # likewise in the other direction
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -49,12 +49,12 @@ set_input_delay {*}$configuration -min 0.0 [get_ports {reg_req reg_write reg_add
 set_output_delay {*}$configuration -max 10.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$configuration -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
-# The register port's crossings keep the bound of the functional mode: toggles through two-flop
-# synchronisers with the words held stable until the acknowledge.
+# The register port's crossings keep the bound of the functional mode: a four-phase level handshake
+# through two-flop synchronisers, with the words held stable until the other side has seen the level.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# completion toggle and read data back to the register port, bounded alike
+# completion level and read data back to the register port, bounded alike
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# held words are captured only after a synchronised toggle, so no hold relation exists across the crossing
+# held words are captured only after a synchronised level change, so no hold relation exists across the crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # likewise in the other direction
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -355,7 +355,7 @@ def map_buffer_cases(writer, rng):
         values[4] = out_percent
         values[5] = phase
         values[6] = reset_cycle
-        values[7] = expect_full
+        values[7] = 1 if writer.corrupt else expect_full
         write_hex(path / "settings.hex", values, 32)
 
 
