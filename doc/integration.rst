@@ -1,35 +1,30 @@
 straw_trigger integration notes
 ===============================
 
-``straw_trigger`` is delivered as one hard macro for the IHP SG13G2 process. It holds 86,547 instances
-besides filler cells, six of them SRAMs, runs on a 140 MHz compute clock and a 40 MHz configuration clock,
-and uses Metal1 to TopMetal1. TopMetal2 is left to the chip, which must bring the supplies to the block on
-TopMetal2 and may cross the block with signals on TopMetal2 only. A 130-bit readout bus of the front-end
-receiver, the west neighbour, passes through the block to the east neighbour with two register stages.
+``straw_trigger`` is delivered as one hard macro for the IHP SG13G2 process. It finds pion candidates in
+the four straw chambers and sends one 32-bit trigger primitive per event slot to the trigger merger. It
+runs on a 140 MHz compute clock and a 40 MHz configuration clock and uses Metal1 to TopMetal1. TopMetal2
+is left to the chip, which brings the supplies to the block on TopMetal2 and may cross it with signals on
+TopMetal2 only. A 130-bit readout bus of the front-end receiver, the west neighbour, passes through the
+block to the east neighbour with exactly two register stages.
 
-The figures in these notes come from run4, unless stated otherwise. run4 is one ``make signoff`` from a
-clean checkout of commit be65e35, which took the block from synthesis to GDS, wrote the hand-off views and
-ran the whole sign-off. The flow after run4 adds an ECO round on the routed database, and that round's
-layout has not yet been judged. The outline, the pins and the supply straps are set by the floorplan and
-power-grid stages and do not change in the ECO round or in any other later stage. Timing figures are
-sign-off results on run4's extracted layout.
+Every figure in these notes names the run that produced it. run5 is one ``make signoff`` from a clean
+checkout of commit d30d5fa, which took the block from synthesis through the ECO round to GDS and ran the
+whole sign-off. Its views were rebuilt by the hand-off scripts described under Hand-off views, which read
+run5's ECO database as it stands. The outline, the pins and the supply straps are set by the floorplan
+and power-grid stages, and no later stage moves them.
 
-run4 is DRC and LVS clean and meets hold at every corner, with its worst hold slack of +0.082 ns at the
-fast corner. It meets setup at the typical and fast corners but not yet at the slow corner, where the
-worst setup slack is -1.034 ns. Sign-off also finds 13 pins over the slew limit at the slow corner and up
-to 9 pins over the capacitance limit. run4's views therefore serve chip planning and are not yet for
-delivery.
-
-run5 (commit d30d5fa) adds the ECO round after the finish, with the same RTL, outline, pins and straps.
-Its sign-off meets setup at every corner (+0.110 ns at the slow corner) and hold at every corner (+0.099 ns
-at the fast corner), and still finds 13 pins over the slew limit and 13 over the capacitance limit at the
-slow corner. Its LVS is clean. Its views replace run4's once its DRC has ended.
+run5 meets setup (+0.110 ns at the slow corner) and hold (+0.099 ns at the fast corner) at sign-off and is
+LVS clean. It is not signed off, since 13 pins exceed the slew limit and 13 the capacitance limit at the
+slow corner. Its DRC run did not end. run4, with the same outline, grid and RTL but without the ECO round,
+was DRC clean.
 
 Outline
 -------
 
 The block is a rectangle with its origin at the lower left corner. The core, where cells and SRAMs are
-placed, leaves 16 sites and two rows on every side for the edge pins.
+placed, leaves 16 sites and two rows on every side for the edge pins. It holds 86,606 instances besides
+filler cells, six of them SRAMs (run5).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -42,7 +37,7 @@ placed, leaves 16 sites and two rows on every side for the edge pins.
    * - core
      - 2,045.76 x 1,572.48 um, from 7.68 um to 2,053.44 um in x and from 7.56 um to 1,580.04 um in y
    * - core utilization after routing
-     - 59.2%
+     - 59.2% (run5)
    * - class and orientation
      - ``BLOCK``, placed unrotated (R0), since each pin side faces the unit it connects to
    * - layers used
@@ -55,7 +50,7 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide along the edge and 1.0 um deep, touching the die edge. Pins on
 the north and south edges are on Metal4, pins on the west and east edges on Metal3. Positions are pin
-centres.
+centres from the pin lists of run5.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -86,7 +81,7 @@ centres.
        ``rst_n`` just east. The scan ports lie at x = 502.08 to 534.72 um and the register port with
        ``cfg_clk`` and ``cfg_rst_n`` at x = 1,460.64 to 1,621.92 um.
 
-The exact position of every pin is in the generated pin lists (see Hand-off views).
+The exact position of every pin is in the pin lists of the bundle (see Hand-off views).
 
 Power
 -----
@@ -95,50 +90,228 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are vert
 4.0 um wide, 27 for each net. Each net repeats at a 75.6 um pitch. The first VSS strap runs from x = 23.68
 to 27.68 um, each VDD strap lies 37.8 um east of a VSS strap, and the last VDD strap runs from
 x = 2,027.08 to 2,031.08 um. The straps run from y = 6.93 um to 1,580.67 um (VSS) and from 7.34 um to
-1,580.26 um (VDD). Inside the block the Metal1 followpins reach the
-straps through via stacks, and each SRAM is fed by Metal5 stripes joined to the straps.
+1,580.26 um (VDD). Inside the block the Metal1 followpins reach the straps through via stacks, and each
+SRAM is fed by Metal5 stripes joined to the straps.
 
-The block's static IR drop is limited to 3% of the supply on each rail, with current fed only where the
-chip's TopMetal2 straps are assumed to cross the block's straps. The assumption is horizontal TopMetal2
-straps for VDD and for VSS, each net at a 75.6 um pitch over the whole block. Sign-off analysed run4 this
-way, with 567 such crossings on VDD and 540 on VSS, at the sign-off power of 113.58 mW (typical corner,
-switching activity from simulation). The worst static drop is 1.40 mV (0.12%) on VDD and 1.02 mV (0.08%) on
-VSS. The chip's own static drop down to those crossings, about 0.7% (est.), adds to the block's, so a cell
-of the block sees up to about 0.8% drop.
+The chip is assumed to feed the block from horizontal TopMetal2 straps, one set for VDD and one for VSS,
+each at a 75.6 um pitch over the whole block. The block's static IR drop is limited to 3% of the supply
+on each rail, and sign-off analyses it with current fed only where those TopMetal2 straps cross the
+block's straps: 567 crossings on VDD and 540 on VSS.
 
-A trial top that read the trial LEF of an earlier placed database (commit 7ab2452, see Hand-off views),
-placed the block and ran ``pdngen`` with TopMetal2 straps at this pitch joined every TopMetal1 strap of
-both nets through a macro grid with only ``add_pdn_connect -layers {TopMetal1 TopMetal2}``, with 567 vias
-on each net. That LEF had the same strap count, width and x positions as run4's, on a smaller outline, and
-the trial has not been repeated with run4's LEF.
+.. list-table:: Static drop with the assumed TopMetal2 straps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - VDD
+     - VSS
+   * - worst drop inside the block (run5)
+     - 1.49 mV (0.12%)
+     - 1.01 mV (0.08%)
+   * - chip's own drop down to the crossings (est.)
+     - about 0.7%
+     - about 0.7%
+   * - total at a cell of the block (est.)
+     - about 0.8%
+     - about 0.8%
+
+Sign-off analysed the drop at the power of its workload run (typical corner, switching activity from
+simulation), which was 113.6 mW in run4 with the same RTL and bench. A sparser TopMetal2 grid than the
+assumed one raises the block's share and must be agreed.
 
 Clocks
 ------
 
 ``clk`` (7.142 ns, 140 MHz) runs the data path, the SRAMs, the pass-through and the configuration storage.
-It enters at the centre of the south edge, and the block's clock tree is built from there northward through
-the gap between the SRAMs. The Liberty views of the routed block include that tree's insertion delay in
-every arc, so the chip's tree reaches the block's ``clk`` pin ahead of the chip's own registers by about
-that delay. In run4 the earliest ``clk`` sink is an SRAM clock pin, reached 1.33 ns after the ``clk`` pin at
-the slow corner and 0.60 ns at the fast corner, and the latest register is reached at 2.66 ns and 1.26 ns.
-These figures come from the final stage's timing on the nominal extraction. At sign-off the reference
-registers of the port budgets receive ``clk`` 2.27 ns after the pin at the slow corner, 1.42 ns at the
-typical corner and 0.96 ns at the fast corner.
+It enters at the centre of the south edge, and the block's clock tree runs from there northward through the
+gap between the SRAMs. ``cfg_clk`` (25 ns, 40 MHz) runs only the ``cfg_clk`` side of the register port.
+The two clocks are asynchronous. The block crosses between them internally by a four-phase handshake
+through two-flop synchronisers, and no path runs from a port of one clock to a port of the other, so the
+chip declares them asynchronous.
 
-``cfg_clk`` (25 ns, 40 MHz) runs only the ``cfg_clk`` side of the register port. It is asynchronous to
-``clk``. The block crosses between the two clocks internally through two-flop synchronisers, and no path
-from a port of one clock ends at a port of the other, so the chip declares the two clocks asynchronous.
+The insertion delay below is the rising clock's arrival at the block's clock pins after its edge at the
+block's pin, on the extracted layout of run5 at each corner, from the bundle's clock reports. The mean is
+taken over every register of the clock, as sign-off places its port budgets, and equals sign-off's own
+measure on the same parasitics. The spread from the earliest to the latest register bounds the skew between
+any two registers. The tree reaches the SRAM clock pins ahead of the flops on purpose, which helps their
+read and hold paths, so they are listed apart.
 
-Both clocks must run whenever either reset is asserted, because every reset is synchronised on assertion
-as well as on release. In the shift mode both clocks run at 50 ns.
+.. list-table:: Clock insertion delay and skew (run5)
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-Resets
-------
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - ``clk``, mean over the registers
+     - 2.269 ns
+     - 1.425 ns
+     - 0.957 ns
+   * - ``clk``, earliest to latest register
+     - 1.746 to 2.740 ns
+     - 1.091 to 1.750 ns
+     - 0.717 to 1.199 ns
+   * - ``clk``, spread over the registers
+     - 0.994 ns
+     - 0.658 ns
+     - 0.483 ns
+   * - ``clk``, SRAM clock pins
+     - 1.436 to 1.952 ns
+     - 0.897 to 1.228 ns
+     - 0.591 to 0.822 ns
+   * - ``cfg_clk``, mean over the registers
+     - 0.440 ns
+     - 0.281 ns
+     - 0.193 ns
+   * - ``cfg_clk``, earliest to latest register
+     - 0.401 to 0.484 ns
+     - 0.253 to 0.316 ns
+     - 0.172 to 0.224 ns
+
+The timing views include this insertion delay in every arc, so the chip's tree reaches the block's
+``clk`` pin ahead of the chip's own registers by about the mean insertion at each corner. Both clocks must
+run whenever either reset is asserted, because every reset is synchronised on assertion as well as on
+release. In the shift mode both clocks run at 50 ns.
+
+Port timing
+-----------
+
+Every output is driven from a flop, and no path runs from an input port to an output port without a flop
+between them. Every port is timed against the clock of its group, with a minimum external delay of 0 ns.
+The external delays are not counted from the block's clock pin but from the clock edge as it arrives at
+the block's registers. The internal share is what remains of the period after the external delay and the
+0.2 ns setup uncertainty.
+
+.. list-table:: Port budgets and the bundle's slack on them (run5)
+   :header-rows: 1
+   :widths: 28 12 10 10 20 20
+
+   * - Ports
+     - Clock
+     - External
+     - Internal
+     - Worst setup slack, slow
+     - Worst hold slack, fast
+   * - ``hit_data``, ``hit_valid`` in
+     - ``clk``
+     - 2.9 ns
+     - 4.04 ns
+     - +1.853 ns
+     - +0.192 ns
+   * - ``hit_ready`` out
+     - ``clk``
+     - 2.9 ns
+     - 4.04 ns
+     - +3.181 ns
+     - +0.173 ns
+   * - ``readout_in`` in
+     - ``clk``
+     - 3.2 ns
+     - 3.74 ns
+     - +0.902 ns
+     - +0.121 ns
+   * - ``readout_out`` out
+     - ``clk``
+     - 3.2 ns
+     - 3.74 ns
+     - +1.595 ns
+     - +0.267 ns
+   * - ``trig_valid``, ``trig_data`` out
+     - ``clk``
+     - 3.6 ns
+     - 3.34 ns
+     - +2.285 ns
+     - +0.115 ns
+   * - ``reg_*`` in
+     - ``cfg_clk``
+     - 10 ns
+     - 14.8 ns
+     - +13.484 ns
+     - +0.106 ns
+   * - ``reg_ack``, ``reg_rdata`` out
+     - ``cfg_clk``
+     - 10 ns
+     - 14.8 ns
+     - +13.893 ns
+     - +0.162 ns
+   * - ``scan_in`` and ``scan_out`` bits 0 to 6
+     - ``clk``
+     - 2.9 ns
+     - 4.04 ns
+     - +1.899 ns in, +2.369 ns out
+     - +0.177 ns in, +0.299 ns out
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 2.9 ns
+     - 21.9 ns
+     - with bits 0 to 6
+     - with bits 0 to 6
+
+The slack figures come from the bundle's own timing reports, which time the routed database with the
+bundle's parasitics and constraints, one corner at a time. Sign-off extracts afresh and reads the flow's
+constraints, so its figures differ a little: the worst functional setup slack at the slow corner is
++0.014 ns in the bundle's report and +0.110 ns at sign-off (run5).
+
+The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
+10 fF. The resets carry no budget of their own, and their spread across the block is bounded to 7.0 ns.
+The scan data ports are timed in both modes against the clock of their chain, chains 0 to 6 on ``clk``
+and chain 7 on ``cfg_clk``. In the functional mode they carry the 2.9 ns budget of the hit streams, and
+in the shift mode 10 ns each way at 50 ns. Every scan port has a buffer at its pin.
+
+Applying the budgets
+~~~~~~~~~~~~~~~~~~~~
+
+At the chip level the block is timed through its Liberty views, whose arcs already contain the block's
+insertion delay, so the chip needs no budget to time its own paths to and from the block. The budgets are
+the block's side of the contract, and the hand-off constraints state them against the layout as built.
+
+The hand-off constraints (``straw_trigger_func.sdc``) refer every budget of a clock to one register of
+that clock, named with ``-reference_pin``: the register whose clock arrival lies nearest the mean at the
+slow and the fast corner together. An input delay of 2.9 ns therefore means that the data reaches the pin
+at most 2.9 ns after the clock edge reaches that register, and an output delay of 3.6 ns leaves the chip
+3.6 ns from that edge to the next capture. Sign-off instead chooses, at each corner, the register nearest
+that corner's own mean (in run5 a different register at each corner). The hand-off reference lies within
+1 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
+
+.. list-table:: Reference registers of the budgets (run5)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - ``clk`` reference, ``g_lane[3].u_lane.u_drift.lookup_offset[5]``
+     - 2.269 ns
+     - 1.424 ns
+     - 0.956 ns
+   * - ``clk`` reference less the mean
+     - 0.000 ns
+     - -0.001 ns
+     - -0.001 ns
+   * - ``cfg_clk`` reference, ``request_address[11]``
+     - 0.439 ns
+     - 0.281 ns
+     - 0.194 ns
+   * - ``cfg_clk`` reference less the mean
+     - -0.001 ns
+     - 0.000 ns
+     - +0.001 ns
+
+An integrator who checks the chip's paths against the budgets adds the reference register's arrival at
+the corner to the external delay: the chip must deliver an input by the reference arrival plus the input
+delay after the clock edge at the block's ``clk`` pin, and it receives an output no later than the
+reference arrival plus the period less the output delay.
+
+Resets and start-up
+-------------------
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. The chip may assert and release them at any
-time. The block synchronises each in every clock domain that uses it, so no reset distribution or
-synchronisation is needed on the chip side. The timing of the ports around a reset is given in the interface
-document, section Resets at the ports.
+time, as long as each stays low for at least three ``cfg_clk`` cycles (75 ns) with both clocks running.
+The block synchronises each in every clock domain that uses it, so no reset synchronisation is needed on
+the chip side. The interface document gives the timing of the ports around each reset, in its section
+Resets at the ports.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -156,149 +329,157 @@ document, section Resets at the ports.
        ``reg_ack`` is held low.
      - road-table contents
 
-The pass-through runs on through either reset. ``cfg_rst_n`` clears CONTROL.run, which then holds the data
-path in reset until software has loaded the tables and set CONTROL.run again, so ``hit_ready`` and
-``trig_valid`` stay low until then. After ``rst_n`` alone CONTROL.run keeps its value, and the data path
-starts again as soon as its reset ends. In functional operation ``scan_en`` and ``test_mode`` must be held
-low, since ``test_mode`` bypasses the reset synchronisers.
+The pass-through runs on through either reset. In functional operation ``scan_en`` and ``test_mode`` must
+be held low, since ``test_mode`` bypasses the reset synchronisers.
 
-Port timing
------------
+After power-up or ``cfg_rst_n``, CONTROL.run is 0 and holds the data path in reset, so ``hit_ready`` and
+``trig_valid`` stay low. The start-up sequence is:
 
-Every output is driven from a flop, and no path runs from an input port to an output port without a flop
-between them. Every port is timed against the clock of its group, with a minimum external delay of 0 ns. The
-external delays are counted from the clock edge as it arrives at the block's own registers, at a register
-that the hand-off constraints name with ``-reference_pin``, and not from the clock pin. The internal share
-is what remains of the period after the external delay and the 0.2 ns setup uncertainty.
+1. Release ``cfg_rst_n`` and ``rst_n`` with both clocks running.
+2. Load the configuration through the register port in the order below.
+3. Write CONTROL.run = 1. ``hit_ready`` rises within six ``clk`` edges.
+4. Each lane discards words up to and including its first slot trailer, and the first primitive is the
+   one of the common start slot of the four lanes.
 
-.. list-table:: Port budgets at the slow corner
+After ``rst_n`` alone, CONTROL.run and the configuration keep their values, and the data path restarts as
+soon as ``rst_n`` is released.
+
+Register map load order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration is loaded while CONTROL.run is 0, since a cut or drift segment written while the data
+path runs can meet a candidate already inside the kick pipeline. The interface document gives every
+address and field.
+
+.. list-table:: Load order
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 8 40 52
 
-   * - Ports
-     - Clock
-     - External
-     - Internal
-   * - ``hit_data``, ``hit_valid`` in, ``hit_ready`` out
-     - ``clk``
-     - 2.9 ns
-     - 4.04 ns
-   * - ``readout_in`` in, ``readout_out`` out
-     - ``clk``
-     - 3.2 ns
-     - 3.74 ns
-   * - ``trig_valid``, ``trig_data`` out
-     - ``clk``
-     - 3.6 ns
-     - 3.34 ns
-   * - ``reg_*`` in and out
-     - ``cfg_clk``
-     - 10 ns
-     - 14.8 ns
-   * - ``scan_in`` and ``scan_out`` bits 0 to 6
-     - ``clk``
-     - 2.9 ns
-     - 4.04 ns
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - ``cfg_clk``
-     - 2.9 ns
-     - 21.9 ns
+   * - Step
+     - Registers
+     - Note
+   * - 1
+     - pairing, scale, cut and beam registers, 0x0010 to 0x001D
+     - reset by ``cfg_rst_n`` to the values of the interface document
+   * - 2
+     - drift segments, 0x0100 to 0x011F
+     - reset to 0 by ``cfg_rst_n``
+   * - 3
+     - road tables, 0x1000 to 0x11FF (ROAD0) and 0x1200 to 0x13FF (ROAD1)
+     - each entry low word first, then high word, which writes the entry. Not reset, so they are written
+       after power-up
+   * - 4
+     - CONTROL (0x0001), run = 1
+     - starts the data path
 
-The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
-10 fF. The resets carry no budget of their own. Their spread across the block is bounded to 7.0 ns. The
-scan data ports are timed in both modes against the clock of their chain, chains 0 to 6 on ``clk`` and
-chain 7 on ``cfg_clk``. In the functional mode they carry the 2.9 ns budget of the hit streams, and in
-the shift mode 10 ns each way at 50 ns. Every scan port has a buffer at its pin.
+Known limits
+------------
 
-Readout pass-through
---------------------
+.. list-table:: Known limits of release 1.0 and their effect on the trigger
+   :header-rows: 1
+   :widths: 34 66
 
-``readout_out`` equals ``readout_in`` delayed by exactly two rising ``clk`` edges. The bus has no
-handshake, no reset and no enable. Both register stages sit where the bus crosses the gap between the
-SRAMs, at the height of the memory channel, so the wire from the west edge to stage 1 and the wire from
-stage 2 to the east edge each span about half the block.
-
-The west neighbour connects ``readout_in`` and the east neighbour ``readout_out`` in the order of the
-generated pin lists ``readout_west_pins.csv`` and ``readout_east_pins.csv``. Bit 0 is at the bottom and the
-bits rise by one Metal3 pin pitch each. Bit i of ``readout_out`` lies exactly at the height of bit i of
-``readout_in``, on the same layer, so a neighbour at either side sees the same order. The generator checks
-this alignment and the order on the database, and writes no list if either fails.
+   * - Limit
+     - Effect on the trigger
+   * - Two tracks in one slot. The point builder keeps only the latest coordinate of each view.
+     - Points can combine views of different tracks, and some true points are missed, so a primitive can
+       count a false candidate or miss a true one when two tracks share a slot.
+   * - Unequal slot lengths between the two chambers of an arm throttle the map lane.
+     - ``hit_ready`` of that lane falls while the other lanes run, so the link receivers hold words. No
+       word is lost, but the block takes fewer than four hits per cycle and the primitive of a slot leaves
+       later.
+   * - A cut or drift segment written while CONTROL.run is 1.
+     - A candidate inside the kick pipeline can combine old and new cut values. Load the configuration
+       while CONTROL.run is 0.
+   * - Capacity per slot: 256 first-chamber points in a queue, eight upstream arms.
+     - Further points or arms of the slot are dropped and counted, and the primitive's lost flag is set.
+   * - Region counts of a slot saturate at 7.
+     - A slot with more than seven candidates in one region reports 7.
+   * - Electrical limits. 13 pins exceed the slew limit (up to 2.598 ns against 2.507 ns) and 13 the
+       capacitance limit (up to 408.1 fF against 300 fF) at the slow corner (run5).
+     - None on the function. Sign-off's setup and hold figures are computed with those slews, but beyond
+       the range of the Liberty tables, so they are less certain on those pins. The block is not signed off
+       until they are repaired.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed and extracted database into ``build/handoff/``. In run4,
-``make signoff`` ran it on the final stage's database (``build/final/straw_trigger.odb``). The flow after
-run4 builds the views from the database of the ECO round (``build/eco/``). Each timing view is written in an
-OpenROAD session of its own with only its corner loaded, from the functional constraints without
-``set_driving_cell``, so that neither another corner's clock-to-output nor the assumed input driver enters
-its arcs.
+``make handoff`` builds the bundle from the routed and extracted database of the ECO round
+(``build/eco/``) into ``build/handoff/``, and ``make signoff`` runs it after the ECO round. ``HANDOFF_FROM``
+names another database folder, and ``RUN`` names the run (by default the checkout's folder).
+``HANDOFF_ESTIMATE=1`` lets the parasitics and views be built from a placed database for trials, and the
+timing reports and the loop report stop on such a database, so it never yields a bundle. Each timing
+view is written in an OpenROAD session of its own with only its corner loaded, from the functional
+constraints without ``set_driving_cell``, so that neither another corner's clock-to-output nor the assumed
+input driver enters its arcs.
 
-.. list-table:: Views
+.. list-table:: Bundle
    :header-rows: 1
    :widths: 36 64
 
    * - File
      - Content
    * - ``straw_trigger.gds``
-     - layout with the kit's cell and SRAM layouts, as streamed by the final stage
+     - layout with the kit's cell and SRAM layouts, as streamed by the ECO stage
    * - ``straw_trigger.lef``
-     - abstract from ``write_abstract_lef -bloat_occupied_layers``, supply pins on TopMetal1. It carries no
-       antenna figures.
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``, supply pins on TopMetal1 (checked),
+       nothing on TopMetal2. It carries no antenna figures.
    * - ``straw_trigger.v``
      - final netlist, without filler cells
+   * - ``straw_trigger_func.sdc``, ``straw_trigger_shift.sdc``
+     - the constraints of each mode as written by ``write_sdc`` on this layout, with the reference
+       registers of the port budgets named. They source no other file.
    * - ``straw_trigger_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C (SRAMs at -55 C, as the
        kit characterises them), functional mode with ``scan_en`` and ``test_mode`` low
    * - ``straw_trigger_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of the routed wires, extracted once at nominal with the kit's rules, which hold one
-       model. The same extraction is written unchanged to all three files.
-   * - ``straw_trigger_func.sdc``, ``straw_trigger_shift.sdc``
-     - the block's constraints of each mode as timed on this layout, written by ``write_sdc``, with the
-       reference registers of the port budgets named
-   * - ``readout_west_pins.csv``, ``readout_east_pins.csv``, ``north_pins.csv``, ``south_pins.csv``
-     - every signal pin of the edge in order along it (south to north, or west to east): order, pin, edge,
-       layer and centre in um
+       model. The typical file is nominal, and the slow and fast files carry every capacitance scaled by
+       +12% and -12%, as sign-off scales them.
+   * - ``readout_west_pins.csv``, ``readout_east_pins.csv``
+     - the bus pins for each neighbour in order from bit 0 at the bottom: order, pin, edge, layer and
+       centre in um. The west receiver drives ``readout_in`` and the east neighbour takes ``readout_out``.
+   * - ``north_pins.csv``, ``south_pins.csv``
+     - the other edges in order from west to east, with the same columns
+   * - ``timing/straw_trigger_CORNER_setup.rpt``, ``_hold.rpt``, ``_clocks.rpt``
+     - extracted timing at the slow, typical and fast corner under the bundle's own constraints, one
+       corner a session: worst slack of each clock and port group, worst paths of each path group and of
+       each port group, clock insertion, reference registers and skew
+   * - ``timing/decision_loop_slow.rpt``, ``timing/decision_loop_RUN.txt``
+     - the decision table's read-modify-write at the slow corner by path class, in full and as an excerpt
+       for the run records
+   * - ``timing/loop_exceptions_func.rpt``, ``_shift.rpt``
+     - every timing exception of each mode, and the finding that none reaches the loop
+   * - ``manifest.csv``
+     - every file above with its size, SHA-256, run and commit
 
-Sign-off extracts the same nominal parasitics and then scales every capacitance by +12% for the slow corner
-and by -12% for the fast corner. run4's hand-off files equal sign-off's typical extraction, so the slow
-file holds less capacitance and the fast file more than sign-off timed with.
-
-run4's netlist is wrong at the eight ``scan_in`` pins. Each pin's net is written under an internal name,
-so the netlist shows the pin on its port buffer's output and leaves the net that feeds the buffer, directly
-or through a hold buffer, without a driver. Sign-off reports these nets as undriven and as having drivers
-that fight. The layout connects each pin to the input side as intended. Since commit 8dbee0a the port
-keeps the net of its own name and the buffer drives a new net towards the chain, which a netlist written
-from the stitched block shows; no whole run has yet judged it.
-
-``HANDOFF_FROM`` names the database folder, and ``HANDOFF_ESTIMATE=1`` allows views with estimated
-parasitics from a placed database for trials. An earlier trial built the views that way from the placed
-database of commit 7ab2452. The Liberty views run side by side under ``make -j``. Views from an unrouted
-database are never delivered, and without ``HANDOFF_ESTIMATE=1`` the parasitics target stops on one.
+Before the manifest is written, two checks of the bundle are each seen to fail on a planted fault: the pin
+order check on a copy of the database with ``readout_out[7]`` moved 50 um up, and the loop exception check
+with a multicycle path planted on the loop. The pin lists are written only when ``readout_out[i]`` lies at
+exactly the height of ``readout_in[i]`` on the same layer for every bit, and the manifest only when the
+three timing views order their clock-to-output by corner.
 
 Estimates
 ---------
 
 * The SRAM figures rest on the kit's Liberty models and LEF abstracts of the six macros.
-* The chip's share of static drop is an estimate for the assumed TopMetal2 grid, and the block's drop
-  was analysed with current fed only at that grid's assumed crossings.
-* The hand-off Liberty views are timed on the nominal extraction at every corner. At the slow corner they
-  are therefore more optimistic than sign-off. In run4 the slow view's own session found a worst setup
-  slack of -0.539 ns against -1.034 ns at sign-off.
+* The chip's share of static drop is an estimate for the assumed TopMetal2 grid, and the block's drop was
+  analysed with current fed only at that grid's assumed crossings.
+* The slow and fast parasitics are the nominal extraction scaled by 12%, not extractions of their own,
+  since the kit's rules hold one model.
 
 What the chip supplies
 ----------------------
 
 * TopMetal2 straps for VDD and VSS over the whole block, horizontal, each net at a 75.6 um pitch or
-  denser, with vias to every TopMetal1 strap that they cross. A sparser grid must be agreed, because the
-  block's drop limit assumes this one.
+  denser, with vias to every TopMetal1 strap that they cross.
 * No chip wiring on Metal1 to TopMetal1 over the outline. Signals that cross the block use TopMetal2
   between the supply straps.
 * An antenna diode (``sg13g2_antennanp``) beside each of the block's input pins and beside each chip gate
   that a block output drives, placed before global routing, since the LEF gives the router no antenna
   figures.
 * ``clk`` at 140 MHz and ``cfg_clk`` at 40 MHz, asynchronous to each other, both running whenever a reset
-  is asserted, with the chip's ``clk`` tree balanced to the insertion delay in the Liberty views.
+  is asserted, with the chip's ``clk`` tree balanced to the insertion delay of the timing views.
 * ``rst_n`` and ``cfg_rst_n`` from the chip's reset control, asynchronous, active low.
 * ``scan_en`` and ``test_mode`` held low in functional operation, and the eight scan chains connected to
   the chip's test access.

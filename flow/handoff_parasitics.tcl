@@ -4,14 +4,17 @@ read_db $::env(HANDOFF_FROM)/straw_trigger.odb
 source flow/routed.tcl
 set spef $::env(HANDOFF)/straw_trigger
 
-# The kit's extraction rules hold a single model, so every corner gets the same extraction.
+# The kit's extraction rules hold a single model. Sign-off scales that nominal extraction by 12% up for
+# the slow corner and 12% down for the fast one, and the views follow it, so the typical file is nominal.
 if {[is_routed]} {
   puts "parasitics: extracted from the routed wires"
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  foreach corner {slow typ fast} {
-    write_spef ${spef}_$corner.spef
-  }
+  write_spef ${spef}_typ.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${spef}_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef ${spef}_fast.spef
 } elseif {$::env(HANDOFF_ESTIMATE)} {
   # an unrouted database, for trials only
   puts "parasitics: estimated from placement, the database has no routed wires"

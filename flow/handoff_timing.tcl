@@ -10,6 +10,9 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty -corner $corner $lib
 }
+if {[llength [sta::scenes]] != 1} {
+  error "[llength [sta::scenes]] corners loaded, where the view of $corner must be written alone"
+}
 
 # Parasitics are read on both sides of the constraints, as in the final stage: the port budgets take
 # their reference register from the extracted tree.

@@ -60,21 +60,26 @@ set_output_delay {*}$compute -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_o
 set_output_delay {*}$configuration -max 2.9 [get_ports {scan_out[7]}]
 set_output_delay {*}$configuration -min 0.0 [get_ports {scan_out[7]}]
 
-# The register port crosses between clk and cfg_clk as a four-phase level handshake, the request and the
-# completion each through a two-flop synchroniser, with address, write data and read data held stable in
-# flops until the other side has seen the level. The bound keeps the held words within one clk period.
+# The register port crosses between the clocks by a four-phase handshake, whose request and completion
+# levels each pass a two-flop synchroniser. Towards cfg_clk the completion level and the read data leave
+# clk flops at the same edge, and the read data is taken only once the synchronised completion is high.
+# The bound keeps the read data within one clk period of its level.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# completion level and read data back to the register port, bounded alike
+# Towards clk the request level leaves with the address, write data and write flag, which are taken only
+# once the synchronised request is high, bounded alike.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# held words are captured only after a synchronised level change, so no hold relation exists across the crossing
+# The completion level enters a synchroniser, and the read data changes only while the synchronised
+# completion in cfg_clk is low and is taken only while it is high, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-# likewise in the other direction
+# The request level enters a synchroniser, and the request fields change only after the request has fallen
+# and the completion has been seen, and are taken only at the rise of the synchronised request, so this
+# direction has no hold relation either.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # resets have no clock of their own, and a zero delay on clk lets the bound below start from them
 set_input_delay {*}$compute 0.0 [get_ports {rst_n cfg_rst_n}]
-# The resets are asynchronous and enter two-flop reset synchronisers in each clock domain. The bound keeps
-# their spread across the die within one clk period.
+# The resets are asynchronous and enter two-flop synchronisers in each clock domain that uses them, which
+# synchronise assertion as well as release. The bound keeps their spread across the die within one clk period.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-# an asynchronous input has no hold relation to either clock
+# a reset edge may fall on either side of a clock edge at the first synchroniser flop, so it has no hold relation
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -49,19 +49,24 @@ set_input_delay {*}$configuration -min 0.0 [get_ports {reg_req reg_write reg_add
 set_output_delay {*}$configuration -max 10.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$configuration -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
-# The register port's crossings keep the bound of the functional mode: a four-phase level handshake
-# through two-flop synchronisers, with the words held stable until the other side has seen the level.
+# The register port's crossings keep the bounds of the functional mode. Its four-phase handshake passes the
+# completion level through a two-flop synchroniser into cfg_clk, and the read data leaves with it.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-# completion level and read data back to the register port, bounded alike
+# request level with the address, write data and write flag towards clk, bounded alike
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-# held words are captured only after a synchronised level change, so no hold relation exists across the crossing
+# The completion level enters a synchroniser, and the read data changes only while the synchronised
+# completion in cfg_clk is low and is taken only while it is high, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-# likewise in the other direction
+# The request level enters a synchroniser, and the request fields change only after the request has fallen
+# and the completion has been seen, and are taken only at the rise of the synchronised request, so this
+# direction has no hold relation either.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # resets have no clock of their own, and a zero delay on clk lets the bound below start from them
 set_input_delay {*}$compute 0.0 [get_ports {rst_n cfg_rst_n}]
-# In test mode the resets reach the flops directly. The bound keeps their spread within one clk period.
+# In test mode the resets bypass the synchronisers and reach the flops' asynchronous inputs directly. The
+# bound keeps their spread across the die within one clk period.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-# an asynchronous input has no hold relation to either clock
+# The tester drives the resets directly here, and their removal against the shift clocks is the tester's
+# to keep, so no hold check is made.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
