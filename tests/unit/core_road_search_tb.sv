@@ -311,7 +311,6 @@ module core_road_search_tb;
   // leave in order, each exactly once
   always @(posedge clk) begin
     logic [36:0] expected;
-    int          next;
     if (rst_n) begin
       if (map_ready !== (held != buffer_items)) begin
         fail($sformatf("map_ready %b with %0d items held", map_ready, held));
@@ -331,8 +330,7 @@ module core_road_search_tb;
         end
         map_taken++;
       end
-      next = held + int'(map_valid && map_ready) - int'(dut.u_map.item_valid && dut.u_map.item_ready);
-      held = next;
+      held = held + int'(map_valid && map_ready) - int'(dut.u_map.item_valid && dut.u_map.item_ready);
       if (held > most_held) begin
         most_held = held;
       end

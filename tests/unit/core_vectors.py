@@ -15,8 +15,9 @@ import straw_model as model  # noqa: E402
 
 SETTINGS = 32
 
-# items held by the point buffer ahead of each map write
-MAP_BUFFER_ITEMS = 16
+# items held by the point buffer ahead of each map write; kept apart from the package, so that a
+# buffer of the wrong depth fails the benches
+MAP_BUFFER_ITEMS = 10
 
 
 def write_hex(path, values, width):
@@ -318,9 +319,9 @@ def buffer_cases(writer, rng):
                    "queue_delay": 200, "register_percent": 0, "close_delay": 5, "pop_percent": 100,
                    "expect_map_stall": 1, "race_gap": 3}, road=road)
 
-
-        # the map lane starts before the search and fills the buffer; nothing may reach the map
-        # before the start, even for items of the slot that the map half pointers hold after reset
+        # the map lane starts before the search and fills the buffer, and nothing may reach the map
+        # before the start. Slot 1 is within reach of the release pointer's reset value, so an item
+        # taken early would be written
         start = 1
         slots = []
         for i in range(12):
