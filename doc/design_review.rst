@@ -121,16 +121,20 @@ it. Bench runs are named by their ``+test`` argument. Open findings stay in the 
      - Slots of alternately long and short length stall a map lane while the search of slot s runs, so the
        sustained rate falls well below four hits per cycle.
      - medium
-     - Open. Buffering second-chamber points ahead of the map write costs a point buffer sized for the
-       longest search, which the area does not allow in flops. The specification states the condition under
-       which four hits per cycle hold.
-     - listed as open
+     - A map buffer of 10 items ahead of each map write takes the map lane's points and slot ends while
+       both halves are held, and the search frees a half when its marker reaches stage 7. The
+       specification states the rate condition under which four hits per cycle hold. Beyond it the map
+       lane holds through ``hit_ready`` and no word is lost.
+     - ``workload`` (mixed slot lengths), ``backpressure`` (alternating 101- and 11-word slots within the
+       condition with every ``hit_ready`` checked high, then beyond it with the map lane's hold checked),
+       model rate tests
    * - DR-17
      - Two tracks in one slot with coordinates arriving view by view lose the first track's true point,
        since only the latest coordinate of each view is kept.
      - medium
-     - Open. Keeping several coordinates per view and confirming x-y combinations by u or v is not built.
-       The specification states the limit.
+     - Open. Keeping several coordinates per view and confirming x-y combinations by u or v is not built,
+       and the map buffer of DR-16 leaves the point builder unchanged. The specification lists the case as
+       a known limit of release 1.0.
      - listed as open, model test of the case
    * - DR-18
      - At power-up, or after a configuration reset, the data path runs on cleared cuts and unloaded road

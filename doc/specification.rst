@@ -623,11 +623,77 @@ data-path reset.
 Throughput
 ~~~~~~~~~~
 
-Every lane accepts one word per cycle while its queue or map has room, so the block sustains four hits per
-cycle. Each hit gives at most one pair and each pair at most one point. A search takes one queued point per
-cycle and a done event in at most one extra cycle, and the arm match passes at most one candidate per cycle
-to the kick unit and the decision table, which take one per cycle without stalling. With four lanes at full
-rate and slots of equal length ``hit_ready`` stays high.
+Every lane accepts one word per cycle while it does not hold, so the block takes four hits per cycle. Each
+hit gives at most one pair and each pair at most one point. A search takes one queued point per cycle and
+a done event in at most one extra cycle, and the arm match passes at most one candidate per cycle to the
+kick unit and the decision table, which take one per cycle without stalling. The queue lanes hold only on
+the conditions listed under stalls. A map lane can also be held by slots of unequal length, and the rate
+condition below states when it is not.
+
+A map lane writes slot s + 2 only after the search has freed the map half of slot s. Until then its items
+of slot s + 2 and later (points and end events) wait in the map buffer of ``MAP_BUFFER_DEPTH`` (10) entries
+ahead of the map write, and one more waits in the lane's output register. An item that arrives while the
+output register still waits is taken by the point builder's spare register, which holds the lane
+pipeline, and ``hit_ready`` falls a cycle later. The cycles that decide this are given below for lanes at
+full rate. A word is accepted at its hit port in cycle t, :math:`T^Q_s` and :math:`T^M_s` are the cycles
+at which the queue and map chambers' trailers of slot s are accepted, :math:`Q_s` is the number of queued
+points of slot s, and :math:`W_s` is the map chamber's slot s in words, trailer included.
+
+.. list-table:: Cycles of one arm at full rate
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Event
+     - Cycle
+   * - item of the word reaches the lane output
+     - t + 11
+   * - search of slot s opens (:math:`O_s`)
+     - the latest of :math:`T^Q_s + 12`, :math:`T^M_s + 13`, the cycle after the marker of slot s - 1 and,
+       upstream only, the cycle after the arm match has closed slot s - 2
+   * - marker of slot s
+     - :math:`O_s + Q_s + 1`, later by the cycles in which the downstream search waits for room in the
+       arm queue
+   * - map buffer passes items of slot s + 2 (:math:`R_s`)
+     - marker + 8
+   * - arm match closes slot s
+     - 16 cycles after the later marker of the two searches, when no downstream arm waits
+
+With both trailers of slot s in the same cycle :math:`T_s` and nothing else holding the search, the half is
+freed at :math:`R_s = T_s + Q_s + 22`. The cycles by which the search opens later than the map chamber's
+own trailer allows are :math:`H_s = O_s - T^M_s - 13`. They cover the lag of the queue chamber's link
+behind the map chamber's, a search of slot s - 1 that is still running and, upstream, a close of slot
+s - 2 that is still to come.
+
+The rate condition is met, and ``hit_ready`` of the map lane stays high, when for every slot s the map
+chamber's words accepted after its trailer of slot s + 1 and no later than cycle :math:`R_s - 10` give at
+most 11 items. These are :math:`Q_s + H_s + 12 - W_{s+1}` words. If slot s + 2 ends among them, its end
+event and the items of slot s + 3 count as well, and items still in the buffer at :math:`R_{s+1}` count
+against slot s + 1. ``rate_check`` of the reference model applies the rule cycle by cycle to whole word
+streams.
+
+Since a word gives at most one item, a simpler form is sufficient. Let the four lanes' trailers of each
+slot lie within :math:`\sigma` cycles of each other, and let no downstream slot hold more than four arms.
+Four hits per cycle then hold if, for every run of consecutive slots j to s,
+
+.. math::
+
+   \sum_{i=j}^{s} (Q_i + 2) + \sigma \le \sum_{i=j+1}^{s+1} W_i + 1
+
+in both arms, and if the upstream search never waits for the close of slot s - 2, which holds when
+:math:`Q_{s-2} + 2\sigma + 18` is at most the words of slots s - 1 and s together. The run of one slot
+gives :math:`Q_s + \sigma \le W_{s+1} - 1`. When every map point takes a pair of hit words of its own and
+slot s + 2 outlasts the window, that bound relaxes to :math:`Q_s + \sigma \le W_{s+1} + 11`. For slots of
+101 and 11 words in turn at zero skew the condition therefore allows 10 queued points per long slot on any
+traffic and 22 with a pair per map point, and the exact rule allows 24 when the long map-chamber slots
+start with one x pair and then y pairs. Two 11-word slots in a row after a slot with more than
+:math:`4 - 2\sigma` queued points make the upstream search wait for the close. A downstream slot with more
+than four arms can pause its search until the upstream search of the slot is done, which adds the pause
+to :math:`H_s`.
+
+Beyond the rate condition the map lane holds through ``hit_ready`` until the search frees the half. Its
+words wait on the link and in the skid buffer, so no word is lost and the results are unchanged. The hold
+delays the slot ends of that lane, so the searches of its arm and, through the close of slot s - 2, the
+upstream search start later.
 
 Resets, clocks and crossings
 ----------------------------
@@ -702,149 +768,15 @@ Known limits
 ------------
 
 * With two tracks in one slot, the point builder keeps only the latest coordinate of each view, so
-  points that combine the views of different tracks can be formed and some true points are missed.
-* Unequal slot lengths between the two chambers of an arm throttle the map lane. A slot with many queued
-  points takes one cycle per point to search, and the map lane cannot pass slot s + 2 until slot s has
-  been searched, so it stalls through ``hit_ready`` while the other lanes run at full rate.
+  points that combine the views of different tracks can be formed and some true points are missed. This
+  is a known limit of release 1.0.
+* Four hits per cycle hold within the rate condition under throughput, which bounds the queued points of
+  a slot by the length of the map chamber's next slot. A slot of 101 words with 25 queued points, followed
+  by an 11-word slot and a map-chamber slot that starts with its points, exceeds it. The map lane then
+  holds through ``hit_ready`` while the other lanes run on, and no word is lost.
 * A write of a cut register or a drift segment while the data path runs takes effect at one clock edge.
   A hit is converted with either the old or the new segment, but a candidate inside the kick pipeline can
   combine old and new cut values. Tables and cuts are therefore loaded while CONTROL.run is 0.
-
-Floorplan
----------
-
-Outline
-~~~~~~~
-
-The outline is a rectangle 1.3 times wider than tall at 52% utilization, counted as the standard cells of
-the netlist that enters placement, with every flop taken at the size of its scan version, plus the macros,
-over the core area.
-
-.. list-table:: Outline derivation (est.)
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Value
-   * - four pairing memories, 702.83 x 136.97 um
-     - 385,067 um2
-   * - two road tables, 596.48 x 118.78 um
-     - 141,700 um2
-   * - standard cells with scan flops
-     - about 780,000 um2 (est.)
-   * - core area at 52%
-     - 2,513,000 um2
-   * - core height, sqrt(area / 1.3)
-     - 1,390 um
-   * - core on the site grid (0.48 x 3.78 um)
-     - 1,807.68 x 1,387.26 um, 3,766 sites by 367 rows (est.)
-
-The floorplan script recomputes the outline from the synthesized netlist and the macro sizes, so the
-figures above move with synthesis. The built netlist is about twice the planned size: its standard cells
-with scan flops take 1,147,120 um2 (run4), which gives a core of 2,045.76 x 1,572.48 um at 52.0%.
-The band heights below scale with it. The die adds 16 sites and two rows of margin on every side for the
-edge pins.
-
-Rows and bands
-~~~~~~~~~~~~~~
-
-The macros are placed by script in three rows from the data flow, never by the automatic macro placer.
-Every SRAM has its signal pins on one long edge, so that edge faces the logic it serves. The macros block
-Metal1 to Metal4, so only Metal5 crosses them. The halo around every macro is 20 um.
-
-The three macro rows and the memory channel between rows 1 and 2 are fixed by the macros and the pin
-escape of the four pairing memories. Rows 2 and 3 face each other with their pinless edges and share one
-20 um halo. The remaining height, about 814 um, is shared by the north and south bands so that both reach
-the same standard-cell density. The memory channel is kept less dense, because it also carries the pin
-escape of four SRAMs and the pass-through corridor.
-
-.. list-table:: Bands from north to south (est.)
-   :header-rows: 1
-   :widths: 20 14 14 52
-
-   * - Band
-     - Height
-     - Bottom edge
-     - Content
-   * - north band
-     - 404.5 um
-     - 982.7 um
-     - hit input registers under their pins, drift conversion, windows and point builders of lanes 0 to 3
-       from west to east, drift table in the middle
-   * - macro row 1
-     - 136.97 um
-     - 845.8 um
-     - chamber 1 queue flush with the west core edge, chamber 3 queue flush with the east edge, pins facing
-       south
-   * - memory channel
-     - 160 um
-     - 685.8 um
-     - write ports and read registers of all four pairing memories, upstream search west, downstream search
-       east, pass-through corridor
-   * - macro row 2
-     - 136.97 um
-     - 548.8 um
-     - chamber 2 map west, chamber 4 map east, pins facing north
-   * - gap
-     - 20 um
-     - 528.8 um
-     - shared halo of rows 2 and 3
-   * - macro row 3
-     - 118.78 um
-     - 410.0 um
-     - upstream road table west, downstream road table east, pins facing south
-   * - south band
-     - 410 um
-     - 0
-     - road-table interfaces, arm match, kick unit and decision table in the middle, register port and
-       configuration towards the east, trigger output registers on the south edge
-
-The gap between the west and east macros of rows 1 and 2 is about 402 um wide and that of row 3 about
-615 um. The lane writes from the north band, the road-table traffic to the south band and the clock trunk
-use these gaps, and their cells count with the band beside them in the table below.
-
-.. list-table:: Band loading before clock tree and repair (est.)
-   :header-rows: 1
-   :widths: 30 14 20 22 14
-
-   * - Band
-     - Cells
-     - Cell area
-     - Placeable area
-     - Density
-   * - north band
-     - 12,200
-     - 304,000 um2
-     - 731,000 um2
-     - 42%
-   * - memory channel and the gaps of rows 1 and 2
-     - 4,500
-     - 138,000 um2
-     - 399,000 um2
-     - 35%
-   * - south band and the gap of row 3
-     - 14,500
-     - 336,000 um2
-     - 814,000 um2
-     - 41%
-
-The cell areas take 63.5 um2 per scan flop and 11 um2 per other cell, and the placeable areas are before
-the halos are taken off. The synthesized netlist replaces these figures.
-
-Pins, clock and power
-~~~~~~~~~~~~~~~~~~~~~
-
-The hit streams (136 pins) are on the north edge with lane n west of lane n + 1, the readout bus enters on
-the west (130 pins) and leaves on the east edge with bit i of ``readout_out`` at the height of bit i of
-``readout_in``, level with the memory channel. The pass-through runs through the channel on Metal3 and
-Metal5 as a reserved corridor, with its two register stages in placement regions where the corridor crosses
-the central gap. The trigger primitive, the register port, the clocks, the resets and the scan pins (138
-pins) are on the south edge.
-
-The clock enters at the middle of the south edge and its trunk runs north through the central gap. The
-power grid joins the Metal1 followpins by via stacks to vertical TopMetal1 straps, which are also the
-block's supply pins. Each SRAM gets Metal5 stripes over its VDD!, VDDARRAY! and VSS! zones, joined to
-TopMetal1. TopMetal2 is left to the chip. Static IR drop is limited to 3% per rail.
 
 Reference model
 ---------------

@@ -15,6 +15,7 @@ def _package_parameter(name):
 
 
 WINDOW_DEPTH = _package_parameter("WINDOW_DEPTH")
+MAP_BUFFER_DEPTH = _package_parameter("MAP_BUFFER_DEPTH")
 LANES = 4
 SLOTS = 16
 QUEUE_DEPTH = 256
@@ -872,3 +873,208 @@ def _split_by_done(events):
     if current:
         groups.append(current)
     return groups
+
+
+
+# rate at full speed
+
+# cycle offsets of the RTL; cycle 0 is the bench's first offer of the words after the start-up trailers
+START_WORDS = 3
+START_PAUSE = 2
+LANE_LATENCY = 11
+QUEUE_END_DELAY = 1
+RELEASE_STAGE = 7
+ARM_STAGE = 12
+DONE_STAGE = 12
+PIPELINE_STAGES = 11
+CLOSE_STAGES = 3
+ARM_QUEUE_DEPTH = 16
+
+
+@dataclass
+class RateResult:
+    holds: bool
+    peak: list
+    first_slot: list
+    stall_cycle: list
+    releases: list
+
+
+def _lane_timeline(cfg, lane_words, lane_gaps, start_slot):
+    # every word is taken at the first cycle its gap allows; after a data-path reset the start-up hold
+    # takes START_PAUSE cycles from START_WORDS cycles after the first trailers
+    if start_slot is None:
+        lanes = [Lane(cfg) for _ in range(LANES)]
+    else:
+        lanes = [Lane(cfg, start_slot=start_slot) for _ in range(LANES)]
+    rest = []
+    for index, lane in enumerate(lanes):
+        words = lane_words[index]
+        gaps = lane_gaps[index] if lane_gaps is not None else [0] * len(words)
+        position = 0
+        while position < len(words) and lane.phase == "discard":
+            lane.step(words[position])
+            position += 1
+        rest.append((words[position:], gaps[position:]))
+    if start_slot is None:
+        if any(lane.phase != "hold" for lane in lanes):
+            raise ProtocolError("a lane has no first trailer")
+        start_slot = slot_align([lane.first_slot for lane in lanes])
+        for lane in lanes:
+            lane.release(start_slot)
+        pause = range(START_WORDS, START_WORDS + START_PAUSE)
+    else:
+        pause = range(0)
+    timelines = []
+    for lane, (words, gaps) in zip(lanes, rest):
+        cycle = -1
+        output = -1
+        items = []
+        for word, gap in zip(words, gaps):
+            cycle += 1 + gap
+            if cycle in pause:
+                cycle = pause.stop
+            for item in lane.step(word):
+                output = max(cycle + LANE_LATENCY, output + 1)
+                items.append((output, item))
+        timelines.append(items)
+    return start_slot, timelines
+
+
+def _arm_slots(cfg, arm, queue_items, map_items):
+    # per slot: queue end cycle, and for each queued point whether it forms an arm
+    search = RoadSearch(cfg, arm, None)
+    slots = []
+    points = []
+    for cycle, item in queue_items:
+        if isinstance(item, End):
+            slots.append([cycle + QUEUE_END_DELAY, points])
+            points = []
+        elif len(points) < QUEUE_DEPTH:
+            points.append(item)
+    cells = []
+    current = {}
+    for _, item in map_items:
+        if isinstance(item, End):
+            cells.append(current)
+            current = {}
+        else:
+            current[map_cell(item)] = item
+    for index, slot in enumerate(slots):
+        found = cells[index] if index < len(cells) else {}
+        slot[1] = [search.search_point(point.slot, point, found) is not None for point in slot[1]]
+    return slots
+
+
+def rate_check(cfg, lane_words, lane_gaps=None, start_slot=None):
+    """Cycle estimate of both arms with every lane offered one word per cycle after its gap, from a
+    data-path reset (start_slot None) or from an idle block whose lanes have slot start_slot open. A map
+    lane holds (hit_ready low) when an item reaches its output while the one before still waits for room
+    in the map buffer of MAP_BUFFER_DEPTH items. The result gives per arm the highest buffer occupancy, the
+    slot whose map half was freed too late and the cycle of the first hold (None while the lane runs at full
+    rate), and the cycles at which the marker of each slot reaches the release stage. Holds of the queue
+    lanes and register accesses to the road tables are not modelled."""
+    start_slot, timelines = _lane_timeline(cfg, lane_words, lane_gaps, start_slot)
+    slots = [_arm_slots(cfg, arm, timelines[2 * arm], timelines[2 * arm + 1]) for arm in range(2)]
+    count = min(len(slots[0]), len(slots[1]))
+    arms = []
+    for arm in range(2):
+        arms.append({"map": timelines[2 * arm + 1], "next": 0, "sequence": 0, "delay": 0, "buffer": deque(),
+                     "ended": {}, "released": 0, "slot": 0, "active": False, "issued": 0, "idle_from": 0,
+                     "issues": deque(), "releases": [], "peak": 0, "first": None, "stall": None,
+                     "out": None, "spare": None, "waiting": None})
+    queue = deque()
+    queue_free = ARM_QUEUE_DEPTH
+    up_complete = {}
+    closes = {}
+    credits = 2
+    cycle = 0
+    limit = 200 * (count + 1) + 4 * sum(len(slot[1]) for arm in slots for slot in arm)
+    limit += max([c for timeline in timelines for c, _ in timeline] + [0])
+    while cycle < limit and (arms[0]["slot"] < count or arms[1]["slot"] < count):
+        credits += sum(1 for slot, close in closes.items() if close == cycle - 1)
+
+        # arm queue of the match: one entry per cycle once the upstream half of its slot is complete
+        if queue and queue[0][0] < cycle and up_complete.get(queue[0][1], limit) < cycle:
+            _, slot, close = queue.popleft()
+            if close:
+                closes[slot] = cycle + CLOSE_STAGES
+
+        for arm, state in enumerate(arms):
+            occupancy = len(state["buffer"])
+
+            # map half freed by the marker at the release stage
+            while state["released"] < len(state["releases"]) and state["releases"][state["released"]] < cycle:
+                state["released"] += 1
+
+            # map write from the buffer head
+            if state["buffer"] and state["buffer"][0][0] < cycle:
+                _, sequence, last = state["buffer"][0]
+                if sequence - state["released"] <= 1:
+                    state["buffer"].popleft()
+                    if last:
+                        state["ended"][sequence] = cycle + 1
+
+            # lane output register into the buffer; an item that arrives behind a waiting one takes the
+            # lane's spare register, which holds the lane pipeline and with it hit_ready
+            loaded = state["out"] is None
+            if state["out"] is not None and occupancy < MAP_BUFFER_DEPTH:
+                last = isinstance(state["out"], End)
+                state["buffer"].append((cycle, state["sequence"], last))
+                state["sequence"] += last
+                state["peak"] = max(state["peak"], len(state["buffer"]))
+                state["out"] = None
+                state["waiting"] = None
+                loaded = True
+            elif state["out"] is not None and state["waiting"] is None:
+                state["waiting"] = slot_add(start_slot, state["released"] % SLOTS)
+            if state["spare"] is not None:
+                state["delay"] += 1
+                if loaded:
+                    state["out"] = state["spare"]
+                    state["spare"] = None
+            elif state["next"] < len(state["map"]) and state["map"][state["next"]][0] + state["delay"] <= cycle + 1:
+                item = state["map"][state["next"]][1]
+                state["next"] += 1
+                if loaded:
+                    state["out"] = item
+                else:
+                    state["spare"] = item
+                    if state["first"] is None:
+                        state["first"] = state["waiting"]
+                        state["stall"] = cycle + 1
+
+            # search of the next slot, one queued point per cycle, then the marker
+            while state["issues"] and state["issues"][0] < cycle - PIPELINE_STAGES:
+                state["issues"].popleft()
+            k = state["slot"]
+            if state["active"]:
+                points = slots[arm][k][1]
+                room = arm == 0 or len(state["issues"]) + 1 < queue_free
+                if room and state["issued"] < len(points):
+                    if arm == 1 and points[state["issued"]]:
+                        queue.append((cycle + ARM_STAGE, k, False))
+                    state["issued"] += 1
+                    state["issues"].append(cycle)
+                elif room:
+                    state["active"] = False
+                    state["slot"] += 1
+                    state["idle_from"] = cycle + 1
+                    state["issues"].append(cycle)
+                    state["releases"].append(cycle + RELEASE_STAGE)
+                    if arm == 0:
+                        up_complete[k] = cycle + DONE_STAGE
+                    else:
+                        queue.append((cycle + DONE_STAGE, k, True))
+            elif (k < count and slots[arm][k][0] <= cycle and state["ended"].get(k, limit) <= cycle
+                  and k - state["released"] <= 1 and cycle >= state["idle_from"] and (arm == 1 or credits > 0)):
+                state["active"] = True
+                state["issued"] = 0
+                if arm == 0:
+                    credits -= 1
+
+        queue_free = ARM_QUEUE_DEPTH - sum(1 for pushed, _, _ in queue if pushed <= cycle)
+        cycle += 1
+    return RateResult(all(arm["first"] is None for arm in arms), [arm["peak"] for arm in arms],
+                      [arm["first"] for arm in arms], [arm["stall"] for arm in arms],
+                      [arm["releases"] for arm in arms])

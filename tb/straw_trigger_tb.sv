@@ -807,6 +807,87 @@ module straw_trigger_tb;
     run_script("p3_counters");
   endtask
 
+  // rate window of a phase: lanes that keep hit_ready high while every lane is offered a word each cycle,
+  // and lanes that must drop it
+  logic [47:0] ready_words [5];
+
+  task automatic watch_ready(input string phase);
+    logic [3:0] hold_lanes;
+    logic [3:0] stall_lanes;
+    longint     from_words;
+    longint     to_words;
+    int         low_cycles [LANES];
+    int         window_cycles;
+    real        lowest;
+    ready_words[0] = MISSING;
+    $readmemh(case_file({phase, "_ready"}), ready_words);
+    if (ready_words[0] != 4) begin
+      fail($sformatf("cannot read %0s", case_file({phase, "_ready"})));
+      return;
+    end
+    hold_lanes = ready_words[1][3:0];
+    stall_lanes = ready_words[2][3:0];
+    from_words = longint'(ready_words[3]);
+    to_words = longint'(ready_words[4]);
+    low_cycles = '{default: 0};
+    window_cycles = 0;
+    wait (lane_phase_accepted[0] >= from_words && lane_phase_accepted[1] >= from_words &&
+          lane_phase_accepted[2] >= from_words && lane_phase_accepted[3] >= from_words);
+    @(posedge clk);
+    while (lane_phase_accepted[0] < to_words && lane_phase_accepted[1] < to_words &&
+           lane_phase_accepted[2] < to_words && lane_phase_accepted[3] < to_words) begin
+      #(period_ns / 4.0);
+      window_cycles++;
+      for (int n = 0; n < LANES; n++) begin
+        if (hold_lanes[n] && !hit_valid[n])
+          fail($sformatf("lane %0d not offered a word inside the %0s rate window", n, phase), "rate window");
+        if (!hit_ready[n])
+          low_cycles[n]++;
+      end
+      @(posedge clk);
+    end
+    if (window_cycles == 0) begin
+      fail($sformatf("the %0s rate window is empty", phase));
+      return;
+    end
+    lowest = 1.0;
+    for (int n = 0; n < LANES; n++) begin
+      if (hold_lanes[n] && real'(window_cycles - low_cycles[n]) / real'(window_cycles) < lowest)
+        lowest = real'(window_cycles - low_cycles[n]) / real'(window_cycles);
+      if (hold_lanes[n] && low_cycles[n] != 0)
+        fail($sformatf("hit_ready[%0d] fell in %0d of %0d %0s window cycles", n, low_cycles[n], window_cycles,
+                       phase));
+      if (stall_lanes[n] && low_cycles[n] == 0)
+        fail($sformatf("hit_ready[%0d] stayed high through %0d %0s window cycles beyond the rate condition", n,
+                       window_cycles, phase));
+    end
+    if (hold_lanes != 4'b0000)
+      $display("FIGURE %0s_ready_min %0.3f", phase, lowest);
+    $display("FIGURE %0s_window_cycles %0d", phase, window_cycles);
+    for (int n = 0; n < LANES; n++)
+      $display("FIGURE %0s_ready_low_lane%0d %0d", phase, n, low_cycles[n]);
+  endtask
+
+  // flow control, then alternating long and short slots within the rate condition and beyond it
+  task automatic test_backpressure();
+    start_running();
+    start_phase("p1");
+    finish_phase("p1");
+    run_script("p1_counters");
+    start_phase("p2");
+    fork
+      watch_ready("p2");
+      finish_phase("p2");
+    join
+    run_script("p2_counters");
+    start_phase("p3");
+    fork
+      watch_ready("p3");
+      finish_phase("p3");
+    join
+    run_script("p3_counters");
+  endtask
+
   task automatic test_traffic();
     start_running();
     start_phase("p1");
@@ -829,7 +910,8 @@ module straw_trigger_tb;
       "malformed": test_malformed();
       "reset_config": test_reset_config();
       "run_enable": test_run_enable();
-      "candidates", "backpressure", "views", "overflow", "random": test_traffic();
+      "backpressure": test_backpressure();
+      "candidates", "views", "overflow", "random": test_traffic();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     $display("%0d primitives and %0d pass-through words checked", primitives_checked, readout_checked);

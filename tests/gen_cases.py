@@ -276,6 +276,7 @@ class Case:
         self.model_words = {}
         self.skipped = {}
         self.phase_cfg = {}
+        self.continued = set()
 
     def solve(self, name, phase, continues=None, cfg=None):
         # a phase that continues another one runs on without a data-path reset in between; a phase may run on
@@ -286,6 +287,7 @@ class Case:
         if continues is not None:
             words = [before + after for before, after in zip(self.model_words[continues], words)]
             skip = len(self.results[continues].primitives) + self.skipped.get(continues, 0)
+            self.continued.add(name)
         cfg.road = self.road.full_tables()
         result = model.run(cfg, words)
         if result.start_slot is None:
@@ -356,6 +358,9 @@ class Case:
                 result.primitives[0 if name in self.cut_short else -1] ^= 1 << 14
             else:
                 self.scripts[f"{name}_counters"] = [("r", model.ADDR_LANE_ERRORS, 1, FULL)]
+        for name, values in self.extra.items():
+            if name.endswith("_ready"):
+                values[0], values[1] = values[1], values[0]
 
     def write(self, out):
         folder = out / self.name
@@ -467,23 +472,117 @@ def primitive_fields(result):
     return [model.decode_primitive(p) for p in result.primitives]
 
 
+def far_points(rng, times, number, point, count, offset):
+    # count points from one y pair and count x pairs, in the point's road cell but offset in y, so that
+    # they form no arm with the track
+    x, y = point
+    base = x >> 10 << 10
+    xs = [base + 300 + 110 * (index % 3) for index in range(count)]
+    return fan_words(rng, times, number, xs, [y + (offset if y < 0 else -offset)])
+
+
+def add_dense_points(rng, times, slot, queued, mapped):
+    # each group stays in one piece, since its points come from the pairs in order
+    track = make_track(rng)
+    for lane in (0, 2):
+        if queued:
+            slot.units[lane].append(far_points(rng, times, slot.number, track.points[lane], queued, 200))
+    for lane in (1, 3):
+        if mapped:
+            slot.units[lane].append(far_points(rng, times, slot.number, track.points[lane], mapped, 400))
+
+
+def phase_streams(case, name):
+    # words and gaps of one phase as the bench offers them; a phase that follows another starts on an idle
+    # block, since the bench lets every primitive of the earlier phase leave first
+    phase = case.phases[name]
+    words = [[word for _, word in lane] for lane in phase.lanes]
+    gaps = [[gap for gap, _ in lane] for lane in phase.lanes]
+    start = None
+    if name in case.continued:
+        start = model.Hit.decode(words[0][0]).slot
+    return words, gaps, start
+
+
 # cases
 
 def case_workload():
-    rng = random.Random(101)
+    # long slots of 56 to 101 words, each followed by a short one of 11 to 55 words; the long slots add
+    # queued points that form no arm and dense map points, so that the map buffers fill within the rate
+    # condition
+    rng = random.Random(117)
     cfg = bench_config()
     times = RadiusTimes(cfg)
     case = Case("workload", cfg, RoadPlan())
     phase = Phase()
     start_trailers(phase, 15)
-    steady_traffic(rng, times, phase, 0, 60, tracks=(2, 2), length=40)
+    for index in range(60):
+        number = index % 16
+        length = rng.randint(56, 101) if index % 2 == 0 else rng.randint(11, 55)
+        slot = track_slot(rng, times, number, mixed_tracks(rng, 2))
+        if index % 2 == 0:
+            room = (length - 1 - 16) // 2 - 1
+            add_dense_points(rng, times, slot, queued=rng.randint(0, min(30, room)),
+                             mapped=rng.randint(0, min(20, room)))
+        phase.add_slot(rng, slot, length)
     result = case.solve("p1", phase)
     fields = primitive_fields(result)
     require(len(fields) == 60, "workload: one primitive per slot")
     require(sum(f["best_valid"] for f in fields) >= 50, "workload: too few slots with a candidate")
     require(len({f["best_region"] for f in fields if f["best_valid"]}) >= 3, "workload: regions not spread")
     case.finish_config()
+    rate = model.rate_check(case.cfg, *phase_streams(case, "p1"))
+    require(rate.holds, f"workload: outside the rate condition from slot {rate.first_slot}")
+    require(min(rate.peak) >= 10, f"workload: map buffers reach only {rate.peak}")
     return case
+
+
+def front_slot(rng, times, number, length, queued, mapped):
+    # one track, and the dense points at the front of the slot, where they meet the search of two slots
+    # earlier; noise fills the slot to its length with the trailer
+    slot = Slot(number)
+    track = make_track(rng)
+    extra = make_track(rng)
+    for lane in range(4):
+        count = queued[lane // 2] if lane % 2 == 0 else mapped[lane // 2]
+        offset = 200 if lane % 2 == 0 else 400
+        words = far_points(rng, times, number, extra.points[lane], count, offset) if count else []
+        words += flatten(coordinate_units(rng, times, number, track.coordinates[lane]))
+        if len(words) > length - 1:
+            raise CaseError(f"slot {number} lane {lane} does not fit {length} words")
+        slot.words[lane] = words + [noise_for(rng, number) for _ in range(length - 1 - len(words))]
+    return slot
+
+
+def ready_window(hold, stall, first, last):
+    # lanes that keep hit_ready high, lanes that must drop it, and the window in words of the phase
+    return [hold, stall, first, last]
+
+
+def unequal_phases(rng, times, case, first, after):
+    # the review's alternating 101- and 11-word slots on all lanes at full rate, within the rate condition,
+    # then a part beyond it on the downstream arm, where the map lane holds and no word is lost
+    within = Phase()
+    for index in range(24):
+        number = (first + index) % 16
+        if index % 2 == 0:
+            slot = front_slot(rng, times, number, 101, (20, 20), (40, 40))
+        else:
+            slot = front_slot(rng, times, number, 11, (0, 0), (0, 0))
+        within.add_slot(rng, slot)
+    case.solve("p2", within, continues=after)
+    beyond = Phase()
+    for index in range(24, 32):
+        number = (first + index) % 16
+        if index % 2 == 0:
+            slot = front_slot(rng, times, number, 101, (10, 44), (20, 40))
+        else:
+            slot = front_slot(rng, times, number, 11, (0, 0), (0, 0))
+        beyond.add_slot(rng, slot)
+    case.solve("p3", beyond, continues="p2")
+    case.extra["p2_ready"] = ready_window(0b1111, 0b0000, 8, len(within.lanes[0]) - 2)
+    case.extra["p3_ready"] = ready_window(0b0000, 0b1000, 1, len(beyond.lanes[0]) - 2)
+    return (first + 24) % 16
 
 
 def fan_words(rng, times, number, xs, ys):
@@ -932,6 +1031,7 @@ def case_backpressure():
     phase.add_slot(rng, slot)
     number += 1
     result = case.solve("p1", phase)
+    beyond_slot = unequal_phases(rng, times, case, number % 16, "p1")
     ups = arm_counts(result, 0)
     downs = arm_counts(result, 1)
     require(ups[idle_slot] == 9, f"backpressure: slot {idle_slot} has {ups[idle_slot]} upstream arms")
@@ -940,6 +1040,14 @@ def case_backpressure():
     require(primitive_fields(result)[fan_slot_number]["lost"] == 1, "backpressure: lost flag")
     require(slot_counts(result)[fan_slot_number] == 17, "backpressure: 17 candidates")
     case.finish_config()
+
+    # only the alternating parts are judged for rate
+    within = model.rate_check(case.cfg, *phase_streams(case, "p2"))
+    require(within.holds, f"backpressure: p2 outside the rate condition at slot {within.first_slot}")
+    require(min(within.peak) >= 9, f"backpressure: p2 map buffers reach only {within.peak}")
+    beyond = model.rate_check(case.cfg, *phase_streams(case, "p3"))
+    require(beyond.first_slot[0] is None and beyond.first_slot[1] == beyond_slot,
+            f"backpressure: p3 holds from slot {beyond.first_slot}, not {beyond_slot}")
     return case
 
 

@@ -602,3 +602,89 @@ def test_dropped_queue_points_flag_the_primitive():
     assert len(result.lane_items[0]) == 259 + 2
     assert result.lost_points == [3, 0]
     assert [model.decode_primitive(word)["lost"] for word in result.primitives] == [1, 0]
+
+
+# rate at full speed
+
+def dense_words(slot, count):
+    # one x pair, then count y pairs in alternating planes four wires apart: every y pair gives a point
+    words = view_hits(slot, model.VIEW_X, 35 * 140 - 4480 + 17)
+    for index in range(count):
+        plane = index % 2
+        words += view_hits(slot, model.VIEW_Y, 35 * (20 + 4 * index) - 4480 + 17 * plane + 17, plane)
+    return words
+
+
+def lone_word(slot, index):
+    # u hits of one layer only: they never pair
+    return model.hit_word(slot, model.VIEW_U, 2, index % 128, 400)
+
+
+def alternating_streams(queued, mapped, slots=8, long=101, short=11):
+    lanes = [[model.trailer_word(15)] for _ in range(4)]
+    for number in range(slots):
+        length = long if number % 2 == 0 else short
+        for lane in range(4):
+            count = (queued if lane % 2 == 0 else mapped) if number % 2 == 0 else 0
+            words = dense_words(number, count) if count else []
+            words += [lone_word(number, index) for index in range(length - 1 - len(words))]
+            lanes[lane] += words + [model.trailer_word(number)]
+    return lanes
+
+
+def test_dense_words_give_one_point_per_further_pair():
+    cfg = linear_drift_config()
+    result = model.run(cfg, alternating_streams(36, 40, slots=2))
+    points = [sum(isinstance(item, model.Point) for item in items) for items in result.lane_items]
+    assert points == [36, 40, 36, 40]
+
+
+def test_rate_equal_slots_pass_the_map_buffer_at_once():
+    # 40-word slots with 5 queued points: the half of slot s is free long before slot s + 2 starts
+    cfg = linear_drift_config()
+    result = model.rate_check(cfg, alternating_streams(5, 5, long=40, short=40))
+    assert result.holds
+    assert result.peak == [1, 1]
+    assert result.first_slot == [None, None]
+
+
+def test_rate_alternating_101_and_11_within_the_condition():
+    # trailer of slot 0 at cycle 102 (100 words and the 2-cycle start-up pause), so R = 102 + 24 + 22 = 148;
+    # the map words 114 to 138 (25 words of slot 2) give points at their 4th, 6th ... 24th word, 11 items
+    cfg = linear_drift_config()
+    result = model.rate_check(cfg, alternating_streams(24, 40))
+    assert result.holds
+    assert result.peak == [10, 10]
+    assert result.releases[0][0] == 147
+
+
+def test_rate_alternating_101_and_11_beyond_the_condition():
+    # one more queued point frees the half a cycle later: the 12th item reaches the spare register and
+    # the lane pipeline holds from cycle 150
+    cfg = linear_drift_config()
+    result = model.rate_check(cfg, alternating_streams(25, 40))
+    assert not result.holds
+    assert result.first_slot == [0, 0]
+    assert result.stall_cycle == [150, 150]
+
+
+def test_rate_sparse_map_points_allow_longer_searches():
+    # with 10 map points per long slot only those 10 wait: the half is freed at 102 + 48 + 22 = 172, before
+    # the end event of slot 2 at 113 + 101 + 11 = 225
+    cfg = linear_drift_config()
+    result = model.rate_check(cfg, alternating_streams(48, 10))
+    assert result.holds
+    assert result.peak == [10, 10]
+
+
+def test_rate_skew_of_one_queue_chamber():
+    # lane 0 lags from slot 2 on: a lag of g cycles adds g - 1 words to the upstream window, which holds
+    # 20 + g words; 11 items fit up to g = 5
+    cfg = linear_drift_config()
+    for gap, holds in ((5, True), (6, False)):
+        lanes = alternating_streams(20, 40)
+        gaps = [[0] * len(lane) for lane in lanes]
+        gaps[0][1 + 101 + 11] = gap
+        result = model.rate_check(cfg, lanes, gaps)
+        assert result.holds == holds
+        assert result.first_slot == [None if holds else 2, None]
