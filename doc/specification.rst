@@ -269,8 +269,10 @@ y[13:11] xor 100b}, so it holds two slots at once in two halves. Beside it 2 x 1
 written cells. A point write sets the cell's valid bit. If the bit was already set, the arm's map-overwrite
 counter is incremented and the new point replaces the old one. The latest point of a cell wins.
 
-The map lane may pass no item of slot s + 2, point or end event, until slot s has been searched and its
-half released. Releasing a half clears its 128 valid bits in one cycle. The two slots before the common
+The map lane's items (points and end events) pass through a map buffer of ``MAP_BUFFER_DEPTH`` (10)
+entries in flops before the memory write. No item of slot s + 2 leaves the buffer until slot s has been
+searched and its half released, so the lane runs on while both halves are held and holds only when the
+buffer is full. Releasing a half clears its 128 valid bits in one cycle. The two slots before the common
 start slot count as released.
 
 Road table
@@ -347,9 +349,9 @@ signed) lie within the entry's bounds. The search takes five stages (est.).
      - sat16(dy x SCALE), 2 urad units
 
 SCALE is SCALE_UP for arm 0 and SCALE_DOWN for arm 1 (8 bits, unsigned). When the last point of slot k has
-left the search pipeline, the search emits a done event with slot k and the FIFO entry's lost flag, pops the
-FIFO entry and releases map half k[0], which lets the map lane enter slot k + 2. A done event may use a
-cycle of its own.
+left the search pipeline, the search emits a done event with slot k and the FIFO entry's lost flag and pops
+the FIFO entry. Map half k[0] is released a few cycles before the done event, as soon as the slot's last
+map read and its valid bit have been sampled, which lets the map buffer pass slot k + 2. A done event may use a cycle of its own.
 
 Arm match
 ---------
@@ -546,6 +548,9 @@ Memories
    * - slot-end FIFO, per queue
      - 4 x 14 bits in flops
      - yes
+   * - map buffer, lanes 1 and 3
+     - ``MAP_BUFFER_DEPTH`` (10) x 29 bits in flops, the slot counted at its head
+     - pointers
    * - cell map, lanes 1 and 3
      - 256 x 32 bits, two-port SRAM
      - no, its 2 x 128 valid bits are
@@ -578,7 +583,8 @@ These are all the conditions that hold a unit. They reach the hit ports only as 
 * After a data-path reset a lane holds from its first trailer until all four lanes have one.
 * A queue lane stalls when its queue is full and its slot-end FIFO is not empty, or when the FIFO is full at
   an end event.
-* A map lane stalls on any item of slot s + 2 until slot s has been searched and released.
+* A map lane stalls when its map buffer is full. The buffer passes no item of slot s + 2 until slot s has
+  been searched and released.
 * The upstream search waits before slot k until the arm match has closed slot k - 2.
 * The downstream search issues no point while its arm queue could be full.
 * A search waits for its queue's FIFO head and its map lane's end of the same slot. This is waiting for
@@ -788,7 +794,8 @@ each lane after a data-path reset and returns the primitives in emission order, 
 the lost points, the map overwrites and the lost arms, together with the intermediate streams of every
 unit. The unit functions and classes (``drift_radius``, ``HitWindow``, ``PointBuilder``, ``Lane``,
 ``slot_align``, ``RoadSearch``, ``ArmMatch``, ``kick`` and the cycle-level ``DecisionTable``) serve the
-unit tests of the RTL. ``Config.register_writes()`` gives the register writes that load a configuration
+unit tests of the RTL. ``rate_check`` applies the rate condition of the map buffer (see Throughput) cycle
+by cycle to the lanes' word streams. ``Config.register_writes()`` gives the register writes that load a configuration
 and set CONTROL.run last.
 
 ``tests/test_model.py`` checks the model against values worked by hand from this document. It is run with
