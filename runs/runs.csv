@@ -23,3 +23,7 @@ eco4,eco_02.rst,ECO round on run4 final (resize + electrical + hold),-0.826,-20.
 run5_final,full_03.rst,route + fill + extraction at each corner (flow),-1.611,-3.492,0.035,0,0,1904217,64749,59.2
 run5_eco,full_03.rst,ECO round: resize + long-net buffers + hold (flow),0.008,0.0,0.066,0,0,1905233,64749,59.2
 run5_signoff,full_03.rst,sign-off (slow corner extracted +12% C),0.110,0.0,0.099,0,,,,
+regions_trial,regions_01.rst,global route with search regions (run5 netlist),-0.254,-14.29,0.002,0,,,,
+eco5_electrical,eco_03.rst,ECO trial on run5 final: extracted-wire electrical buffers (sign-off electrical and slack),0.099,0.0,-0.005,0,0,1906307,,59.3
+run6_grt,full_04.rst,global route with calibrated wire values,-0.190,-5.178,0.095,0,,,67787,
+run6_final,full_04.rst,route + fill + extraction at each corner (flow),-0.493,-2.715,0.010,0,0,1965985,67787,58.9
