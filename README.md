@@ -22,74 +22,94 @@ memory channel and the central corridor between the memory pairs carry most of t
 
 ## Targets and results
 
-The design is not signed off: the electrical limits are still missed on 13 pins. The routed figures come
-from two whole `make signoff` runs from clean checkouts. ``run5`` (commit d30d5fa, runs/full_03.rst) has
-the flow as it stands, with the ECO round after the finish; its sign-off was still in the DRC deck when
-this table was written, so its DRC line and the recorded figures are run4's. ``run4`` (commit
-be65e35, runs/full_02.rst) ended before the ECO round joined the chain and ran the whole sign-off,
-DRC included. Both runs have the same RTL. The throughput figure comes from the top-level bench at the
-current commit. Figures that rest on the kit's SRAM Liberty views are as good as those views.
+The design is not signed off. The current RTL and flow were built whole as `run6` (commit 6ee80e5, moved to
+599f963 before its ECO round, runs/full_04.rst), whose ECO round and sign-off had not ended when this table
+was written. Rows marked run6 come from its finished, extracted block; the sign-off rows are still those of
+`run5` (commit d30d5fa, the previous RTL without the map buffers, runs/full_03.rst), and DRC is run4's.
+Figures that rest on the kit's SRAM Liberty views are as good as those views.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | +0.110 ns at the slow corner, extracted, typical +2.079 ns, fast +2.706 ns (run5); -1.034 ns without the ECO round (run4) | met |
-| Hold | slow, typical and fast corners, 0.05 ns uncertainty | fast +0.099 ns, typical +0.199 ns, slow +0.310 ns (run5) | met |
-| Shift mode | 50 ns | setup +0.507 ns at the slow corner, hold as in the functional mode (run5) | met |
-| Decision-table loop | one cycle, no exception | inside the functional setup figure (run5), no multicycle or false path on it | met |
-| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle (bench run `workload`) | met on RTL and on the final netlist |
-| Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met |
-| Standard cells (estimate) | about 31,000 | 64,749 logic cells at `WINDOW_DEPTH` 6 | far above the estimate, see below |
-| Utilization | 52% entering placement, scan flops counted | 52.0% entering placement, 59.2% routed | met |
-| Outline | rectangle, 1.3:1 | 2,045.76 x 1,572.48 um core, 2,061.12 x 1,587.60 um die | met |
-| Static IR drop | 3% per rail | 0.12% (1.49 mV) fed only at the assumed TopMetal2 crossings (run5); 113.6 mW (run4) | met |
-| Routing, antennas, grid, macros, placement | clean | clean (run5) | met |
-| Electrical limits | slew and capacitance of the Liberty views | slew up to 2.598 ns against 2.507 ns on 13 pins, capacitance up to 408.1 fF against 300 fF on 13 pins (run5) | open, see signoff/pending |
-| Netlist structure | no undriven pin, no fighting drivers | clean (run5) | met |
-| Equivalence, crossings, gate simulation, coverage, mutants, RTL against final netlist, constraints | pass | pass (run5) | met |
-| LVS | clean | clean (run5, and run4) | met |
-| DRC | clean | clean, the kit's main and extra rules (109 minutes, run4); the memories are the kit's black boxes | met on run4 |
-| Sign-off | SIGNOFF PASS | run5: every check but drc has ended, and all pass except electrical, which is on the pending list; run4: SIGNOFF FAIL | open |
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | run6 before its ECO round: -0.493 ns extracted (global route -0.190 ns); run5 sign-off: +0.110 ns slow, +2.079 ns typical, +2.706 ns fast | open until run6's sign-off |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | run6 before its ECO round: +0.010 ns fast, +0.183 ns slow; run5 sign-off: fast +0.099 ns, typical +0.199 ns, slow +0.310 ns | met in run5 |
+| Shift mode | 50 ns | setup +0.507 ns at the slow corner (run5) | met in run5 |
+| Decision-table loop | one cycle, no exception | inside the functional setup figure; the loop-exception check passes (run5 bundle) | met in run5 |
+| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle on mixed slot lengths (bench run `workload`); `hit_ready` high through the alternating 101- and 11-word case | met on RTL |
+| Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met on RTL |
+| Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells at `WINDOW_DEPTH` 6 (run6) | under the ceiling, far above the estimate |
+| Die area | at most 3,400,000 um2 | 3,392,036 um2, 2,096.64 x 1,617.84 um (run6) | met |
+| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, core 2,081.28 x 1,602.72 um, 58.9% routed (run6) | met |
+| Static IR drop | 3% per rail | 0.12% (1.49 mV) fed at the assumed TopMetal2 crossings (run5) | met in run5 |
+| Electrical limits | slew and capacitance of the Liberty views | run6 before its ECO round: 1 slew pin (0.62 ns against 0.60 ns on a memory input), no capacitance pin; run5 sign-off: 13 slew and 13 capacitance pins | open, see signoff/pending |
+| Routing, antennas | clean | 0 violations, 0 antenna nets after two rounds (run6 before its ECO round) | met |
+| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass (run5); coverage 100% lines and 99.5% branches, mutants 30 of 30 on the current RTL | met in run5 |
+| LVS | clean | clean (run5) | met in run5 |
+| DRC | clean | clean, the kit's main and extra rules (run4) | met in run4 |
+| Sign-off | SIGNOFF PASS | run5: every check but drc passed except electrical; run6: not yet judged | open |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
 radix-4 divider), the four lanes about 16,000, and synthesis for delay adds about 30% over the default
-map (50,239 cells at depth 8 with the default map). The outline follows from the synthesized area.
+map. The planned size is corrected to 65,000 logic cells, and the map point buffers of DR-16 add about
+3,000 more.
 
-The ECO round closed setup. In run4, without it, the worst path ran inside the upstream search, whose
-logic the placer splits across the pairing-memory row, so that two of its nets ran about 900 um around
-the memories (-1.034 ns). In run5 the round resized 29 cells and put a strong buffer beside the driver of
-nine such nets; the worst path is now the downstream map's valid-bit read (+0.110 ns). The electrical
-misses are long nets driven by flops and small gates, which routing made longer than global routing
-had them.
+Throughput holds on slots of unequal length since each map lane has a buffer of ten points ahead of
+its memory write (design-review finding DR-16). The specification's Throughput section states the exact
+condition and a simpler sufficient one (for alternating 101- and 11-word slots, any traffic with at most
+10 queued points in each long slot, and up to 24 for typical tracks), and the model's `rate_check`
+computes it. The bench's `workload` run draws slot lengths at random between 11 and 101 words, with short
+slots after long ones, and reads 4.000 hits per cycle. Its `backpressure` run sends the review's
+alternating 101- and 11-word slots at full rate on all four lanes and checks that every `hit_ready` stays
+high, then a case beyond the condition that must stall through `hit_ready` and lose no word. On the RTL
+before the buffer the workload read 3.978 and the alternating case held the map lanes' `hit_ready` low
+in 200 of 1,334 cycles. DR-17 (two tracks in one slot can lose a true point) remains a known limit of
+release 1.0.
 
-Open design-review findings DR-16 (unequal slot lengths throttle a map lane) and DR-17 (two tracks in one
-slot lose a true point) are listed in doc/design_review.rst and the specification's known limits.
+## Loop evidence
+
+| Evidence | Where | What it compares |
+|---|---|---|
+| directed decision-table test | `make unit`, case `decision_table_loop` | 16 back-to-back candidates for one slot, then alternating slots, against the model's table on every cycle |
+| one-cycle slot update | the same case | each candidate's update is visible in the slot entry at the next edge |
+| two-cycle pass-through | every top-level bench run | `readout_out` equals `readout_in` of exactly two `clk` edges earlier, every cycle |
+| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run2.txt (an earlier run; the bundle writes one per run) | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted |
+| no exception on the loop | `make handoff`, `timing/loop_exceptions_*.rpt`, and `check-loop-exceptions-fault` | every exception of both modes against the loop registers; a planted multicycle must fail |
 
 ## RTL freeze
 
-The RTL is frozen at commit be65e35, the source of run4 and run5. From there on every RTL change names its reason
-in its commit message: a sign-off report, a design-review finding or a failing test.
+The RTL is frozen at commit 7f668c4, the source of run6. It differs from the earlier freeze (be65e35, run4
+and run5) by the map point buffers of DR-16. From there on every RTL change names its reason in its
+commit message: a sign-off report, a design-review finding or a failing test.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (17 minutes from a clean clone of commit be65e35):
+The test command, which CI runs through `.ci/run` (about 24 minutes from a clean clone, 29 minutes at a
+lower priority beside a layout run, commit 599f963):
 
     make ci
 
-It runs the model's unit tests, the unit benches, the four-state simulation, `signoff run
-signoff/straw_trigger.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis through
-detailed placement, the floorplan check with its planted faults, `signoff run --early` on the placed
-database, and the scan-shift simulation of the stitched block.
+It runs the model's unit tests, the unit benches (the decision-table loop case among them), the
+four-state simulation, `signoff run signoff/straw_trigger.toml --only lock,design,bench,coverage,mutants`,
+the flow from synthesis through detailed placement, the floorplan check with its planted faults, `signoff
+run --early` on the placed database, and the scan-shift simulation of the stitched block.
 
 `make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins,
 scan swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, fill and
-extraction, the ECO round, GDS), writes the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at
-three corners, netlist, SDC of both modes, pin lists of every edge), renews the supply feed points, and
-runs the scan-shift simulation, the four-state simulation and the whole sign-off. Without the ECO round
-it took 1 hour 45 minutes to the GDS on 10 threads (run4). With it, on the default 8 threads at a lower
-priority beside other runs, it took 3 hours 42 minutes (run5), 55 minutes of them in the ECO round. The
-sign-off takes about two more hours, most of them in the kit's DRC deck with its extra rules.
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+extraction, the ECO round, GDS), writes the hand-off bundle, renews the supply feed points, and runs the
+scan-shift simulation, the four-state simulation and the whole sign-off. In run6, on 10 threads, the
+stages up to the finished and extracted block took 2 hours 51 minutes, 2 hours 6 minutes of them in the
+detailed route, and the ECO round about one more hour. The sign-off takes about two more hours, most of
+them in the kit's DRC deck with its extra rules. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+
+`make handoff` writes the bundle for the chip integrator into `build/handoff/` from the ECO round's
+layout: GDS, LEF with the supply pins on TopMetal1, the final netlist, the SDC of both modes with nothing
+sourced, Liberty and SPEF at the slow, typical and fast corners (each Liberty view written in a session
+with its corner alone), extracted timing reports at each corner, the decision-table loop report, the
+loop-exception check of both modes, the pin order of every edge with `readout_out[i]` checked level with
+`readout_in[i]`, and a manifest with the size, SHA-256, run and commit of every file. The loop-exception
+and pin-order checks are each run once on a planted fault, which they must fail, before the manifest is
+written. doc/integration.rst describes the bundle and how the chip uses it, and doc/release_notes.rst
+names the release.
 
 Tools used: the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
@@ -104,5 +124,5 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G
 | tests/ | model tests, unit benches, generated bench cases, floorplan check |
 | flow/ | constraints by mode and the OpenROAD stages under make |
 | signoff/ | sign-off configuration and its locked limits |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration and release notes |
 | runs/ | run table and run records |
