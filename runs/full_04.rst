@@ -44,7 +44,25 @@ The worst path at the finish is again the upstream search's compare, from ``seco
    -0.153  g_lane[3].u_lane.u_builder.scaled_value[10]  ->  combined_x[11]
    -0.149  u_decision_table.update_select[1]  ->  trig_data[4]
 
-The ECO round read the finish's extraction at each corner, resized 26 cells for setup, put a
+The ECO round read the finish's extraction at each corner, resized 24 cells for setup, put a
 ``sg13g2_buf_8`` beside the driver of four long nets of the upstream search (``second_point[20]`` and
-``[22]`` among them, 469 and 502 um across), repaired hold and rerouted. Its reroute and the sign-off
-had not ended when this record was written.
+``[22]`` among them, 469 and 502 um across), repaired hold on 67 endpoints and rerouted 476 of the 971
+touched nets, with one antenna round. It took 1 hour 14 minutes on 10 threads. Its own extraction
+afterwards:
+
+.. code-block:: text
+
+   setup_wns_ns -0.003     drift_segment[6] to g_lane[1].u_lane.u_drift.lookup_offset[4]
+   setup_violations 2
+   hold_wns_ns 0.083       u_passthrough.stage[93] to readout_out[93]
+   hold_wns_slow_ns 0.248
+   slew_violations 1       u_search_down.u_queue.u_ram.u_macro/A_DIN[29], 0.62 ns against 0.60 ns
+   capacitance_violations 0
+   drc_markers 0
+   antenna_nets 0
+
+The upstream search's compare left the worst paths. The two remaining misses are the drift segment
+registers' path into the lanes' drift lookups, which carries no multicycle exception since none is
+proved. In run5 sign-off read setup about 0.1 ns better than the round's own extraction.
+
+The sign-off had not ended when this record was written.

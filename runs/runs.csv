@@ -27,3 +27,4 @@ regions_trial,regions_01.rst,global route with search regions (run5 netlist),-0.
 eco5_electrical,eco_03.rst,ECO trial on run5 final: extracted-wire electrical buffers (sign-off electrical and slack),0.099,0.0,-0.005,0,0,1906307,,59.3
 run6_grt,full_04.rst,global route with calibrated wire values,-0.190,-5.178,0.095,0,,,67787,
 run6_final,full_04.rst,route + fill + extraction at each corner (flow),-0.493,-2.715,0.010,0,0,1965985,67787,58.9
+run6_eco,full_04.rst,ECO round: resize + long-net buffers + hold (flow),-0.003,-0.005,0.083,0,0,1967396,67787,59.0

@@ -23,25 +23,25 @@ memory channel and the central corridor between the memory pairs carry most of t
 ## Targets and results
 
 The design is not signed off. The current RTL and flow were built whole as `run6` (commit 6ee80e5, moved to
-599f963 before its ECO round, runs/full_04.rst), whose ECO round and sign-off had not ended when this table
-was written. Rows marked run6 come from its finished, extracted block; the sign-off rows are still those of
+599f963 before its ECO round, runs/full_04.rst), whose sign-off had not ended when this table was written.
+Rows marked run6 come from its ECO round's own extraction; the sign-off rows are still those of
 `run5` (commit d30d5fa, the previous RTL without the map buffers, runs/full_03.rst), and DRC is run4's.
 Figures that rest on the kit's SRAM Liberty views are as good as those views.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | run6 before its ECO round: -0.493 ns extracted (global route -0.190 ns); run5 sign-off: +0.110 ns slow, +2.079 ns typical, +2.706 ns fast | open until run6's sign-off |
-| Hold | slow, typical and fast corners, 0.05 ns uncertainty | run6 before its ECO round: +0.010 ns fast, +0.183 ns slow; run5 sign-off: fast +0.099 ns, typical +0.199 ns, slow +0.310 ns | met in run5 |
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | run6 after its ECO round: -0.003 ns on 2 endpoints (-0.493 ns before it, global route -0.190 ns); run5 sign-off: +0.110 ns slow, +2.079 ns typical, +2.706 ns fast | open until run6's sign-off |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | run6 after its ECO round: +0.083 ns fast, +0.248 ns slow; run5 sign-off: fast +0.099 ns, typical +0.199 ns, slow +0.310 ns | met in run5 |
 | Shift mode | 50 ns | setup +0.507 ns at the slow corner (run5) | met in run5 |
 | Decision-table loop | one cycle, no exception | inside the functional setup figure; the loop-exception check passes (run5 bundle) | met in run5 |
 | Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle on mixed slot lengths (bench run `workload`); `hit_ready` high through the alternating 101- and 11-word case | met on RTL |
 | Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met on RTL |
 | Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells at `WINDOW_DEPTH` 6 (run6) | under the ceiling, far above the estimate |
 | Die area | at most 3,400,000 um2 | 3,392,036 um2, 2,096.64 x 1,617.84 um (run6) | met |
-| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, core 2,081.28 x 1,602.72 um, 58.9% routed (run6) | met |
+| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, core 2,081.28 x 1,602.72 um, 59.0% routed (run6) | met |
 | Static IR drop | 3% per rail | 0.12% (1.49 mV) fed at the assumed TopMetal2 crossings (run5) | met in run5 |
-| Electrical limits | slew and capacitance of the Liberty views | run6 before its ECO round: 1 slew pin (0.62 ns against 0.60 ns on a memory input), no capacitance pin; run5 sign-off: 13 slew and 13 capacitance pins | open, see signoff/pending |
-| Routing, antennas | clean | 0 violations, 0 antenna nets after two rounds (run6 before its ECO round) | met |
+| Electrical limits | slew and capacitance of the Liberty views | run6 after its ECO round: 1 slew pin (0.62 ns against 0.60 ns on a queue memory's data input), no capacitance pin; run5 sign-off: 13 slew and 13 capacitance pins | open, see signoff/pending |
+| Routing, antennas | clean | 0 violations and 0 antenna nets (run6 after its ECO round) | met |
 | Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass (run5); coverage 100% lines and 99.5% branches, mutants 30 of 30 on the current RTL | met in run5 |
 | LVS | clean | clean (run5) | met in run5 |
 | DRC | clean | clean, the kit's main and extra rules (run4) | met in run4 |
