@@ -16,9 +16,10 @@ channel between the first two rows, and the arm match, kick unit and decision ta
 
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run5 (drawn by flow/routed_picture.py, as `make doc-routed-picture` does, from the ECO round's GDS): Metal2 blue, Metal3 green,
-Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories in grey. The
-memory channel and the central corridor between the memory pairs carry most of the Metal4 and Metal5.
+The routed block of run6 after its ECO round (drawn by flow/routed_picture.py, as `make doc-routed-picture`
+does, from the round's GDS): Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply
+straps in pale yellow, the six memories in grey. Metal5 crosses the memory rows and carries the memory
+channel, and the central corridor between the memory pairs carries most of the Metal4.
 
 ## Targets and results
 
