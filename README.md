@@ -73,7 +73,7 @@ release 1.0.
 | directed decision-table test | `make unit`, case `decision_table_loop` | 16 back-to-back candidates for one slot, then alternating slots, against the model's table on every cycle |
 | one-cycle slot update | the same case | each candidate's update is visible in the slot entry at the next edge |
 | two-cycle pass-through | every top-level bench run | `readout_out` equals `readout_in` of exactly two `clk` edges earlier, every cycle |
-| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run2.txt (an earlier run; the bundle writes one per run) | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted |
+| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run6.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted |
 | no exception on the loop | `make handoff`, `timing/loop_exceptions_*.rpt`, and `check-loop-exceptions-fault` | every exception of both modes against the loop registers; a planted multicycle must fail |
 
 ## RTL freeze
