@@ -2,12 +2,16 @@
 .PHONY: eco
 
 export ECO_HOLD_MARGIN := 0.1
+# the setup repair aims this far above zero, since the drift lookups' paths stopped at -0.003 ns in run6
+export ECO_SETUP_MARGIN := 0.05
+# nets within this fraction of a slew or capacitance limit get a stronger driver or pin buffers
+export ECO_ELECTRICAL_MARGIN := 0.1
 
 $(BACKEND)/final/$(DESIGN).spef $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef: $(BACKEND)/final/$(DESIGN).odb ;
 
-$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/eco_long_nets.tcl flow/parasitics.tcl flow/summary.tcl \
+$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl flow/parasitics.tcl flow/summary.tcl \
 		flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
-	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
+	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
 		$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 # repair, legalisation of the changed cells, incremental routing, fill, extracted timing

@@ -11,6 +11,7 @@ file mkdir $stage
 
 source flow/parasitics.tcl
 source flow/eco_long_nets.tcl
+source flow/eco_electrical.tcl
 
 # The finish's extraction at each corner. Extracting here instead leaves wires that the router
 # then refuses (DRT-1010, a non-orthogonal Metal2 wire).
@@ -67,14 +68,18 @@ while {[llength $frontier] > 0} {
 set_dont_touch [get_nets $test_nets]
 puts "eco: [llength $test_nets] scan enable and test mode nets kept"
 
-# No electrical repair here: a buffer that it puts on a long net is timed without wire and came out of
-# the trial round on run4 driving 151 fF from a sg13g2_buf_1, with the slew misses grown from 13 to 32.
+# Electrical repair keeps every routed wire: drivers of nets within 10% of a slew or capacitance limit
+# are resized, and a load pin whose driver has no stronger size gets a buffer beside it. No buffer goes
+# beside a driver, since the net that it drives would be timed without wire (the trial round on run4
+# left a sg13g2_buf_1 driving 151 fF that way, and the slew misses grew from 13 to 32).
+lassign [repair_electrical_on_wire $::env(ECO_ELECTRICAL_MARGIN) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2} \
+  8 sg13g2_buf_4 $stage/electrical_near.rpt] electrical_resized electrical_buffers
 
 # Setup repair only resizes cells, so that every net keeps its extracted wire. It runs in the
 # functional mode.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -repair_tns $::env(SETUP_REPAIR_TNS) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 
 # Nets over 250 um across that still lie on a failing path get a strong buffer beside the driver. Until
@@ -252,6 +257,8 @@ puts $summary "cells_added $added"
 puts $summary "cells_resized $resized"
 puts $summary "cells_removed $removed"
 puts $summary "long_net_buffers $long_buffers"
+puts $summary "electrical_resized $electrical_resized"
+puts $summary "electrical_pin_buffers $electrical_buffers"
 puts $summary "nets_rewired $unwired"
 close $summary
 
