@@ -10,7 +10,7 @@ all: place
 # unit tests of the model and of the units
 unit:
 	mkdir -p $(BUILD)/unit_frontend $(BUILD)/unit_core $(BUILD)/unit_backend
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_compare_manifest.py
 	$(MAKE) -f tests/unit/frontend.mk
 	$(MAKE) -f tests/unit/core.mk
 	$(MAKE) -f tests/unit/backend.mk

@@ -130,3 +130,12 @@ check-pin-order-fault: $(HANDOFF_DATABASE) flow/pin_order.py tests/floorplan_fau
 # every file of the bundle with its size and hash, after both checks have been seen to fail on a fault
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) flow/manifest.py check-loop-exceptions-fault check-pin-order-fault FORCE
 	$(PYTHON) flow/manifest.py --handoff $(HANDOFF) --run $(RUN) --output $@ $(HANDOFF_FILES)
+
+# The bundle's views rebuilt from the same layout in fresh sessions, into a folder of their own, and
+# compared file by file with the bundle's manifest.
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF)/manifest.csv flow/compare_manifest.py
+	$(MAKE) handoff HANDOFF=$(BUILD)/handoff_repeat
+	$(PYTHON) flow/compare_manifest.py --manifest $(HANDOFF)/manifest.csv --rebuilt $(BUILD)/handoff_repeat \
+		--original $(HANDOFF) > $(BUILD)/handoff_repeat/compare.txt; status=$$?; \
+	  cat $(BUILD)/handoff_repeat/compare.txt; exit $$status
