@@ -3,7 +3,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture doc-routed-picture power-sources
+.PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture doc-routed-picture power-sources path-excerpt
 
 all: place
 
@@ -68,6 +68,13 @@ doc-picture: $(BUILD)/place/$(DESIGN).png
 # the README's routed picture, from the signed GDS
 doc-routed-picture: $(BUILD)/eco/$(DESIGN).gds flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd gds=$< -rd png=doc/layout_routed.png -rd width=1300
+
+# the run record's excerpt of the worst setup and hold paths at the slow and fast corners, from the ECO
+# round's own extraction
+path-excerpt: $(BUILD)/eco/$(DESIGN).odb flow/path_excerpt.py
+	$(PYTHON) flow/path_excerpt.py --title "$(RUN), commit $(COMMIT), worst paths after the ECO round's extraction" \
+		--output runs/paths_$(RUN).txt setup_slow=$(BUILD)/eco/setup_slow.rpt hold_fast=$(BUILD)/eco/hold_fast.rpt \
+		hold_slow=$(BUILD)/eco/hold_slow.rpt setup_fast=$(BUILD)/eco/setup_fast.rpt
 
 # supply feed points for the drop analysis, at the chip's assumed TopMetal2 strap crossings
 power-sources: $(BUILD)/eco/$(DESIGN).odb flow/power_sources.py
