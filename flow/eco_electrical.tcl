@@ -2,11 +2,13 @@
 #
 # A net whose pins come within a margin of a slew or capacitance limit at any loaded corner gets a
 # stronger driver of the same function, which keeps the net and its extracted parasitics, so the timer
-# still sees the routed wire. Where the driver has no stronger allowed size (a flop, a macro or a port),
-# each load pin near its slew limit gets a buffer beside it: the new net from that buffer to the pin is a
-# few micrometres long, and the timer, which keeps the extracted wire on the driver's side, then times
-# both parts as routed. The earlier trial with strong buffers beside the drivers moved the wire to a net
-# that the timer read without it, and the hold repair then missed the change.
+# still sees the routed wire. Where the driver has no stronger allowed size (a flop whose stronger size is
+# not allowed, a memory output), each load pin near its slew limit gets a buffer beside it: the new net
+# from that buffer to the pin is a few micrometres long, and the timer, which keeps the extracted wire on
+# the driver's side, then times both parts nearly as routed. A driver near its capacitance limit gets a
+# buffer beside it only where its setup slack exceeds a floor, since until the next extraction the timer
+# leaves the wire on the short net between the two. The earlier trial buffered every such net beside its
+# driver, and the hold repair, which read those nets without their wire, missed one endpoint.
 
 # Pins within margin (a fraction of the limit) of a max_slew or max_capacitance limit, as
 # {kind pin limit value slack} from the timer's own limit report over every loaded corner.
@@ -50,7 +52,12 @@ proc find_iterm {pin_name} {
   if {$slash < 0} {
     return NULL
   }
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # the timer prints bus brackets plain, the database keeps them escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     return NULL
   }
@@ -78,8 +85,10 @@ proc stronger_master {master_name dont_use max_size} {
 }
 
 # Repairs the near misses; returns {resized buffered}, and prints each change.
-proc repair_electrical_on_wire {margin dont_use max_size buffer_cell report_file} {
+proc repair_electrical_on_wire {margin dont_use max_size buffer_cell report_file {driver_slack_min 0.3}} {
   set block [ord::get_db_block]
+  set driver_nets [dict create]
+  set driver_kinds [dict create]
   set dbu [$block getDbUnitsPerMicron]
   set misses [electrical_near_misses $margin 2000 $report_file]
   puts "eco: [llength $misses] pins within [expr {round($margin * 100)}]% of a slew or capacitance limit"
@@ -109,12 +118,39 @@ proc repair_electrical_on_wire {margin dont_use max_size buffer_cell report_file
     } elseif {$kind eq "slew" && [$iterm isInputSignal]} {
       lappend load_pins $iterm
       puts "eco: slew $pin $value against $limit, no stronger driver, buffered at the pin"
+    } elseif {$driver ne "NULL" && [$iterm isOutputSignal]
+              && [set driver_slack [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]] >= $driver_slack_min} {
+      # A driver without a stronger size (a memory output, a flop whose stronger size is not allowed) gets
+      # a buffer beside it, where its setup slack pays for the buffer's delay.
+      dict set driver_nets [$net getName] [$driver getAvgXY]
+      dict lappend driver_kinds [$net getName] $kind
+      puts [format "eco: %s %s %s against %s, no stronger driver, buffered beside it (setup slack %.3f ns)" \
+        $kind $pin $value $limit $driver_slack]
     } else {
       puts "eco: $kind near miss on $pin ($value against $limit) left, no stronger driver"
     }
   }
+  # A net with a capacitance miss at its driver is buffered there and its pins are not; a net whose
+  # driver only nears the slew limit is buffered at its pins if they near it too.
+  set pin_nets {}
+  foreach iterm $load_pins {
+    lappend pin_nets [[$iterm getNet] getName]
+  }
+  dict for {name kinds} $driver_kinds {
+    if {[lsearch -exact $kinds capacitance] >= 0} {
+      set kept {}
+      foreach iterm $load_pins {
+        if {[[$iterm getNet] getName] ne $name} {
+          lappend kept $iterm
+        }
+      }
+      set load_pins $kept
+    } elseif {[lsearch -exact $pin_nets $name] >= 0} {
+      dict unset driver_nets $name
+    }
+  }
   dict for {name master} $drivers {
-    replace_cell [get_cells $name] [get_lib_cells */$master]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
   }
   set index 0
   foreach iterm [lsort -unique $load_pins] {
@@ -126,6 +162,13 @@ proc repair_electrical_on_wire {margin dont_use max_size buffer_cell report_file
     }
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_pin_buffer_$index -net_name eco_pin_net_$index
+    incr index
+  }
+  dict for {name location} $driver_nets {
+    lassign $location found x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_pin_buffer_$index -net_name eco_pin_net_$index
     incr index
