@@ -102,10 +102,12 @@ proc repair_electrical_on_wire {margin dont_use max_size buffer_cell report_file
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
-      puts "eco: $kind near miss on $pin ($value against $limit) left, clock, supply or kept net"
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      puts "eco: $kind near miss on $pin ($value against $limit) left, clock or supply net"
       continue
     }
+    # A kept net (the scan enable and test mode trees) may get a stronger driver, but no buffer.
+    set kept [$net isDoNotTouch]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
       set stronger ""
@@ -115,6 +117,8 @@ proc repair_electrical_on_wire {margin dont_use max_size buffer_cell report_file
     if {$stronger ne ""} {
       dict set drivers [[$driver getInst] getName] $stronger
       puts "eco: $kind $pin $value against $limit, driver [[$driver getInst] getName] to $stronger"
+    } elseif {$kept} {
+      puts "eco: $kind near miss on $pin ($value against $limit) left, kept net without a stronger driver"
     } elseif {$kind eq "slew" && [$iterm isInputSignal]} {
       lappend load_pins $iterm
       puts "eco: slew $pin $value against $limit, no stronger driver, buffered at the pin"
