@@ -590,6 +590,7 @@ sources.VSS = [
   ["TopMetal1", 25.680, 1360.800],
   ["TopMetal1", 25.680, 1436.400],
   ["TopMetal1", 25.680, 1512.000],
+  ["TopMetal1", 25.680, 1587.600],
   ["TopMetal1", 101.280, 75.600],
   ["TopMetal1", 101.280, 151.200],
   ["TopMetal1", 101.280, 226.800],
@@ -610,6 +611,7 @@ sources.VSS = [
   ["TopMetal1", 101.280, 1360.800],
   ["TopMetal1", 101.280, 1436.400],
   ["TopMetal1", 101.280, 1512.000],
+  ["TopMetal1", 101.280, 1587.600],
   ["TopMetal1", 176.880, 75.600],
   ["TopMetal1", 176.880, 151.200],
   ["TopMetal1", 176.880, 226.800],
@@ -630,6 +632,7 @@ sources.VSS = [
   ["TopMetal1", 176.880, 1360.800],
   ["TopMetal1", 176.880, 1436.400],
   ["TopMetal1", 176.880, 1512.000],
+  ["TopMetal1", 176.880, 1587.600],
   ["TopMetal1", 252.480, 75.600],
   ["TopMetal1", 252.480, 151.200],
   ["TopMetal1", 252.480, 226.800],
@@ -650,6 +653,7 @@ sources.VSS = [
   ["TopMetal1", 252.480, 1360.800],
   ["TopMetal1", 252.480, 1436.400],
   ["TopMetal1", 252.480, 1512.000],
+  ["TopMetal1", 252.480, 1587.600],
   ["TopMetal1", 328.080, 75.600],
   ["TopMetal1", 328.080, 151.200],
   ["TopMetal1", 328.080, 226.800],
@@ -670,6 +674,7 @@ sources.VSS = [
   ["TopMetal1", 328.080, 1360.800],
   ["TopMetal1", 328.080, 1436.400],
   ["TopMetal1", 328.080, 1512.000],
+  ["TopMetal1", 328.080, 1587.600],
   ["TopMetal1", 403.680, 75.600],
   ["TopMetal1", 403.680, 151.200],
   ["TopMetal1", 403.680, 226.800],
@@ -690,6 +695,7 @@ sources.VSS = [
   ["TopMetal1", 403.680, 1360.800],
   ["TopMetal1", 403.680, 1436.400],
   ["TopMetal1", 403.680, 1512.000],
+  ["TopMetal1", 403.680, 1587.600],
   ["TopMetal1", 479.280, 75.600],
   ["TopMetal1", 479.280, 151.200],
   ["TopMetal1", 479.280, 226.800],
@@ -710,6 +716,7 @@ sources.VSS = [
   ["TopMetal1", 479.280, 1360.800],
   ["TopMetal1", 479.280, 1436.400],
   ["TopMetal1", 479.280, 1512.000],
+  ["TopMetal1", 479.280, 1587.600],
   ["TopMetal1", 554.880, 75.600],
   ["TopMetal1", 554.880, 151.200],
   ["TopMetal1", 554.880, 226.800],
@@ -730,6 +737,7 @@ sources.VSS = [
   ["TopMetal1", 554.880, 1360.800],
   ["TopMetal1", 554.880, 1436.400],
   ["TopMetal1", 554.880, 1512.000],
+  ["TopMetal1", 554.880, 1587.600],
   ["TopMetal1", 630.480, 75.600],
   ["TopMetal1", 630.480, 151.200],
   ["TopMetal1", 630.480, 226.800],
@@ -750,6 +758,7 @@ sources.VSS = [
   ["TopMetal1", 630.480, 1360.800],
   ["TopMetal1", 630.480, 1436.400],
   ["TopMetal1", 630.480, 1512.000],
+  ["TopMetal1", 630.480, 1587.600],
   ["TopMetal1", 706.080, 75.600],
   ["TopMetal1", 706.080, 151.200],
   ["TopMetal1", 706.080, 226.800],
@@ -770,6 +779,7 @@ sources.VSS = [
   ["TopMetal1", 706.080, 1360.800],
   ["TopMetal1", 706.080, 1436.400],
   ["TopMetal1", 706.080, 1512.000],
+  ["TopMetal1", 706.080, 1587.600],
   ["TopMetal1", 781.680, 75.600],
   ["TopMetal1", 781.680, 151.200],
   ["TopMetal1", 781.680, 226.800],
@@ -790,6 +800,7 @@ sources.VSS = [
   ["TopMetal1", 781.680, 1360.800],
   ["TopMetal1", 781.680, 1436.400],
   ["TopMetal1", 781.680, 1512.000],
+  ["TopMetal1", 781.680, 1587.600],
   ["TopMetal1", 857.280, 75.600],
   ["TopMetal1", 857.280, 151.200],
   ["TopMetal1", 857.280, 226.800],
@@ -810,6 +821,7 @@ sources.VSS = [
   ["TopMetal1", 857.280, 1360.800],
   ["TopMetal1", 857.280, 1436.400],
   ["TopMetal1", 857.280, 1512.000],
+  ["TopMetal1", 857.280, 1587.600],
   ["TopMetal1", 932.880, 75.600],
   ["TopMetal1", 932.880, 151.200],
   ["TopMetal1", 932.880, 226.800],
@@ -830,6 +842,7 @@ sources.VSS = [
   ["TopMetal1", 932.880, 1360.800],
   ["TopMetal1", 932.880, 1436.400],
   ["TopMetal1", 932.880, 1512.000],
+  ["TopMetal1", 932.880, 1587.600],
   ["TopMetal1", 1008.480, 75.600],
   ["TopMetal1", 1008.480, 151.200],
   ["TopMetal1", 1008.480, 226.800],
@@ -850,6 +863,7 @@ sources.VSS = [
   ["TopMetal1", 1008.480, 1360.800],
   ["TopMetal1", 1008.480, 1436.400],
   ["TopMetal1", 1008.480, 1512.000],
+  ["TopMetal1", 1008.480, 1587.600],
   ["TopMetal1", 1084.080, 75.600],
   ["TopMetal1", 1084.080, 151.200],
   ["TopMetal1", 1084.080, 226.800],
@@ -870,6 +884,7 @@ sources.VSS = [
   ["TopMetal1", 1084.080, 1360.800],
   ["TopMetal1", 1084.080, 1436.400],
   ["TopMetal1", 1084.080, 1512.000],
+  ["TopMetal1", 1084.080, 1587.600],
   ["TopMetal1", 1159.680, 75.600],
   ["TopMetal1", 1159.680, 151.200],
   ["TopMetal1", 1159.680, 226.800],
@@ -890,6 +905,7 @@ sources.VSS = [
   ["TopMetal1", 1159.680, 1360.800],
   ["TopMetal1", 1159.680, 1436.400],
   ["TopMetal1", 1159.680, 1512.000],
+  ["TopMetal1", 1159.680, 1587.600],
   ["TopMetal1", 1235.280, 75.600],
   ["TopMetal1", 1235.280, 151.200],
   ["TopMetal1", 1235.280, 226.800],
@@ -910,6 +926,7 @@ sources.VSS = [
   ["TopMetal1", 1235.280, 1360.800],
   ["TopMetal1", 1235.280, 1436.400],
   ["TopMetal1", 1235.280, 1512.000],
+  ["TopMetal1", 1235.280, 1587.600],
   ["TopMetal1", 1310.880, 75.600],
   ["TopMetal1", 1310.880, 151.200],
   ["TopMetal1", 1310.880, 226.800],
@@ -930,6 +947,7 @@ sources.VSS = [
   ["TopMetal1", 1310.880, 1360.800],
   ["TopMetal1", 1310.880, 1436.400],
   ["TopMetal1", 1310.880, 1512.000],
+  ["TopMetal1", 1310.880, 1587.600],
   ["TopMetal1", 1386.480, 75.600],
   ["TopMetal1", 1386.480, 151.200],
   ["TopMetal1", 1386.480, 226.800],
@@ -950,6 +968,7 @@ sources.VSS = [
   ["TopMetal1", 1386.480, 1360.800],
   ["TopMetal1", 1386.480, 1436.400],
   ["TopMetal1", 1386.480, 1512.000],
+  ["TopMetal1", 1386.480, 1587.600],
   ["TopMetal1", 1462.080, 75.600],
   ["TopMetal1", 1462.080, 151.200],
   ["TopMetal1", 1462.080, 226.800],
@@ -970,6 +989,7 @@ sources.VSS = [
   ["TopMetal1", 1462.080, 1360.800],
   ["TopMetal1", 1462.080, 1436.400],
   ["TopMetal1", 1462.080, 1512.000],
+  ["TopMetal1", 1462.080, 1587.600],
   ["TopMetal1", 1537.680, 75.600],
   ["TopMetal1", 1537.680, 151.200],
   ["TopMetal1", 1537.680, 226.800],
@@ -990,6 +1010,7 @@ sources.VSS = [
   ["TopMetal1", 1537.680, 1360.800],
   ["TopMetal1", 1537.680, 1436.400],
   ["TopMetal1", 1537.680, 1512.000],
+  ["TopMetal1", 1537.680, 1587.600],
   ["TopMetal1", 1613.280, 75.600],
   ["TopMetal1", 1613.280, 151.200],
   ["TopMetal1", 1613.280, 226.800],
@@ -1010,6 +1031,7 @@ sources.VSS = [
   ["TopMetal1", 1613.280, 1360.800],
   ["TopMetal1", 1613.280, 1436.400],
   ["TopMetal1", 1613.280, 1512.000],
+  ["TopMetal1", 1613.280, 1587.600],
   ["TopMetal1", 1688.880, 75.600],
   ["TopMetal1", 1688.880, 151.200],
   ["TopMetal1", 1688.880, 226.800],
@@ -1030,6 +1052,7 @@ sources.VSS = [
   ["TopMetal1", 1688.880, 1360.800],
   ["TopMetal1", 1688.880, 1436.400],
   ["TopMetal1", 1688.880, 1512.000],
+  ["TopMetal1", 1688.880, 1587.600],
   ["TopMetal1", 1764.480, 75.600],
   ["TopMetal1", 1764.480, 151.200],
   ["TopMetal1", 1764.480, 226.800],
@@ -1050,6 +1073,7 @@ sources.VSS = [
   ["TopMetal1", 1764.480, 1360.800],
   ["TopMetal1", 1764.480, 1436.400],
   ["TopMetal1", 1764.480, 1512.000],
+  ["TopMetal1", 1764.480, 1587.600],
   ["TopMetal1", 1840.080, 75.600],
   ["TopMetal1", 1840.080, 151.200],
   ["TopMetal1", 1840.080, 226.800],
@@ -1070,6 +1094,7 @@ sources.VSS = [
   ["TopMetal1", 1840.080, 1360.800],
   ["TopMetal1", 1840.080, 1436.400],
   ["TopMetal1", 1840.080, 1512.000],
+  ["TopMetal1", 1840.080, 1587.600],
   ["TopMetal1", 1915.680, 75.600],
   ["TopMetal1", 1915.680, 151.200],
   ["TopMetal1", 1915.680, 226.800],
@@ -1090,6 +1115,7 @@ sources.VSS = [
   ["TopMetal1", 1915.680, 1360.800],
   ["TopMetal1", 1915.680, 1436.400],
   ["TopMetal1", 1915.680, 1512.000],
+  ["TopMetal1", 1915.680, 1587.600],
   ["TopMetal1", 1991.280, 75.600],
   ["TopMetal1", 1991.280, 151.200],
   ["TopMetal1", 1991.280, 226.800],
@@ -1110,4 +1136,26 @@ sources.VSS = [
   ["TopMetal1", 1991.280, 1360.800],
   ["TopMetal1", 1991.280, 1436.400],
   ["TopMetal1", 1991.280, 1512.000],
+  ["TopMetal1", 1991.280, 1587.600],
+  ["TopMetal1", 2066.880, 75.600],
+  ["TopMetal1", 2066.880, 151.200],
+  ["TopMetal1", 2066.880, 226.800],
+  ["TopMetal1", 2066.880, 302.400],
+  ["TopMetal1", 2066.880, 378.000],
+  ["TopMetal1", 2066.880, 453.600],
+  ["TopMetal1", 2066.880, 529.200],
+  ["TopMetal1", 2066.880, 604.800],
+  ["TopMetal1", 2066.880, 680.400],
+  ["TopMetal1", 2066.880, 756.000],
+  ["TopMetal1", 2066.880, 831.600],
+  ["TopMetal1", 2066.880, 907.200],
+  ["TopMetal1", 2066.880, 982.800],
+  ["TopMetal1", 2066.880, 1058.400],
+  ["TopMetal1", 2066.880, 1134.000],
+  ["TopMetal1", 2066.880, 1209.600],
+  ["TopMetal1", 2066.880, 1285.200],
+  ["TopMetal1", 2066.880, 1360.800],
+  ["TopMetal1", 2066.880, 1436.400],
+  ["TopMetal1", 2066.880, 1512.000],
+  ["TopMetal1", 2066.880, 1587.600],
 ]
