@@ -6,12 +6,14 @@ export ECO_HOLD_MARGIN := 0.1
 export ECO_SETUP_MARGIN := 0.05
 # nets within this fraction of a slew or capacitance limit get a stronger driver or pin buffers
 export ECO_ELECTRICAL_MARGIN := 0.1
+# register clock pins over this slew at the slow corner get a buffer (sign-off: 150 ps at typical)
+export ECO_CLOCK_PIN_SLEW := 0.18
 
 $(BACKEND)/final/$(DESIGN).spef $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef: $(BACKEND)/final/$(DESIGN).odb ;
 
 $(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl flow/parasitics.tcl flow/summary.tcl \
 		flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
-	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
+	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_CLOCK_PIN_SLEW) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
 		$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 # repair, legalisation of the changed cells, incremental routing, fill, extracted timing

@@ -72,6 +72,10 @@ puts "eco: [llength $test_nets] scan enable and test mode nets kept"
 # are resized, and a load pin whose driver has no stronger size gets a buffer beside it. No buffer goes
 # beside a driver, since the net that it drives would be timed without wire (the trial round on run4
 # left a sg13g2_buf_1 driving 151 fF that way, and the slew misses grew from 13 to 32).
+# Sign-off bounds the slew at register clock pins at the typical corner, where it reads about 0.7 times
+# the slow corner's figure.
+set clock_buffers [buffer_clock_pins $::env(ECO_CLOCK_PIN_SLEW) sg13g2_buf_2]
+
 lassign [repair_electrical_on_wire $::env(ECO_ELECTRICAL_MARGIN) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2} \
   8 sg13g2_buf_4 $stage/electrical_near.rpt] electrical_resized electrical_buffers
 
@@ -259,6 +263,7 @@ puts $summary "cells_removed $removed"
 puts $summary "long_net_buffers $long_buffers"
 puts $summary "electrical_resized $electrical_resized"
 puts $summary "electrical_pin_buffers $electrical_buffers"
+puts $summary "clock_pin_buffers $clock_buffers"
 puts $summary "nets_rewired $unwired"
 close $summary
 

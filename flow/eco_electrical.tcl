@@ -179,3 +179,30 @@ proc repair_electrical_on_wire {margin dont_use max_size buffer_cell report_file
   }
   return [list [dict size $drivers] $index]
 }
+
+# A register hung on a branch net of the clock tree can sit far from the buffer that drives it. Such a
+# clock pin over the slew bound gets a small buffer beside it, which leaves the long branch wire on the
+# driver's side, where it was extracted.
+proc buffer_clock_pins {slew_limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+      lappend slow_pins [list [get_full_name $pin] $slew]
+    }
+  }
+  set index 0
+  foreach entry $slow_pins {
+    lassign $entry name slew
+    set iterm [find_iterm $name]
+    lassign [$iterm getAvgXY] found x y
+    puts [format "eco: clock pin %s at %.3f ns, buffered beside it" $name $slew]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+    incr index
+  }
+  return $index
+}
