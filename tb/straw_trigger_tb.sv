@@ -868,7 +868,8 @@ module straw_trigger_tb;
       $display("FIGURE %0s_ready_low_lane%0d %0d", phase, n, low_cycles[n]);
   endtask
 
-  // flow control, then alternating long and short slots within the rate condition and beyond it
+  // flow control, then alternating long and short slots within the rate condition and beyond it, then the
+  // chamber-2 map lane held behind a long search
   task automatic test_backpressure();
     start_running();
     start_phase("p1");
@@ -886,6 +887,9 @@ module straw_trigger_tb;
       finish_phase("p3");
     join
     run_script("p3_counters");
+    start_phase("p4");
+    finish_phase("p4");
+    run_script("p4_counters");
   endtask
 
   task automatic test_traffic();

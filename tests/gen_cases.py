@@ -585,6 +585,43 @@ def unequal_phases(rng, times, case, first, after):
     return (first + 24) % 16
 
 
+def chain_words(rng, times, number, x, y, hits):
+    # a y pair, then x hits in alternating layers of plane 0 on neighbouring straws: every x hit after the
+    # first pairs with the one before it, so the lane gives a point in each cycle
+    words = pair_words(rng, times, number, model.VIEW_Y, y)
+    straw = (x + 4480) // 70
+    for index in range(hits):
+        words.append(model.hit_word(number, model.VIEW_X, index % 2, straw + index // 2, times.time(rng, 875)))
+    return words
+
+
+def held_map_phase(rng, times, case, first, after):
+    # a long upstream search holds the chamber-2 map lane, which stops with MAP_BUFFER_DEPTH items in its
+    # buffer and one each in the builder's output and spare registers. The held slot has one point more than
+    # these take, on consecutive cycles straight before its trailer, so that the last point and the end wait
+    # in the builder's combine and scale stages while the lane is held
+    phase = Phase()
+    held = (first + 2) % 16
+    slot = long_search_slot(rng, times, first, 40)
+    # only the upstream search is long
+    slot.words[2] = slot.words[2][:4]
+    phase.add_slot(rng, slot)
+    phase.add_slot(rng, Slot((first + 1) % 16))
+    slot = Slot(held)
+    track = make_track(rng)
+    slot.words[1] = chain_words(rng, times, held, track.points[1][0], track.points[1][1],
+                                model.MAP_BUFFER_DEPTH + 4)
+    phase.add_slot(rng, slot)
+    for index in range(3, 6):
+        number = (first + index) % 16
+        phase.add_slot(rng, track_slot(rng, times, number, mixed_tracks(rng, 2), noise=3))
+    earlier = len(case.results[after].lane_items[1])
+    result = case.solve("p4", phase, continues=after)
+    items = result.lane_items[1][earlier:]
+    points = [item for item in items if isinstance(item, model.Point) and item.slot == held]
+    require(len(points) == model.MAP_BUFFER_DEPTH + 3, f"backpressure: p4 slot {held} has {len(points)} points")
+
+
 def fan_words(rng, times, number, xs, ys):
     # the single coordinate first, then the others in alternating planes: pairs of one plane lie three wires
     # apart or more, so no hit pairs with a hit of a neighbouring pair and each further pair gives one point
@@ -1032,6 +1069,8 @@ def case_backpressure():
     number += 1
     result = case.solve("p1", phase)
     beyond_slot = unequal_phases(rng, times, case, number % 16, "p1")
+    searched_slot = (beyond_slot + 8) % 16
+    held_map_phase(rng, times, case, searched_slot, "p3")
     ups = arm_counts(result, 0)
     downs = arm_counts(result, 1)
     require(ups[idle_slot] == 9, f"backpressure: slot {idle_slot} has {ups[idle_slot]} upstream arms")
@@ -1048,6 +1087,9 @@ def case_backpressure():
     beyond = model.rate_check(case.cfg, *phase_streams(case, "p3"))
     require(beyond.first_slot[0] is None and beyond.first_slot[1] == beyond_slot,
             f"backpressure: p3 holds from slot {beyond.first_slot}, not {beyond_slot}")
+    held = model.rate_check(case.cfg, *phase_streams(case, "p4"))
+    require(held.first_slot[0] == searched_slot and held.first_slot[1] is None,
+            f"backpressure: p4 holds on slot {held.first_slot}, not {searched_slot}")
     return case
 
 
