@@ -1,8 +1,8 @@
 """Compares a rebuilt hand-off bundle with a manifest file by file.
 
 Each file of the manifest must exist in the rebuilt bundle with the same SHA-256. A text file that differs
-only in lines that name the run or the commit counts as equal in content and is listed as such; any other
-difference, a missing file or an unreadable manifest fails.
+only in lines that name the run or the commit, or in the date line of a SPEF file, counts as equal in
+content and is listed as such. Any other difference, a missing file or an unreadable manifest fails.
 """
 import argparse
 import csv
@@ -26,7 +26,7 @@ def sha256(path):
 
 
 def identity_lines_only(original, rebuilt, names):
-    """True if the two text files differ only in lines naming the run or the commit."""
+    """True if the two text files differ only in lines naming the run or the commit, or in a SPEF's date."""
     try:
         with open(original) as file:
             first = file.read().splitlines()
@@ -37,7 +37,9 @@ def identity_lines_only(original, rebuilt, names):
     if len(first) != len(second):
         return False
     for a, b in zip(first, second):
-        if a != b and not any(name in a or name in b for name in names):
+        if a == b or (a.startswith("*DATE ") and b.startswith("*DATE ")):
+            continue
+        if not any(name in a or name in b for name in names):
             return False
     return True
 
@@ -75,7 +77,7 @@ for row in rows:
     if original and os.path.isfile(original) and sha256(original) == digest \
             and identity_lines_only(original, path, [n for n in names if n]):
         equal += 1
-        print(f"equal {name}: differs only in lines that name the run or commit")
+        print(f"equal {name}: differs only in lines that name the run, the commit or the date")
         continue
     print(f"FAIL {name}: differs from the manifest ({os.path.getsize(path)} bytes against {size})")
     failures += 1

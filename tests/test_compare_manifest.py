@@ -64,7 +64,7 @@ def test_run_name_lines_only_count_as_equal(tmp_path):
     bundle(tmp_path / "rebuilt", dict(FILES, **{"timing/a_slow_setup.rpt": "# run10 (commit def5678)\nslack 0.1\n"}))
     result = compare(manifest, tmp_path / "rebuilt", tmp_path / "original")
     assert result.returncode == 0, result.stdout
-    assert "differs only in lines that name the run or commit" in result.stdout
+    assert "differs only in lines that name the run, the commit or the date" in result.stdout
 
 
 def test_other_change_in_a_report_fails(tmp_path):
@@ -80,3 +80,19 @@ def test_unreadable_manifest_fails(tmp_path):
     result = compare(str(path), tmp_path)
     assert result.returncode != 0
     assert "has no header" in result.stderr
+
+
+def test_spef_date_only_counts_as_equal(tmp_path):
+    spef = '*SPEF "IEEE 1481-1998"\n*DESIGN "a"\n*DATE "10:00:00 Monday"\n*D_NET n 1.0\n'
+    manifest = bundle(tmp_path / "original", {"a.spef": spef})
+    bundle(tmp_path / "rebuilt", {"a.spef": spef.replace("10:00:00", "11:00:00")})
+    result = compare(manifest, tmp_path / "rebuilt", tmp_path / "original")
+    assert result.returncode == 0, result.stdout
+
+
+def test_spef_value_change_fails(tmp_path):
+    spef = '*SPEF "IEEE 1481-1998"\n*DESIGN "a"\n*DATE "10:00:00 Monday"\n*D_NET n 1.0\n'
+    manifest = bundle(tmp_path / "original", {"a.spef": spef})
+    bundle(tmp_path / "rebuilt", {"a.spef": spef.replace("10:00:00", "11:00:00").replace("1.0", "1.1")})
+    result = compare(manifest, tmp_path / "rebuilt", tmp_path / "original")
+    assert result.returncode != 0
