@@ -8,23 +8,22 @@ is left to the chip, which brings the supplies to the block on TopMetal2 and may
 TopMetal2 only. A 130-bit readout bus of the front-end receiver, the west neighbour, passes through the
 block to the east neighbour with exactly two register stages.
 
-Every figure in these notes names the run that produced it. run5 is one ``make signoff`` from a clean
-checkout of commit d30d5fa, which took the block from synthesis through the ECO round to GDS and ran the
-whole sign-off. Its views were rebuilt by the hand-off scripts described under Hand-off views, which read
-run5's ECO database as it stands. The outline, the pins and the supply straps are set by the floorplan
-and power-grid stages, and no later stage moves them.
+Every figure in these notes names the run that produced it. run8 is the signed layout: one ``make
+signoff`` that took the block through the ECO round to GDS, wrote the hand-off bundle described under
+Hand-off views and ran the whole sign-off. Its stages up to the finished and extracted block are those of
+run7, a fresh checkout built on the same commit's flow, and their figures equal run6's (the run records
+give the commits). The outline, the pins and the supply straps are set by the floorplan and power-grid
+stages, and no later stage moves them.
 
-run5 meets setup (+0.110 ns at the slow corner) and hold (+0.099 ns at the fast corner) at sign-off and is
-LVS clean. It is not signed off, since 13 pins exceed the slew limit and 13 the capacitance limit at the
-slow corner. Its DRC run did not end. run4, with the same outline, grid and RTL but without the ECO round,
-was DRC clean.
+run8 meets setup (+0.178 ns at the slow corner) and hold (+0.100 ns at the fast corner) at sign-off, with
+no slew, capacitance or clock-pin slew miss, and is LVS clean. Its sign-off had passed every check that ended when these notes were written, and the last deck of the kit's DRC with its extra rules was still running, so the block is not yet signed off.
 
 Outline
 -------
 
 The block is a rectangle with its origin at the lower left corner. The core, where cells and SRAMs are
-placed, leaves 16 sites and two rows on every side for the edge pins. It holds 86,606 instances besides
-filler cells, six of them SRAMs (run5).
+placed, leaves 16 sites and two rows on every side for the edge pins. It holds 90,747 instances besides
+filler cells, six of them SRAMs (run8).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -33,11 +32,11 @@ filler cells, six of them SRAMs (run5).
    * - Item
      - Value
    * - macro size (LEF ``SIZE``)
-     - 2,061.12 x 1,587.60 um
+     - 2,096.64 x 1,617.84 um (3,392,028 um2)
    * - core
-     - 2,045.76 x 1,572.48 um, from 7.68 um to 2,053.44 um in x and from 7.56 um to 1,580.04 um in y
+     - 2,081.28 x 1,602.72 um, from 7.68 um to 2,088.96 um in x and from 7.56 um to 1,610.28 um in y
    * - core utilization after routing
-     - 59.2% (run5)
+     - 59.0% (run8)
    * - class and orientation
      - ``BLOCK``, placed unrotated (R0), since each pin side faces the unit it connects to
    * - layers used
@@ -50,7 +49,7 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide along the edge and 1.0 um deep, touching the die edge. Pins on
 the north and south edges are on Metal4, pins on the west and east edges on Metal3. Positions are pin
-centres from the pin lists of run5.
+centres from the pin lists of run8.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -63,13 +62,13 @@ centres from the pin lists of run5.
    * - north
      - ``hit_data``, ``hit_valid``, ``hit_ready``
      - 136
-     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 231.84 to 295.20 um, lane 1 743.04 to
-       806.40 um, lane 2 1,254.72 to 1,318.08 um and lane 3 1,765.92 to 1,829.28 um. Each lane's
+     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 236.16 to 299.52 um, lane 1 756.48 to
+       819.84 um, lane 2 1,276.80 to 1,340.16 um and lane 3 1,797.12 to 1,860.48 um. Each lane's
        ``hit_valid`` and ``hit_ready`` follow its 32 data bits.
    * - west
      - ``readout_in``
      - 130
-     - 0.84 um pitch, bit 0 at the bottom (y = 834.54 um), bit 129 at y = 942.90 um
+     - 0.84 um pitch, bit 0 at the bottom (y = 847.98 um), bit 129 at y = 956.34 um
    * - east
      - ``readout_out``
      - 130
@@ -77,9 +76,9 @@ centres from the pin lists of run5.
    * - south
      - scan ports, ``trig_*``, ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, register port
      - 138
-     - 1.92 um pitch. ``clk`` at the centre (x = 1,030.56 um), the trigger primitive just west of it and
-       ``rst_n`` just east. The scan ports lie at x = 502.08 to 534.72 um and the register port with
-       ``cfg_clk`` and ``cfg_rst_n`` at x = 1,460.64 to 1,621.92 um.
+     - 1.92 um pitch. ``clk`` at the centre (x = 1,048.32 um), the trigger primitive just west of it and
+       ``rst_n`` just east. The scan ports lie at x = 510.72 to 543.36 um and the register port with
+       ``cfg_clk`` and ``cfg_rst_n`` at x = 1,487.04 to 1,648.32 um.
 
 The exact position of every pin is in the pin lists of the bundle (see Hand-off views).
 
@@ -87,16 +86,16 @@ Power
 -----
 
 The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are vertical TopMetal1 straps,
-4.0 um wide, 27 for each net. Each net repeats at a 75.6 um pitch. The first VSS strap runs from x = 23.68
-to 27.68 um, each VDD strap lies 37.8 um east of a VSS strap, and the last VDD strap runs from
-x = 2,027.08 to 2,031.08 um. The straps run from y = 6.93 um to 1,580.67 um (VSS) and from 7.34 um to
-1,580.26 um (VDD). Inside the block the Metal1 followpins reach the straps through via stacks, and each
+4.0 um wide, 27 for VDD and 28 for VSS. Each net repeats at a 75.6 um pitch. The first VSS strap runs from
+x = 23.68 to 27.68 um, each VDD strap lies 37.8 um east of a VSS strap, and the last strap, a VSS strap,
+runs from x = 2,064.88 to 2,068.88 um. The straps run from y = 6.93 um to 1,610.91 um (VSS) and from
+7.34 um to 1,610.50 um (VDD). Inside the block the Metal1 followpins reach the straps through via stacks, and each
 SRAM is fed by Metal5 stripes joined to the straps.
 
 The chip is assumed to feed the block from horizontal TopMetal2 straps, one set for VDD and one for VSS,
 each at a 75.6 um pitch over the whole block. The block's static IR drop is limited to 3% of the supply
 on each rail, and sign-off analyses it with current fed only where those TopMetal2 straps cross the
-block's straps: 567 crossings on VDD and 540 on VSS.
+block's straps: 567 crossings on VDD and 588 on VSS (run8).
 
 .. list-table:: Static drop with the assumed TopMetal2 straps
    :header-rows: 1
@@ -105,9 +104,9 @@ block's straps: 567 crossings on VDD and 540 on VSS.
    * - Item
      - VDD
      - VSS
-   * - worst drop inside the block (run5)
-     - 1.49 mV (0.12%)
-     - 1.01 mV (0.08%)
+   * - worst drop inside the block (run8)
+     - 1.55 mV (0.13%)
+     - 1.28 mV (0.11%)
    * - chip's own drop down to the crossings (est.)
      - about 0.7%
      - about 0.7%
@@ -116,7 +115,7 @@ block's straps: 567 crossings on VDD and 540 on VSS.
      - about 0.8%
 
 Sign-off analysed the drop at the power of its workload run (typical corner, switching activity from
-simulation), which was 113.6 mW in run4 with the same RTL and bench. A sparser TopMetal2 grid than the
+simulation), which was 120.2 mW in run8, 37.6 mW of it in the clock tree. A sparser TopMetal2 grid than the
 assumed one raises the block's share and must be agreed.
 
 Clocks
@@ -130,13 +129,13 @@ through two-flop synchronisers, and no path runs from a port of one clock to a p
 chip declares them asynchronous.
 
 The insertion delay below is the rising clock's arrival at the block's clock pins after its edge at the
-block's pin, on the extracted layout of run5 at each corner, from the bundle's clock reports. The mean is
+block's pin, on the extracted layout of run8 at each corner, from the bundle's clock reports. The mean is
 taken over every register of the clock, as sign-off places its port budgets, and equals sign-off's own
 measure on the same parasitics. The spread from the earliest to the latest register bounds the skew between
 any two registers. The tree reaches the SRAM clock pins ahead of the flops on purpose, which helps their
 read and hold paths, so they are listed apart.
 
-.. list-table:: Clock insertion delay and skew (run5)
+.. list-table:: Clock insertion delay and skew (run8)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -145,29 +144,29 @@ read and hold paths, so they are listed apart.
      - typical
      - fast
    * - ``clk``, mean over the registers
-     - 2.269 ns
-     - 1.425 ns
-     - 0.957 ns
+     - 2.217 ns
+     - 1.398 ns
+     - 0.943 ns
    * - ``clk``, earliest to latest register
-     - 1.746 to 2.740 ns
-     - 1.091 to 1.750 ns
-     - 0.717 to 1.199 ns
+     - 1.746 to 2.851 ns
+     - 1.099 to 1.816 ns
+     - 0.727 to 1.245 ns
    * - ``clk``, spread over the registers
-     - 0.994 ns
-     - 0.658 ns
-     - 0.483 ns
+     - 1.105 ns
+     - 0.716 ns
+     - 0.517 ns
    * - ``clk``, SRAM clock pins
-     - 1.436 to 1.952 ns
-     - 0.897 to 1.228 ns
-     - 0.591 to 0.822 ns
+     - 1.335 to 1.747 ns
+     - 0.863 to 1.110 ns
+     - 0.600 to 0.754 ns
    * - ``cfg_clk``, mean over the registers
-     - 0.440 ns
-     - 0.281 ns
-     - 0.193 ns
+     - 0.521 ns
+     - 0.329 ns
+     - 0.221 ns
    * - ``cfg_clk``, earliest to latest register
-     - 0.401 to 0.484 ns
-     - 0.253 to 0.316 ns
-     - 0.172 to 0.224 ns
+     - 0.472 to 0.568 ns
+     - 0.295 to 0.361 ns
+     - 0.195 to 0.244 ns
 
 The timing views include this insertion delay in every arc, so the chip's tree reaches the block's
 ``clk`` pin ahead of the chip's own registers by about the mean insertion at each corner. Both clocks must
@@ -183,7 +182,7 @@ The external delays are not counted from the block's clock pin but from the cloc
 the block's registers. The internal share is what remains of the period after the external delay and the
 0.2 ns setup uncertainty.
 
-.. list-table:: Port budgets and the bundle's slack on them (run5)
+.. list-table:: Port budgets and the bundle's slack on them (run8)
    :header-rows: 1
    :widths: 28 12 10 10 20 20
 
@@ -197,50 +196,50 @@ the block's registers. The internal share is what remains of the period after th
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +1.853 ns
-     - +0.192 ns
+     - +2.181 ns
+     - +0.112 ns
    * - ``hit_ready`` out
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +3.181 ns
-     - +0.173 ns
+     - +3.010 ns
+     - +0.170 ns
    * - ``readout_in`` in
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +0.902 ns
-     - +0.121 ns
+     - +1.301 ns
+     - +0.125 ns
    * - ``readout_out`` out
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +1.595 ns
-     - +0.267 ns
+     - +1.580 ns
+     - +0.248 ns
    * - ``trig_valid``, ``trig_data`` out
      - ``clk``
      - 3.6 ns
      - 3.34 ns
-     - +2.285 ns
-     - +0.115 ns
+     - +2.029 ns
+     - +0.105 ns
    * - ``reg_*`` in
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.484 ns
-     - +0.106 ns
+     - +13.274 ns
+     - +0.108 ns
    * - ``reg_ack``, ``reg_rdata`` out
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.893 ns
-     - +0.162 ns
+     - +13.699 ns
+     - +0.191 ns
    * - ``scan_in`` and ``scan_out`` bits 0 to 6
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +1.899 ns in, +2.369 ns out
-     - +0.177 ns in, +0.299 ns out
+     - +1.971 ns in, +2.207 ns out
+     - +0.136 ns in, +0.253 ns out
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
      - 2.9 ns
@@ -251,7 +250,7 @@ the block's registers. The internal share is what remains of the period after th
 The slack figures come from the bundle's own timing reports, which time the routed database with the
 bundle's parasitics and constraints, one corner at a time. Sign-off extracts afresh and reads the flow's
 constraints, so its figures differ a little: the worst functional setup slack at the slow corner is
-+0.014 ns in the bundle's report and +0.110 ns at sign-off (run5).
++0.038 ns in the bundle's report and +0.178 ns at sign-off (run8).
 
 The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
 10 fF. The resets carry no budget of their own, and their spread across the block is bounded to 7.0 ns.
@@ -271,10 +270,10 @@ that clock, named with ``-reference_pin``: the register whose clock arrival lies
 slow and the fast corner together. An input delay of 2.9 ns therefore means that the data reaches the pin
 at most 2.9 ns after the clock edge reaches that register, and an output delay of 3.6 ns leaves the chip
 3.6 ns from that edge to the next capture. Sign-off instead chooses, at each corner, the register nearest
-that corner's own mean (in run5 a different register at each corner). The hand-off reference lies within
-1 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
+that corner's own mean, which can be a different register at each corner. The hand-off reference lies
+within 3 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
 
-.. list-table:: Reference registers of the budgets (run5)
+.. list-table:: Reference registers of the budgets (run8)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -282,18 +281,18 @@ that corner's own mean (in run5 a different register at each corner). The hand-o
      - slow
      - typical
      - fast
-   * - ``clk`` reference, ``g_lane[3].u_lane.u_drift.lookup_offset[5]``
-     - 2.269 ns
-     - 1.424 ns
-     - 0.956 ns
+   * - ``clk`` reference, ``g_lane[1].u_lane.skid_entry[0][27]``
+     - 2.219 ns
+     - 1.397 ns
+     - 0.941 ns
    * - ``clk`` reference less the mean
-     - 0.000 ns
+     - +0.002 ns
      - -0.001 ns
-     - -0.001 ns
-   * - ``cfg_clk`` reference, ``request_address[11]``
-     - 0.439 ns
-     - 0.281 ns
-     - 0.194 ns
+     - -0.002 ns
+   * - ``cfg_clk`` reference, ``request_data[6]``
+     - 0.520 ns
+     - 0.329 ns
+     - 0.222 ns
    * - ``cfg_clk`` reference less the mean
      - -0.001 ns
      - 0.000 ns
@@ -384,10 +383,11 @@ Known limits
    * - Two tracks in one slot. The point builder keeps only the latest coordinate of each view.
      - Points can combine views of different tracks, and some true points are missed, so a primitive can
        count a false candidate or miss a true one when two tracks share a slot.
-   * - Unequal slot lengths between the two chambers of an arm throttle the map lane.
+   * - Slots beyond the rate condition of the specification's Throughput section (more queued points in
+       a long slot than the map buffer of ten points covers) throttle the map lane.
      - ``hit_ready`` of that lane falls while the other lanes run, so the link receivers hold words. No
        word is lost, but the block takes fewer than four hits per cycle and the primitive of a slot leaves
-       later.
+       later. Within the condition every lane runs at full rate.
    * - A cut or drift segment written while CONTROL.run is 1.
      - A candidate inside the kick pipeline can combine old and new cut values. Load the configuration
        while CONTROL.run is 0.
@@ -395,11 +395,6 @@ Known limits
      - Further points or arms of the slot are dropped and counted, and the primitive's lost flag is set.
    * - Region counts of a slot saturate at 7.
      - A slot with more than seven candidates in one region reports 7.
-   * - Electrical limits. 13 pins exceed the slew limit (up to 2.598 ns against 2.507 ns) and 13 the
-       capacitance limit (up to 408.1 fF against 300 fF) at the slow corner (run5).
-     - None on the function. Sign-off's setup and hold figures are computed with those slews, but beyond
-       the range of the Liberty tables, so they are less certain on those pins. The block is not signed off
-       until they are repaired.
 
 Hand-off views
 --------------

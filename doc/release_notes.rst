@@ -12,9 +12,10 @@ primitive per event slot. It is configured through a request and acknowledge reg
 clock, and the 130-bit readout bus of the front-end receiver passes through it with exactly two register
 stages.
 
-The release is built from commit d30d5fa by run5, one ``make signoff`` from a clean checkout through
-synthesis, layout, the ECO round, the hand-off views and the whole sign-off. The RTL has been frozen since
-commit be65e35.
+The release is built by run8 from commit d0698a6, through the ECO round, the hand-off views and
+the whole sign-off. run8 continued run7, a ``make signoff`` from a fresh checkout, from its finished and
+extracted block, whose stages the later commits leave unchanged. The RTL has been frozen since commit
+7f668c4.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -45,11 +46,11 @@ run and commit of every file. The integration notes describe each file and how t
 Results
 ~~~~~~~
 
-Timing figures are sign-off's on the extracted layout of run5, with 5% derates and the slow and fast
+Timing figures are sign-off's on the extracted layout of run8, with 5% derates and the slow and fast
 corners' capacitance scaled by 12%, except the loop figures, which come from the bundle's loop report on
 the same layout.
 
-.. list-table:: Results of run5
+.. list-table:: Results of run8
    :header-rows: 1
    :widths: 40 30 30
 
@@ -58,55 +59,68 @@ the same layout.
      - Result
    * - setup, functional mode, slow corner
      - 7.142 ns, 0.2 ns uncertainty
-     - +0.110 ns
+     - +0.178 ns (+2.327 ns typical, +2.859 ns fast)
    * - hold, fast corner
      - 0.05 ns uncertainty
-     - +0.099 ns
+     - +0.100 ns (+0.176 ns typical, +0.282 ns slow)
    * - setup, shift mode, slow corner
      - 50 ns
-     - +0.507 ns
+     - +0.316 ns
    * - decision-table loop, slow corner
      - one cycle, no exception
-     - +0.247 ns (same-slot bypass), compare +0.396 ns, count +0.561 ns, close read +0.456 ns, no
+     - +0.064 ns (same-slot bypass), compare +0.092 ns, count +0.314 ns, close read +1.418 ns, no
        exception in either mode (bundle's loop report)
+   * - slew, capacitance and fanout
+     - Liberty and SDC limits
+     - no pin over
+   * - clock-pin slew, typical corner
+     - at most 150 ps
+     - at most 110 ps
    * - throughput
      - 4 hits per cycle
-     - 4.000 hits per cycle on slots of equal length (top-level bench)
+     - 4.000 hits per cycle on slots of mixed length (top-level bench)
    * - pass-through latency
      - exactly two stages
      - two ``clk`` edges in every bench run
    * - logic cells after synthesis
      - about 31,000 (estimate)
-     - 64,749 at ``WINDOW_DEPTH`` 6
+     - 67,787 at ``WINDOW_DEPTH`` 6
    * - die
-     - rectangle, 1.3:1
-     - 2,061.12 x 1,587.60 um, 59.2% core utilization after routing
+     - rectangle, 1.3:1, at most 3,400,000 um2
+     - 2,096.64 x 1,617.84 um (3,392,028 um2), 59.0% core utilization after routing
    * - static IR drop, fed at the assumed TopMetal2 crossings
      - 3% per rail
-     - 0.12% on VDD, 0.08% on VSS
+     - 0.13% on VDD, 0.11% on VSS
+   * - power, typical corner, workload run
+     - none
+     - 120.2 mW (clock tree 37.6 mW)
    * - LVS
      - clean
      - clean
+   * - DRC, the kit's deck with its extra rules
+     - clean
+     - main deck and five of six extra-rule decks clean, the sixth still running
 
 Sign-off state
 ~~~~~~~~~~~~~~
 
-The block is not signed off. Sign-off of run5 passes every check that ended except the electrical limits:
-13 pins exceed the slew limit (up to 2.598 ns against 2.507 ns) and 13 the capacitance limit (up to
-408.1 fF against 300 fF) at the slow corner. They are long nets in the downstream search and the road-table
-read registers, which routing made longer than global routing had them. Both stand on the pending list
-with their figures. run5's DRC run did not end. run4, the previous whole run with the same outline, grid
-and RTL but without the ECO round, was DRC clean with the kit's main and extra rules.
+The block is not yet signed off. run8's sign-off passed every check that ended, and the last deck of the kit's DRC with its extra rules was still running when these notes were written. ``signoff run --release`` on the same build passed every check except the record of figures, which the record run renews.
 
 Known limits
 ~~~~~~~~~~~~
 
 * Two tracks in one slot can form points from views of different tracks and miss true points, since the
   point builder keeps only the latest coordinate of each view.
-* Unequal slot lengths between the chambers of one arm throttle that arm's map lane, so the block then
-  takes fewer than four hits per cycle. No word is lost.
+* Slots beyond the rate condition of the specification's Throughput section (more queued points in a long
+  slot than the map buffer of ten points covers) throttle that arm's map lane, so the block then takes
+  fewer than four hits per cycle. No word is lost.
 * Cuts and drift segments are loaded while CONTROL.run is 0, since a write while the data path runs can
   meet a candidate inside the kick pipeline.
 * The hand-off LEF carries no antenna figures, so the chip places antenna diodes at the block's pins.
+* Two mutants of the sign-off's control draw survive every bench run: the map lane's start flag held at 1
+  in its ready term, and the point builder's kept coordinates written on every cycle. Neither can reach
+  an output as far as the analysis goes (no item reaches the map lane before its start, and a stale kept
+  coordinate reaches only the pairing memory's write pins while the memory is not written), but neither
+  is proved.
 
 The integration notes give the effect of each limit on the trigger and the figures that the chip needs.

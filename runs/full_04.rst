@@ -13,7 +13,7 @@ Stages
 ------
 
 Synthesis gave 67,787 logic cells and 10,748 flops (64,749 and 10,134 in run5). The floorplan derived a
-core of 2,081.28 x 1,602.72 um at 51.9% (die 3,392,036 um2, inside the goal of 3,400,000 um2).
+core of 2,081.28 x 1,602.72 um at 51.9% (die 3,392,028 um2, inside the goal of 3,400,000 um2).
 
 ==============================  ==================  ==================
 Stage, slow-corner setup        run5                run6
@@ -65,4 +65,5 @@ The upstream search's compare left the worst paths. The two remaining misses are
 registers' path into the lanes' drift lookups, which carries no multicycle exception since none is
 proved. In run5 sign-off read setup about 0.1 ns better than the round's own extraction.
 
-The sign-off had not ended when this record was written.
+The sign-off had not ended when the machine that held the build was replaced, and the build was lost
+with it. run7 (:doc:`full_05`) repeated the run with a changed ECO round.

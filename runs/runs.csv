@@ -28,3 +28,8 @@ eco5_electrical,eco_03.rst,ECO trial on run5 final: extracted-wire electrical bu
 run6_grt,full_04.rst,global route with calibrated wire values,-0.190,-5.178,0.095,0,,,67787,
 run6_final,full_04.rst,route + fill + extraction at each corner (flow),-0.493,-2.715,0.010,0,0,1965985,67787,58.9
 run6_eco,full_04.rst,ECO round: resize + long-net buffers + hold (flow),-0.003,-0.005,0.083,0,0,1967396,67787,59.0
+run7_final,full_05.rst,route + fill + extraction at each corner (flow; equal to run6 on 12 threads),-0.493,-2.715,0.010,0,0,1965985,67787,58.9
+run7_eco_a,full_05.rst,ECO round with electrical repair on extracted wire (stopped: STA-0116),,,,,,,,
+run7_eco_b,full_05.rst,ECO round with electrical repair (one kept scan-enable buffer at 0.30 pF),0.036,0.0,0.085,0,0,,67787,59.0
+run7_eco,full_05.rst,ECO round: electrical repair on extracted wire + resize + long-net buffers + hold (flow),0.045,0.0,0.060,0,0,1967639,67787,59.0
+run8_eco,full_05.rst,ECO round with clock-pin buffers + electrical repair on extracted wire (flow),0.038,0.0,0.084,0,0,1967629,67787,59.0

@@ -8,45 +8,43 @@ readout bus of the neighbouring front-end receiver passes through it with exactl
 The block is one flat IHP SG13G2 macro on a 140 MHz compute clock and a 40 MHz configuration clock, with
 six SRAM macros (four RM_IHPSG13_2P_256x32 pairing memories and two RM_IHPSG13_1P_256x48 road tables).
 
-![Placed block](doc/layout.png)
-
-The picture shows the placed block (written by `make doc-picture`): the pairing memories in the upper two
-macro rows, the road tables in the lowest row, the lanes in the north band, the searches and the memory
-channel between the first two rows, and the arm match, kick unit and decision table in the south band.
-
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run6 after its ECO round (drawn by flow/routed_picture.py, as `make doc-routed-picture`
-does, from the round's GDS): Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply
-straps in pale yellow, the six memories in grey. Metal5 crosses the memory rows and carries the memory
-channel, and the central corridor between the memory pairs carries most of the Metal4.
+The routed block of run8 after its ECO round, the layout that sign-off judged (drawn by flow/routed_picture.py, as `make doc-routed-picture` does, from the GDS of the ECO
+round): Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale
+yellow, the six memories in grey. The pairing memories fill the upper two macro rows and the road tables
+the lowest, with the lanes in the north band, the searches in the memory channel between the first two
+rows, and the arm match, kick unit and decision table in the south band. Metal5 crosses the memory rows
+and carries the memory channel, and the central corridor between the memory pairs carries most of the
+Metal4.
 
 ## Targets and results
 
-The design is not signed off. The current RTL and flow were built whole as `run6` (commit 6ee80e5, moved to
-599f963 before its ECO round, runs/full_04.rst), whose sign-off had not ended when this table was written.
-Rows marked run6 come from its ECO round's own extraction; the sign-off rows are still those of
-`run5` (commit d30d5fa, the previous RTL without the map buffers, runs/full_03.rst), and DRC is run4's.
-Figures that rest on the kit's SRAM Liberty views are as good as those views.
+The block is not yet signed off. The sign-off of run8 has passed every check that has ended, and the last deck of the kit's DRC with its extra rules was still running when this table was written. The figures come from run8 (runs/full_05.rst), which took run7's finished and extracted
+block (a `make signoff` from a fresh checkout, whose stages up to that point equal run6's) through the
+ECO round, GDS, the hand-off bundle and the whole sign-off, `signoff run signoff/straw_trigger.toml
+--record`, at commit d0698a6. Figures that rest on the kit's SRAM Liberty views are as good as those
+views.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | run6 after its ECO round: -0.003 ns on 2 endpoints (-0.493 ns before it, global route -0.190 ns); run5 sign-off: +0.110 ns slow, +2.079 ns typical, +2.706 ns fast | open until run6's sign-off |
-| Hold | slow, typical and fast corners, 0.05 ns uncertainty | run6 after its ECO round: +0.083 ns fast, +0.248 ns slow; run5 sign-off: fast +0.099 ns, typical +0.199 ns, slow +0.310 ns | met in run5 |
-| Shift mode | 50 ns | setup +0.507 ns at the slow corner (run5) | met in run5 |
-| Decision-table loop | one cycle, no exception | inside the functional setup figure; the loop-exception check passes (run5 bundle) | met in run5 |
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | sign-off: +0.178 ns slow, +2.327 ns typical, +2.859 ns fast; the ECO round's own extraction +0.038 ns (global route -0.190 ns, finished block -0.493 ns before the round) | met |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | sign-off: +0.100 ns fast, +0.176 ns typical, +0.282 ns slow | met |
+| Shift mode | 50 ns | sign-off: setup +0.316 ns slow, hold +0.100 ns fast | met |
+| Decision-table loop | one cycle, no exception | +0.064 ns worst (same-slot bypass from an update select), best-candidate compare +0.092 ns, region count +0.314 ns, close read +1.418 ns, slow corner extracted (bundle's loop report); no exception in either mode | met |
 | Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle on mixed slot lengths (bench run `workload`); `hit_ready` high through the alternating 101- and 11-word case | met on RTL |
 | Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met on RTL |
-| Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells at `WINDOW_DEPTH` 6 (run6) | under the ceiling, far above the estimate |
-| Die area | at most 3,400,000 um2 | 3,392,036 um2, 2,096.64 x 1,617.84 um (run6) | met |
-| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, core 2,081.28 x 1,602.72 um, 59.0% routed (run6) | met |
-| Static IR drop | 3% per rail | 0.12% (1.49 mV) fed at the assumed TopMetal2 crossings (run5) | met in run5 |
-| Electrical limits | slew and capacitance of the Liberty views | run6 after its ECO round: 1 slew pin (0.62 ns against 0.60 ns on a queue memory's data input), no capacitance pin; run5 sign-off: 13 slew and 13 capacitance pins | open, see signoff/pending |
-| Routing, antennas | clean | 0 violations and 0 antenna nets (run6 after its ECO round) | met |
-| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass (run5); coverage 100% lines and 99.5% branches, mutants 30 of 30 on the current RTL | met in run5 |
-| LVS | clean | clean (run5) | met in run5 |
-| DRC | clean | clean, the kit's main and extra rules (run4) | met in run4 |
-| Sign-off | SIGNOFF PASS | run5: every check but drc passed except electrical; run6: not yet judged | open |
+| Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells at `WINDOW_DEPTH` 6 | under the ceiling, far above the estimate |
+| Die area | at most 3,400,000 um2 | 3,392,028 um2, 2,096.64 x 1,617.84 um | met |
+| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, core 2,081.28 x 1,602.72 um, 59.0% routed | met |
+| Static IR drop | 3% per rail | 0.13% (1.55 mV) on VDD and 0.11% (1.28 mV) on VSS, fed at the assumed TopMetal2 crossings | met |
+| Electrical limits | slew, capacitance and fanout of the Liberty views and the SDC | no pin over (sign-off electrical, 19 of 19 items) | met |
+| Clock tree | clock-pin slew at most 150 ps at typical | at most 0.112 ns at the register clock pins after the ECO round's three clock-pin buffers (sign-off clocks, 16 of 16 items) | met |
+| Routing, antennas | clean | sign-off routing and antenna checks pass; the ECO round's router reports no violation and no antenna net | met |
+| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 30 of 30 in the full draw and 18 of 20 in the control draw | met |
+| LVS | clean | clean (sign-off lvs, 11 of 11 items) | met |
+| DRC | clean, the kit's deck with its extra rules | the kit's main deck and five of the six extra-rule decks end with no marker (run8); the sixth was still running | open until it ends |
+| Sign-off | SIGNOFF PASS | run8: every check that ended passed; the DRC was still running | open |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
@@ -63,8 +61,32 @@ slots after long ones, and reads 4.000 hits per cycle. Its `backpressure` run se
 alternating 101- and 11-word slots at full rate on all four lanes and checks that every `hit_ready` stays
 high, then a case beyond the condition that must stall through `hit_ready` and lose no word. On the RTL
 before the buffer the workload read 3.978 and the alternating case held the map lanes' `hit_ready` low
-in 200 of 1,334 cycles. DR-17 (two tracks in one slot can lose a true point) remains a known limit of
-release 1.0.
+in 200 of 1,334 cycles.
+
+## Closed and open
+
+Closed at this commit: the throughput of DR-16 on slots of unequal length (4.000 hits per cycle on the
+mixed workload), setup and hold at every corner in both modes, the electrical limits, the clock tree, IR
+drop, LVS, the loop evidence, and the hand-off bundle. `make handoff-compare` rebuilt run8's views in
+fresh sessions and found all 28 files equal to the manifest (14 byte for byte, the three SPEF files apart
+from their date line, and 11 reports apart from the commit in their first line, since run8's make started
+at 9fd4a2f and wrote its manifest at d0698a6; runs/handoff_compare_run8.txt, runs/handoff_manifest_run8.csv).
+
+Open or weak:
+
+- The sign-off verdict of run8 waits for the last extra-rule deck of the DRC. `signoff run --release` on the same build passed every check except the record of figures (runs/signoff.csv was renewed only by the record run), and its DRC, the kit's main deck, was clean.
+- run8 is not one `make signoff` from a clean checkout of a single commit. Its stages up to the finished
+  and extracted block are run7's, built from a fresh clone and copied in, which make accepted by their
+  content hashes; the ECO round and everything after ran in run8. A whole rebuild takes about 4 hours.
+- Two mutants of the control draw survive every bench run: `started` held at 1 in the map lane's ready
+  term, and the point builder's kept coordinates written on every cycle. No item reaches the map lane
+  before its start flag rises, and a kept coordinate written out of turn reaches only the pairing
+  memory's write pins while the memory is not written, so neither can change an output as far as that
+  analysis goes; neither is proved.
+- The cell count (67,787) is more than twice the 31,000-cell estimate at `WINDOW_DEPTH` 6, the end of
+  its range nearest the estimate.
+- DR-17 (two tracks in one slot can lose a true point) remains a known limit of release 1.0.
+- The hand-off LEF carries no antenna figures.
 
 ## Loop evidence
 
@@ -73,34 +95,42 @@ release 1.0.
 | directed decision-table test | `make unit`, case `decision_table_loop` | 16 back-to-back candidates for one slot, then alternating slots, against the model's table on every cycle |
 | one-cycle slot update | the same case | each candidate's update is visible in the slot entry at the next edge |
 | two-cycle pass-through | every top-level bench run | `readout_out` equals `readout_in` of exactly two `clk` edges earlier, every cycle |
-| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run6.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted |
+| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run8.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
 | no exception on the loop | `make handoff`, `timing/loop_exceptions_*.rpt`, and `check-loop-exceptions-fault` | every exception of both modes against the loop registers; a planted multicycle must fail |
 
 ## RTL freeze
 
-The RTL is frozen at commit 7f668c4, the source of run6. It differs from the earlier freeze (be65e35, run4
-and run5) by the map point buffers of DR-16. From there on every RTL change names its reason in its
-commit message: a sign-off report, a design-review finding or a failing test.
+The RTL is frozen at commit 7f668c4. It differs from the earlier freeze (be65e35, run4 and run5) by the map
+point buffers of DR-16. From there on every RTL change names its reason in its commit message: a sign-off
+report, a design-review finding or a failing test. No RTL has changed since.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (about 24 minutes from a clean clone, 29 minutes at a
-lower priority beside a layout run, commit 599f963):
+The test command, which CI runs through `.ci/run` (about 19 minutes from a clean clone on an idle
+machine, commit 5bf3bf2):
 
     make ci
 
-It runs the model's unit tests, the unit benches (the decision-table loop case among them), the
-four-state simulation, `signoff run signoff/straw_trigger.toml --only lock,design,bench,coverage,mutants`,
-the flow from synthesis through detailed placement, the floorplan check with its planted faults, `signoff
-run --early` on the placed database, and the scan-shift simulation of the stitched block.
+It runs the model's unit tests and the hand-off comparison's own test, the unit benches (the
+decision-table loop case among them), the four-state simulation, `signoff run signoff/straw_trigger.toml
+--only lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement, the
+floorplan check with its planted faults, `signoff run --early` on the placed database, and the scan-shift
+simulation of the stitched block.
 
 `make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins,
 scan swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, fill and
 extraction, the ECO round, GDS), writes the hand-off bundle, renews the supply feed points, and runs the
-scan-shift simulation, the four-state simulation and the whole sign-off. In run6, on 10 threads, the
-stages up to the finished and extracted block took 2 hours 51 minutes, 2 hours 6 minutes of them in the
-detailed route, and the ECO round about one more hour. The sign-off takes about two more hours, most of
-them in the kit's DRC deck with its extra rules. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+scan-shift simulation, the four-state simulation and the whole sign-off. On 12 threads of an otherwise
+idle machine (run7) the stages up to the finished and extracted block took 1 hour 41 minutes, 63 minutes
+of them in the detailed route, and the ECO round 32 minutes. The sign-off takes about two hours more, most
+of it in the kit's DRC deck with its extra rules. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+
+The ECO round (flow/eco.tcl) works on the routed and extracted block. It gives register clock pins over
+the slew bound a buffer beside them, resizes the drivers of nets within 10% of a slew or capacitance limit
+(or buffers a load pin whose driver has no stronger size), resizes cells on failing setup paths, buffers
+long nets of failing paths, repairs hold, and reroutes only the nets it touched, then extracts again. Every
+electrical repair keeps the routed wire where the timer sees it, so the round's own extraction and the
+sign-off agree.
 
 `make handoff` writes the bundle for the chip integrator into `build/handoff/` from the ECO round's
 layout: GDS, LEF with the supply pins on TopMetal1, the final netlist, the SDC of both modes with nothing
@@ -109,8 +139,9 @@ with its corner alone), extracted timing reports at each corner, the decision-ta
 loop-exception check of both modes, the pin order of every edge with `readout_out[i]` checked level with
 `readout_in[i]`, and a manifest with the size, SHA-256, run and commit of every file. The loop-exception
 and pin-order checks are each run once on a planted fault, which they must fail, before the manifest is
-written. doc/integration.rst describes the bundle and how the chip uses it, and doc/release_notes.rst
-names the release.
+written. `make handoff-compare` rebuilds the views in fresh sessions into a folder of their own and
+compares every file with the manifest. doc/integration.rst describes the bundle and how the chip uses it,
+and doc/release_notes.rst names the release.
 
 Tools used: the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
