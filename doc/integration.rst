@@ -16,7 +16,7 @@ give the commits). The outline, the pins and the supply straps are set by the fl
 stages, and no later stage moves them.
 
 run8 meets setup (+0.178 ns at the slow corner) and hold (+0.100 ns at the fast corner) at sign-off, with
-no slew, capacitance or clock-pin slew miss, and is LVS clean. Its sign-off had passed every check that ended when these notes were written, and the last deck of the kit's DRC with its extra rules was still running, so the block is not yet signed off.
+no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean with the kit's deck and its extra rules.
 
 Outline
 -------

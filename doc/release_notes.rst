@@ -99,12 +99,12 @@ the same layout.
      - clean
    * - DRC, the kit's deck with its extra rules
      - clean
-     - main deck and five of six extra-rule decks clean, the sixth still running
+     - clean
 
 Sign-off state
 ~~~~~~~~~~~~~~
 
-The block is not yet signed off. run8's sign-off passed every check that ended, and the last deck of the kit's DRC with its extra rules was still running when these notes were written. ``signoff run --release`` on the same build passed every check except the record of figures, which the record run renews.
+The block is signed off: ``signoff run signoff/straw_trigger.toml --record`` ends with SIGNOFF PASS on run8, and ``signoff run --release`` on the same build ends with SIGNOFF PASS as well (30 checks passed, the figures of runs/signoff.csv among them).
 
 Known limits
 ~~~~~~~~~~~~

@@ -144,4 +144,33 @@ name 9fd4a2f, where run8's make started, and the rebuild named d0698a6.
 Sign-off of run8
 ----------------
 
-Every check passed that had ended when this record was written: lock, design, bench, placement, size, structure, grid, antenna, macros, crossings, equivalence, parasitics, electrical (19 of 19 items), corners, slack (39 of 39), mutants, coverage, gate simulation, exceptions, constraints, clocks (16 of 16), SDC, power, routing, RTL, IR drop and LVS. Five of the six extra-rule DRC decks and the kit's main deck had ended with no marker, and the sixth was still running.
+``signoff run signoff/straw_trigger.toml --record``, the last step of ``make signoff``, ended with
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 203 s
+   PASS  slack        39 of 39 items passed, 207 s
+   PASS  clocks       16 of 16 items passed, 434 s
+   PASS  ir           2 of 2 items passed, 830 s
+   PASS  lvs          11 of 11 items passed, 912 s
+   PASS  drc          3 of 3 items passed, 3599 s
+           note: density was not checked
+   SIGNOFF PASS straw_trigger: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+================================  ===========  ===========  ===========
+Functional mode                   slow         typical      fast
+================================  ===========  ===========  ===========
+setup slack                       +0.178 ns    +2.327 ns    +2.859 ns
+hold slack                        +0.282 ns    +0.176 ns    +0.100 ns
+================================  ===========  ===========  ===========
+
+The shift mode reads +0.316 ns of setup at the slow corner and +0.100 ns of hold at the fast one. The
+register clock pins read at most 110 ps at the typical corner, IR drop is 0.13% on VDD and 0.11% on VSS,
+and the workload run's power at the typical corner is 120.2 mW, 37.6 mW of it in the clock tree. The DRC
+ran the kit's main deck and the six decks of its extra rules with no marker, and notes that density was
+not checked. The SRAMs are black boxes to DRC and LVS. Sign-off read setup 0.14 ns better than the ECO
+round's own extraction (+0.038 ns), and hold 16 ps better at the fast corner. runs/signoff.csv holds the
+28 figures that the run wrote. The sign-off took 71 minutes, beside a second sign-off of the same build.
+
+``signoff run --release`` on the same build ended with SIGNOFF PASS as well (30 checks passed, the figures of
+runs/signoff.csv among them).

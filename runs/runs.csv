@@ -33,3 +33,4 @@ run7_eco_a,full_05.rst,ECO round with electrical repair on extracted wire (stopp
 run7_eco_b,full_05.rst,ECO round with electrical repair (one kept scan-enable buffer at 0.30 pF),0.036,0.0,0.085,0,0,,67787,59.0
 run7_eco,full_05.rst,ECO round: electrical repair on extracted wire + resize + long-net buffers + hold (flow),0.045,0.0,0.060,0,0,1967639,67787,59.0
 run8_eco,full_05.rst,ECO round with clock-pin buffers + electrical repair on extracted wire (flow),0.038,0.0,0.084,0,0,1967629,67787,59.0
+run8_signoff,full_05.rst,sign-off (slow corner extracted +12% C): SIGNOFF PASS,0.178,0.0,0.100,0,0,1440862,67787,59.0

@@ -1,18 +1,29 @@
 name,figure,value
-straw_trigger,bench_cycles,9578
+straw_trigger,bench_cycles,10947
 straw_trigger,bench_hits_per_cycle,4
-straw_trigger,bench_window_end_ns,62203.2
-straw_trigger,bench_window_start_ns,47576.4
-straw_trigger,cell_area_um2,1.37765e+06
-straw_trigger,core_area_um2,3.21692e+06
-straw_trigger,die_area_um2,3.27223e+06
-straw_trigger,excepted_endpoints,5594
+straw_trigger,bench_p2_ready_low_lane0,0
+straw_trigger,bench_p2_ready_low_lane1,0
+straw_trigger,bench_p2_ready_low_lane2,0
+straw_trigger,bench_p2_ready_low_lane3,0
+straw_trigger,bench_p2_ready_min,1
+straw_trigger,bench_p2_window_cycles,1334
+straw_trigger,bench_p3_ready_low_lane0,0
+straw_trigger,bench_p3_ready_low_lane1,0
+straw_trigger,bench_p3_ready_low_lane2,0
+straw_trigger,bench_p3_ready_low_lane3,66
+straw_trigger,bench_p3_window_cycles,445
+straw_trigger,bench_window_end_ns,65202.9
+straw_trigger,bench_window_start_ns,50576.1
+straw_trigger,cell_area_um2,1.44086e+06
+straw_trigger,core_area_um2,3.33571e+06
+straw_trigger,die_area_um2,3.39203e+06
+straw_trigger,excepted_endpoints,5654
 straw_trigger,exceptions,16
-straw_trigger,hold_slack_ns,0.081949
+straw_trigger,hold_slack_ns,0.100092
 straw_trigger,max_delays_ns,7
 straw_trigger,period_ns,7.142
-straw_trigger,power_mw,113.58
-straw_trigger,setup_slack_ns,-1.03404
-straw_trigger,synth_cells,134657
-straw_trigger,timed_endpoints,46734
-straw_trigger,wire_length_um,4.22072e+06
+straw_trigger,power_mw,120.192
+straw_trigger,setup_slack_ns,0.178243
+straw_trigger,synth_cells,141279
+straw_trigger,timed_endpoints,49254
+straw_trigger,wire_length_um,4.42082e+06
