@@ -16,7 +16,8 @@ give the commits). The outline, the pins and the supply straps are set by the fl
 stages, and no later stage moves them.
 
 run8 meets setup (+0.178 ns at the slow corner) and hold (+0.100 ns at the fast corner) at sign-off, with
-no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean with the kit's deck and its extra rules.
+no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean
+with the kit's deck and its extra rules.
 
 Outline
 -------

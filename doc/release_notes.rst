@@ -104,7 +104,10 @@ the same layout.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-The block is signed off: ``signoff run signoff/straw_trigger.toml --record`` ends with SIGNOFF PASS on run8, and ``signoff run --release`` on the same build ends with SIGNOFF PASS as well (30 checks passed, the figures of runs/signoff.csv among them).
+The block is signed off: ``signoff run signoff/straw_trigger.toml --record`` ends with SIGNOFF PASS on
+run8, and ``signoff run --release`` on the same build ends with SIGNOFF PASS as well (30 checks passed,
+the figures of runs/signoff.csv among them). Sign-off's DRC did not check density, and the block carries
+no metal or active fill of its own.
 
 Known limits
 ~~~~~~~~~~~~

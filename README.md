@@ -10,21 +10,23 @@ six SRAM macros (four RM_IHPSG13_2P_256x32 pairing memories and two RM_IHPSG13_1
 
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run8 after its ECO round, the layout that sign-off judged (drawn by flow/routed_picture.py, as `make doc-routed-picture` does, from the GDS of the ECO
-round): Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale
-yellow, the six memories in grey. The pairing memories fill the upper two macro rows and the road tables
-the lowest, with the lanes in the north band, the searches in the memory channel between the first two
-rows, and the arm match, kick unit and decision table in the south band. Metal5 crosses the memory rows
-and carries the memory channel, and the central corridor between the memory pairs carries most of the
-Metal4.
+The routed block of run8 after its ECO round, the layout that sign-off judged (drawn by
+flow/routed_picture.py, as `make doc-routed-picture` does, from the GDS of the ECO round): Metal2 blue,
+Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories
+in grey. The pairing memories fill the upper two macro rows and the road tables the lowest, with the
+lanes in the north band, the searches in the memory channel between the first two rows, and the arm
+match, kick unit and decision table in the south band. Metal5 crosses the memory rows and carries the
+memory channel, and the central corridor between the memory pairs carries most of the Metal4.
 
 ## Targets and results
 
-The block is signed off: `signoff run signoff/straw_trigger.toml --record` ends with SIGNOFF PASS on run8, and `signoff run --release` on the same build ends with SIGNOFF PASS as well (30 checks passed, the figures of runs/signoff.csv among them). The figures come from run8 (runs/full_05.rst), which took run7's finished and extracted
-block (a `make signoff` from a fresh checkout, whose stages up to that point equal run6's) through the
-ECO round, GDS, the hand-off bundle and the whole sign-off, `signoff run signoff/straw_trigger.toml
---record`, at commit d0698a6. Figures that rest on the kit's SRAM Liberty views are as good as those
-views.
+The block is signed off: `signoff run signoff/straw_trigger.toml --record` ends with SIGNOFF PASS on
+run8, and `signoff run --release` on the same build ends with SIGNOFF PASS as well (30 checks passed, the
+figures of runs/signoff.csv among them). The figures come from run8 (runs/full_05.rst), which took run7's
+finished and extracted block (a `make signoff` from a fresh checkout, whose stages up to that point equal
+run6's) through the ECO round, GDS, the hand-off bundle and the whole sign-off, `signoff run
+signoff/straw_trigger.toml --record`, at commit d0698a6. Figures that rest on the kit's SRAM Liberty
+views are as good as those views.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
@@ -52,29 +54,31 @@ radix-4 divider), the four lanes about 16,000, and synthesis for delay adds abou
 map. The planned size is corrected to 65,000 logic cells, and the map point buffers of DR-16 add about
 3,000 more.
 
-Throughput holds on slots of unequal length since each map lane has a buffer of ten points ahead of
-its memory write (design-review finding DR-16). The specification's Throughput section states the exact
+Throughput holds on slots of unequal length since each map lane has a buffer of ten points ahead of its
+memory write (design-review finding DR-16). The specification's Throughput section states the exact
 condition and a simpler sufficient one (for alternating 101- and 11-word slots, any traffic with at most
 10 queued points in each long slot, and up to 24 for typical tracks), and the model's `rate_check`
 computes it. The bench's `workload` run draws slot lengths at random between 11 and 101 words, with short
 slots after long ones, and reads 4.000 hits per cycle. Its `backpressure` run sends the review's
 alternating 101- and 11-word slots at full rate on all four lanes and checks that every `hit_ready` stays
 high, then a case beyond the condition that must stall through `hit_ready` and lose no word. On the RTL
-before the buffer the workload read 3.978 and the alternating case held the map lanes' `hit_ready` low
-in 200 of 1,334 cycles.
+before the buffer the workload read 3.978 and the alternating case held the map lanes' `hit_ready` low in
+200 of 1,334 cycles.
 
 ## Closed and open
 
-Closed: SIGNOFF PASS on run8, with the throughput of DR-16 on slots of unequal length (4.000 hits per cycle on the
-mixed workload), setup and hold at every corner in both modes, the electrical limits, the clock tree, IR
-drop, DRC, LVS, the loop evidence, and the hand-off bundle. `make handoff-compare` rebuilt run8's views in
-fresh sessions and found all 28 files equal to the manifest (14 byte for byte, the three SPEF files apart
-from their date line, and 11 reports apart from the commit in their first line, since run8's make started
-at 9fd4a2f and wrote its manifest at d0698a6; runs/handoff_compare_run8.txt, runs/handoff_manifest_run8.csv).
+Closed: SIGNOFF PASS on run8, with the throughput of DR-16 on slots of unequal length (4.000 hits per
+cycle on the mixed workload), setup and hold at every corner in both modes, the electrical limits, the
+clock tree, IR drop, DRC, LVS, the loop evidence, and the hand-off bundle. `make handoff-compare` rebuilt
+run8's views in fresh sessions and found all 28 files equal to the manifest (14 byte for byte, the three
+SPEF files apart from their date line, and 11 reports apart from the commit in their first line, since
+run8's make started at 9fd4a2f and wrote its manifest at d0698a6; runs/handoff_compare_run8.txt,
+runs/handoff_manifest_run8.csv).
 
 Open or weak:
 
-- Sign-off's DRC notes that density was not checked. The flow inserts filler cells but no metal or active fill, so the chip's fill must cover the block.
+- Sign-off's DRC notes that density was not checked. The flow inserts filler cells but no metal or active
+  fill, so the chip's fill must cover the block.
 - run8 is not one `make signoff` from a clean checkout of a single commit. Its stages up to the finished
   and extracted block are run7's, built from a fresh clone and copied in, which make accepted by their
   content hashes; the ECO round and everything after ran in run8. A whole rebuild takes about 4 hours.
@@ -83,8 +87,8 @@ Open or weak:
   before its start flag rises, and a kept coordinate written out of turn reaches only the pairing
   memory's write pins while the memory is not written, so neither can change an output as far as that
   analysis goes; neither is proved.
-- The cell count (67,787) is more than twice the 31,000-cell estimate at `WINDOW_DEPTH` 6, the end of
-  its range nearest the estimate.
+- The cell count (67,787) is more than twice the 31,000-cell estimate at `WINDOW_DEPTH` 6, the end of its
+  range nearest the estimate.
 - DR-17 (two tracks in one slot can lose a true point) remains a known limit of release 1.0.
 - The hand-off LEF carries no antenna figures.
 
@@ -100,21 +104,21 @@ Open or weak:
 
 ## RTL freeze
 
-The RTL is frozen at commit 7f668c4. It differs from the earlier freeze (be65e35, run4 and run5) by the map
-point buffers of DR-16. From there on every RTL change names its reason in its commit message: a sign-off
-report, a design-review finding or a failing test. No RTL has changed since.
+The RTL is frozen at commit 7f668c4. It differs from the earlier freeze (be65e35, run4 and run5) by the
+map point buffers of DR-16. From there on every RTL change names its reason in its commit message: a
+sign-off report, a design-review finding or a failing test. No RTL has changed since.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (about 19 minutes from a clean clone on an idle
-machine, commit 5bf3bf2):
+The test command, which CI runs through `.ci/run` (16 minutes from a clean clone of commit 0717c4a with
+an empty HOME, at low priority beside a sign-off run):
 
     make ci
 
 It runs the model's unit tests and the hand-off comparison's own test, the unit benches (the
-decision-table loop case among them), the four-state simulation, `signoff run signoff/straw_trigger.toml
---only lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement, the
-floorplan check with its planted faults, `signoff run --early` on the placed database, and the scan-shift
+decision-table loop case among them), the four-state simulation, `signoff run signoff/straw_trigger.toml --only
+lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement, the floorplan
+check with its planted faults, `signoff run --early` on the placed database, and the scan-shift
 simulation of the stitched block.
 
 `make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins,
@@ -122,15 +126,16 @@ scan swap, grid, placement, setup repair, scan stitch, clock tree, global route,
 extraction, the ECO round, GDS), writes the hand-off bundle, renews the supply feed points, and runs the
 scan-shift simulation, the four-state simulation and the whole sign-off. On 12 threads of an otherwise
 idle machine (run7) the stages up to the finished and extracted block took 1 hour 41 minutes, 63 minutes
-of them in the detailed route, and the ECO round 32 minutes. The sign-off took 71 more minutes in run8,
-beside a second sign-off of the same build, 60 of them in the kit's DRC deck with its extra rules. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+of them in the detailed route, and the ECO round 32 to 43 minutes (run7, run8). The sign-off took 71 more
+minutes in run8, beside a second sign-off of the same build, 60 of them in the kit's DRC deck with its
+extra rules. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The ECO round (flow/eco.tcl) works on the routed and extracted block. It gives register clock pins over
-the slew bound a buffer beside them, resizes the drivers of nets within 10% of a slew or capacitance limit
-(or buffers a load pin whose driver has no stronger size), resizes cells on failing setup paths, buffers
-long nets of failing paths, repairs hold, and reroutes only the nets it touched, then extracts again. Every
-electrical repair keeps the routed wire where the timer sees it, so the round's own extraction and the
-sign-off agree.
+the slew bound a buffer beside them, resizes the drivers of nets within 10% of a slew or capacitance
+limit (or buffers a load pin whose driver has no stronger size), resizes cells on failing setup paths,
+buffers long nets of failing paths, repairs hold, and reroutes only the nets it touched, then extracts
+again. Every electrical repair keeps the routed wire where the timer sees it, so the round's own
+extraction and the sign-off agree.
 
 `make handoff` writes the bundle for the chip integrator into `build/handoff/` from the ECO round's
 layout: GDS, LEF with the supply pins on TopMetal1, the final netlist, the SDC of both modes with nothing
