@@ -174,3 +174,12 @@ round's own extraction (+0.038 ns), and hold 16 ps better at the fast corner. ru
 
 ``signoff run --release`` on the same build ended with SIGNOFF PASS as well (30 checks passed, the figures of
 runs/signoff.csv among them).
+
+run9: clean rebuild to the finished block
+-----------------------------------------
+
+To check that run8's copied stages are what a clean checkout gives, run9 ran ``make
+build/final/straw_trigger.odb THREADS=12`` in a fresh clone of commit 3aab2bc, which changes nothing that
+those stages read. It took 1 hour 32 minutes. Every stage summary from placement to the finish, the
+finished block's DEF and netlist are byte for byte equal to run7's, and its slow-corner SPEF differs
+only in its date line. The ECO round and the later stages did not run in run9.

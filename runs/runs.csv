@@ -34,3 +34,4 @@ run7_eco_b,full_05.rst,ECO round with electrical repair (one kept scan-enable bu
 run7_eco,full_05.rst,ECO round: electrical repair on extracted wire + resize + long-net buffers + hold (flow),0.045,0.0,0.060,0,0,1967639,67787,59.0
 run8_eco,full_05.rst,ECO round with clock-pin buffers + electrical repair on extracted wire (flow),0.038,0.0,0.084,0,0,1967629,67787,59.0
 run8_signoff,full_05.rst,sign-off (slow corner extracted +12% C): SIGNOFF PASS,0.178,0.0,0.100,0,0,1440862,67787,59.0
+run9_final,full_05.rst,clean clone of 3aab2bc to the finished block (byte-equal to run7),-0.493,-2.715,0.010,0,0,1965985,67787,58.9

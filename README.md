@@ -81,7 +81,9 @@ Open or weak:
   fill, so the chip's fill must cover the block.
 - run8 is not one `make signoff` from a clean checkout of a single commit. Its stages up to the finished
   and extracted block are run7's, built from a fresh clone and copied in, which make accepted by their
-  content hashes; the ECO round and everything after ran in run8. A whole rebuild takes about 4 hours.
+  content hashes; the ECO round and everything after ran in run8. run9, a clean clone of 3aab2bc run to
+  the finished block, reproduced run7's DEF, netlist and stage summaries byte for byte, but no single
+  whole run of the final commit was made. A whole rebuild takes about 4 hours.
 - Two mutants of the control draw survive every bench run: `started` held at 1 in the map lane's ready
   term, and the point builder's kept coordinates written on every cycle. No item reaches the map lane
   before its start flag rises, and a kept coordinate written out of turn reaches only the pairing
