@@ -8,23 +8,23 @@ is left to the chip, which brings the supplies to the block on TopMetal2 and may
 TopMetal2 only. A 130-bit readout bus of the front-end receiver, the west neighbour, passes through the
 block to the east neighbour with exactly two register stages.
 
-Every figure in these notes names the run that produced it. run8 is the signed layout: one ``make
-signoff`` that took the block through the ECO round to GDS, wrote the hand-off bundle described under
-Hand-off views and ran the whole sign-off. Its stages up to the finished and extracted block are those of
-run7, a fresh checkout built on the same commit's flow, and their figures equal run6's (the run records
-give the commits). The outline, the pins and the supply straps are set by the floorplan and power-grid
-stages, and no later stage moves them.
+Every figure in these notes names the run that produced it. run10 is the signed layout: one ``make
+signoff`` from a clean checkout of commit 36583b4 that built the block from synthesis through the ECO round
+to GDS, wrote the hand-off bundle described under Hand-off views and ran the whole sign-off. Its stages and
+bundle equal those of run8, the layout signed before it. The outline, the pins and the supply straps are set
+by the floorplan and power-grid stages, and no later stage moves them.
 
-run8 meets setup (+0.178 ns at the slow corner) and hold (+0.100 ns at the fast corner) at sign-off, with
+run10 meets setup (+0.178 ns at the slow corner) and hold (+0.100 ns at the fast corner) at sign-off, with
 no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean
-with the kit's deck and its extra rules.
+with the kit's deck and its extra rules. Density is not part of that DRC, and the block carries no fill
+(see What the chip supplies).
 
 Outline
 -------
 
 The block is a rectangle with its origin at the lower left corner. The core, where cells and SRAMs are
 placed, leaves 16 sites and two rows on every side for the edge pins. It holds 90,747 instances besides
-filler cells, six of them SRAMs (run8).
+filler cells, six of them SRAMs (run10).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -37,7 +37,7 @@ filler cells, six of them SRAMs (run8).
    * - core
      - 2,081.28 x 1,602.72 um, from 7.68 um to 2,088.96 um in x and from 7.56 um to 1,610.28 um in y
    * - core utilization after routing
-     - 59.0% (run8)
+     - 59.0% (run10)
    * - class and orientation
      - ``BLOCK``, placed unrotated (R0), since each pin side faces the unit it connects to
    * - layers used
@@ -50,7 +50,7 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide along the edge and 1.0 um deep, touching the die edge. Pins on
 the north and south edges are on Metal4, pins on the west and east edges on Metal3. Positions are pin
-centres from the pin lists of run8.
+centres from the pin lists of run10.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -96,7 +96,7 @@ SRAM is fed by Metal5 stripes joined to the straps.
 The chip is assumed to feed the block from horizontal TopMetal2 straps, one set for VDD and one for VSS,
 each at a 75.6 um pitch over the whole block. The block's static IR drop is limited to 3% of the supply
 on each rail, and sign-off analyses it with current fed only where those TopMetal2 straps cross the
-block's straps: 567 crossings on VDD and 588 on VSS (run8).
+block's straps: 567 crossings on VDD and 588 on VSS (run10).
 
 .. list-table:: Static drop with the assumed TopMetal2 straps
    :header-rows: 1
@@ -105,7 +105,7 @@ block's straps: 567 crossings on VDD and 588 on VSS (run8).
    * - Item
      - VDD
      - VSS
-   * - worst drop inside the block (run8)
+   * - worst drop inside the block (run10)
      - 1.55 mV (0.13%)
      - 1.28 mV (0.11%)
    * - chip's own drop down to the crossings (est.)
@@ -116,7 +116,7 @@ block's straps: 567 crossings on VDD and 588 on VSS (run8).
      - about 0.8%
 
 Sign-off analysed the drop at the power of its workload run (typical corner, switching activity from
-simulation), which was 120.2 mW in run8, 37.6 mW of it in the clock tree. A sparser TopMetal2 grid than the
+simulation), which was 120.2 mW in run10, 37.6 mW of it in the clock tree. A sparser TopMetal2 grid than the
 assumed one raises the block's share and must be agreed.
 
 Clocks
@@ -130,13 +130,13 @@ through two-flop synchronisers, and no path runs from a port of one clock to a p
 chip declares them asynchronous.
 
 The insertion delay below is the rising clock's arrival at the block's clock pins after its edge at the
-block's pin, on the extracted layout of run8 at each corner, from the bundle's clock reports. The mean is
+block's pin, on the extracted layout of run10 at each corner, from the bundle's clock reports. The mean is
 taken over every register of the clock, as sign-off places its port budgets, and equals sign-off's own
 measure on the same parasitics. The spread from the earliest to the latest register bounds the skew between
 any two registers. The tree reaches the SRAM clock pins ahead of the flops on purpose, which helps their
 read and hold paths, so they are listed apart.
 
-.. list-table:: Clock insertion delay and skew (run8)
+.. list-table:: Clock insertion delay and skew (run10)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -183,7 +183,7 @@ The external delays are not counted from the block's clock pin but from the cloc
 the block's registers. The internal share is what remains of the period after the external delay and the
 0.2 ns setup uncertainty.
 
-.. list-table:: Port budgets and the bundle's slack on them (run8)
+.. list-table:: Port budgets and the bundle's slack on them (run10)
    :header-rows: 1
    :widths: 28 12 10 10 20 20
 
@@ -251,7 +251,7 @@ the block's registers. The internal share is what remains of the period after th
 The slack figures come from the bundle's own timing reports, which time the routed database with the
 bundle's parasitics and constraints, one corner at a time. Sign-off extracts afresh and reads the flow's
 constraints, so its figures differ a little: the worst functional setup slack at the slow corner is
-+0.038 ns in the bundle's report and +0.178 ns at sign-off (run8).
++0.038 ns in the bundle's report and +0.178 ns at sign-off (run10).
 
 The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
 10 fF. The resets carry no budget of their own, and their spread across the block is bounded to 7.0 ns.
@@ -274,7 +274,7 @@ at most 2.9 ns after the clock edge reaches that register, and an output delay o
 that corner's own mean, which can be a different register at each corner. The hand-off reference lies
 within 3 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
 
-.. list-table:: Reference registers of the budgets (run8)
+.. list-table:: Reference registers of the budgets (run10)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -471,6 +471,11 @@ What the chip supplies
   denser, with vias to every TopMetal1 strap that they cross.
 * No chip wiring on Metal1 to TopMetal1 over the outline. Signals that cross the block use TopMetal2
   between the supply straps.
+* Metal and active fill over the block's outline, since the block has filler cells but no fill shapes. The
+  kit's density deck reads Activ at 34.05%, Metal1 at 27.34%, Metal2 to Metal5 at 11.27 to 16.67% and
+  TopMetal1 at 10.40% over the block (run10), under the minimums of 35% (Activ, Metal1 to Metal5) and 25%
+  (TopMetal1, and any 800 x 800 um window on Metal2 to Metal5). The coupling that fill adds is not in the
+  bundle's SPEF.
 * An antenna diode (``sg13g2_antennanp``) beside each of the block's input pins and beside each chip gate
   that a block output drives, placed before global routing, since the LEF gives the router no antenna
   figures.

@@ -12,10 +12,9 @@ primitive per event slot. It is configured through a request and acknowledge reg
 clock, and the 130-bit readout bus of the front-end receiver passes through it with exactly two register
 stages.
 
-The release is built by run8 from commit d0698a6, through the ECO round, the hand-off views and
-the whole sign-off. run8 continued run7, a ``make signoff`` from a fresh checkout, from its finished and
-extracted block, whose stages the later commits leave unchanged. The RTL has been frozen since commit
-7f668c4.
+The release is built by run10, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+36583b4, which ran every stage from synthesis through the ECO round, the hand-off views and the whole
+sign-off. Later commits change only documents and run records. The RTL has been frozen since commit 7f668c4.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -46,11 +45,11 @@ run and commit of every file. The integration notes describe each file and how t
 Results
 ~~~~~~~
 
-Timing figures are sign-off's on the extracted layout of run8, with 5% derates and the slow and fast
+Timing figures are sign-off's on the extracted layout of run10, with 5% derates and the slow and fast
 corners' capacitance scaled by 12%, except the loop figures, which come from the bundle's loop report on
 the same layout.
 
-.. list-table:: Results of run8
+.. list-table:: Results of run10
    :header-rows: 1
    :widths: 40 30 30
 
@@ -104,10 +103,11 @@ the same layout.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-The block is signed off: ``signoff run signoff/straw_trigger.toml --record`` ends with SIGNOFF PASS on
-run8, and ``signoff run --release`` on the same build ends with SIGNOFF PASS as well (30 checks passed,
-the figures of runs/signoff.csv among them). Sign-off's DRC did not check density, and the block carries
-no metal or active fill of its own.
+The block is signed off: ``signoff run signoff/straw_trigger.toml --record`` ends with SIGNOFF PASS on run10,
+and ``signoff run --release`` on the same build ends with SIGNOFF PASS as well (30 checks passed, the figures
+of runs/signoff.csv among them, and its DRC without the kit's extra rules, which the record run ran clean).
+Sign-off's DRC does not check density. The kit's density deck, run on its own on the bundle's GDS, finds every
+layer from Activ to TopMetal2 under its minimum, since the block carries no metal or active fill of its own.
 
 Known limits
 ~~~~~~~~~~~~
@@ -119,11 +119,18 @@ Known limits
   fewer than four hits per cycle. No word is lost.
 * Cuts and drift segments are loaded while CONTROL.run is 0, since a write while the data path runs can
   meet a candidate inside the kick pipeline.
+* The block has no metal or active fill. Activ reads 34.05% and Metal1 to Metal5 11.27 to 27.34% over
+  the block (run10), under the kit's minimums, so the chip's fill must cover the block's outline, and its
+  coupling is not in the bundle's SPEF.
 * The hand-off LEF carries no antenna figures, so the chip places antenna diodes at the block's pins.
 * Two mutants of the sign-off's control draw survive every bench run: the map lane's start flag held at 1
   in its ready term, and the point builder's kept coordinates written on every cycle. Neither can reach
   an output as far as the analysis goes (no item reaches the map lane before its start, and a stale kept
   coordinate reaches only the pairing memory's write pins while the memory is not written), but neither
   is proved.
+
+* Sign-off's comparison of the synthesised netlist with the RTL leaves 72 of 10,913 registers' next states,
+  products of constant multiplications in the road searches and the point builders, to 64 random runs of
+  20,000 cycles instead of a proof.
 
 The integration notes give the effect of each limit on the trigger and the figures that the chip needs.

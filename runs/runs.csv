@@ -35,3 +35,7 @@ run7_eco,full_05.rst,ECO round: electrical repair on extracted wire + resize + l
 run8_eco,full_05.rst,ECO round with clock-pin buffers + electrical repair on extracted wire (flow),0.038,0.0,0.084,0,0,1967629,67787,59.0
 run8_signoff,full_05.rst,sign-off (slow corner extracted +12% C): SIGNOFF PASS,0.178,0.0,0.100,0,0,1440862,67787,59.0
 run9_final,full_05.rst,clean clone of 3aab2bc to the finished block (byte-equal to run7),-0.493,-2.715,0.010,0,0,1965985,67787,58.9
+run10_grt,full_06.rst,clean clone of 36583b4: global route (equal to run6 and run7),-0.190,-5.178,0.095,0,,,67787,
+run10_final,full_06.rst,clean clone of 36583b4: route + filler cells + extraction (byte-equal to run7),-0.493,-2.715,0.010,0,0,1965985,67787,58.9
+run10_eco,full_06.rst,ECO round with clock-pin buffers + electrical repair (byte-equal to run8),0.038,0.0,0.084,0,0,1967629,67787,59.0
+run10_signoff,full_06.rst,whole make signoff --record from a clean clone of 36583b4: SIGNOFF PASS,0.178,0.0,0.100,0,0,1440862,67787,59.0

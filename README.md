@@ -10,7 +10,7 @@ six SRAM macros (four RM_IHPSG13_2P_256x32 pairing memories and two RM_IHPSG13_1
 
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run8 after its ECO round, the layout that sign-off judged (drawn by
+The routed block of run10 after its ECO round, the layout that sign-off judged (drawn by
 flow/routed_picture.py, as `make doc-routed-picture` does, from the GDS of the ECO round): Metal2 blue,
 Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories
 in grey. The pairing memories fill the upper two macro rows and the road tables the lowest, with the
@@ -20,13 +20,14 @@ memory channel, and the central corridor between the memory pairs carries most o
 
 ## Targets and results
 
-The block is signed off: `signoff run signoff/straw_trigger.toml --record` ends with SIGNOFF PASS on
-run8, and `signoff run --release` on the same build ends with SIGNOFF PASS as well (30 checks passed, the
-figures of runs/signoff.csv among them). The figures come from run8 (runs/full_05.rst), which took run7's
-finished and extracted block (a `make signoff` from a fresh checkout, whose stages up to that point equal
-run6's) through the ECO round, GDS, the hand-off bundle and the whole sign-off, `signoff run
-signoff/straw_trigger.toml --record`, at commit d0698a6. Figures that rest on the kit's SRAM Liberty
-views are as good as those views.
+The block is signed off. run10, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean checkout
+of commit 36583b4, built the block from synthesis through the ECO round to GDS, wrote the hand-off bundle
+and ran the whole sign-off, which ends with SIGNOFF PASS. `signoff run --release` on the same build ends
+with SIGNOFF PASS as well (30 checks passed, the figures of runs/signoff.csv among them). Its DRC leaves
+out the kit's extra rules for a block of this size, which the whole run ran clean. The figures below come
+from run10 (runs/full_06.rst). Its stage results, its layout and its bundle equal those of run8
+(runs/full_05.rst), the layout signed before it. Figures that rest on the kit's SRAM Liberty views are as
+good as those views.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
@@ -45,8 +46,9 @@ views are as good as those views.
 | Routing, antennas | clean | sign-off routing and antenna checks pass; the ECO round's router reports no violation and no antenna net | met |
 | Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 30 of 30 in the full draw and 18 of 20 in the control draw | met |
 | LVS | clean | clean (sign-off lvs, 11 of 11 items) | met |
-| DRC | clean, the kit's deck with its extra rules | clean: the kit's main deck and the six decks of its extra rules, no marker (run8); sign-off notes that density was not checked | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run8, commit d0698a6) | met |
+| DRC | clean, the kit's deck with its extra rules | clean: the kit's main deck and the six decks of its extra rules, no marker; sign-off notes that density was not checked | met |
+| Density | no target; the kit's density rules | the kit's density deck on its own: every layer under its minimum (Activ 34.05%, Metal1 27.34%, Metal2 to Metal5 11.27 to 16.67%), since the block has no fill | open, left to the chip's fill |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run10, commit 36583b4, one whole `make signoff`) | met |
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
@@ -67,28 +69,27 @@ before the buffer the workload read 3.978 and the alternating case held the map 
 
 ## Closed and open
 
-Closed: SIGNOFF PASS on run8, with the throughput of DR-16 on slots of unequal length (4.000 hits per
-cycle on the mixed workload), setup and hold at every corner in both modes, the electrical limits, the
-clock tree, IR drop, DRC, LVS, the loop evidence, and the hand-off bundle. `make handoff-compare` rebuilt
-run8's views in fresh sessions and found all 28 files equal to the manifest (14 byte for byte, the three
-SPEF files apart from their date line, and 11 reports apart from the commit in their first line, since
-run8's make started at 9fd4a2f and wrote its manifest at d0698a6; runs/handoff_compare_run8.txt,
-runs/handoff_manifest_run8.csv).
+Closed: SIGNOFF PASS on run10, one whole `make signoff` from a clean checkout of commit 36583b4, with the
+throughput of DR-16 on slots of unequal length (4.000 hits per cycle on the mixed workload), setup and hold
+at every corner in both modes, the electrical limits, the clock tree, IR drop, DRC, LVS, the loop evidence,
+and the hand-off bundle. `make handoff-compare` rebuilt run10's views in fresh sessions and found all 28
+files equal to the manifest (runs/handoff_compare_run10.txt, runs/handoff_manifest_run10.csv).
 
 Open or weak:
 
-- Sign-off's DRC notes that density was not checked. The flow inserts filler cells but no metal or active
-  fill, so the chip's fill must cover the block.
-- run8 is not one `make signoff` from a clean checkout of a single commit. Its stages up to the finished
-  and extracted block are run7's, built from a fresh clone and copied in, which make accepted by their
-  content hashes; the ECO round and everything after ran in run8. run9, a clean clone of 3aab2bc run to
-  the finished block, reproduced run7's DEF, netlist and stage summaries byte for byte, but no single
-  whole run of the final commit was made. A whole rebuild takes about 4 hours.
+- The block has filler cells but no metal or active fill. Sign-off's DRC does not check density, and the
+  kit's density deck, run on its own on run10's GDS, finds every layer from Activ to TopMetal2 under its
+  minimum (runs/full_06.rst). The chip's fill must cover the block, and the coupling it adds is not in
+  the bundle's SPEF.
 - Two mutants of the control draw survive every bench run: `started` held at 1 in the map lane's ready
   term, and the point builder's kept coordinates written on every cycle. No item reaches the map lane
   before its start flag rises, and a kept coordinate written out of turn reaches only the pairing
   memory's write pins while the memory is not written, so neither can change an output as far as that
   analysis goes; neither is proved.
+- Sign-off's comparison of the synthesised netlist with the RTL proves 10,841 of 10,913 registers' next
+  states. The other 72, products of constant multiplications in the road searches (68) and the point
+  builders (4), rest on 64 random runs of 20,000 cycles, not on a proof. The final netlist is proved equal
+  to the synthesised one.
 - The cell count (67,787) is more than twice the 31,000-cell estimate at `WINDOW_DEPTH` 6, the end of its
   range nearest the estimate.
 - DR-17 (two tracks in one slot can lose a true point) remains a known limit of release 1.0.
@@ -101,7 +102,7 @@ Open or weak:
 | directed decision-table test | `make unit`, case `decision_table_loop` | 16 back-to-back candidates for one slot, then alternating slots, against the model's table on every cycle |
 | one-cycle slot update | the same case | each candidate's update is visible in the slot entry at the next edge |
 | two-cycle pass-through | every top-level bench run | `readout_out` equals `readout_in` of exactly two `clk` edges earlier, every cycle |
-| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run8.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
+| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run10.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
 | no exception on the loop | `make handoff`, `timing/loop_exceptions_*.rpt`, and `check-loop-exceptions-fault` | every exception of both modes against the loop registers; a planted multicycle must fail |
 
 ## RTL freeze
@@ -112,7 +113,7 @@ sign-off report, a design-review finding or a failing test. No RTL has changed s
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (16 minutes from a clean clone of commit 0717c4a with
+The test command, which CI runs through `.ci/run` (12 minutes from a clean clone of commit 36583b4 with
 an empty HOME, at low priority beside a sign-off run):
 
     make ci
@@ -123,14 +124,14 @@ lock,design,bench,coverage,mutants`, the flow from synthesis through detailed pl
 check with its planted faults, `signoff run --early` on the placed database, and the scan-shift
 simulation of the stitched block.
 
-`make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins,
-scan swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, fill and
+`make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins, scan
+swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, filler cells and
 extraction, the ECO round, GDS), writes the hand-off bundle, renews the supply feed points, and runs the
-scan-shift simulation, the four-state simulation and the whole sign-off. On 12 threads of an otherwise
-idle machine (run7) the stages up to the finished and extracted block took 1 hour 41 minutes, 63 minutes
-of them in the detailed route, and the ECO round 32 to 43 minutes (run7, run8). The sign-off took 71 more
-minutes in run8, beside a second sign-off of the same build, 60 of them in the kit's DRC deck with its
-extra rules. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+scan-shift simulation, the four-state simulation and the whole sign-off. In run10, on 12 threads, the stages
+up to the finished and extracted block took 63 minutes, 41 of them in the detailed route (63 in run7), the ECO
+round with its GDS 24 minutes, the hand-off bundle and the simulations 10 minutes, and the sign-off 43
+minutes, most of it in the kit's DRC deck with its extra rules (2 hours 19 minutes in all).
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The ECO round (flow/eco.tcl) works on the routed and extracted block. It gives register clock pins over
 the slew bound a buffer beside them, resizes the drivers of nets within 10% of a slew or capacitance
