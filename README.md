@@ -69,6 +69,9 @@ before the buffer the workload read 3.978 and the alternating case held the map 
 
 ## Closed and open
 
+Release 1.0 is the layout of run10, built from commit 36583b4. Later commits change only documents and run
+records. doc/release_notes.rst names the release, its bundle and its known limits.
+
 Closed: SIGNOFF PASS on run10, one whole `make signoff` from a clean checkout of commit 36583b4, with the
 throughput of DR-16 on slots of unequal length (4.000 hits per cycle on the mixed workload), setup and hold
 at every corner in both modes, the electrical limits, the clock tree, IR drop, DRC, LVS, the loop evidence,
