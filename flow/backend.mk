@@ -4,10 +4,10 @@ export PLACED BACKEND
 
 .PHONY: cts grt route final gds
 
-# clock tree settings; buffers 200 um apart keep clk at 10 or 11 levels, where 100 um gave 16 or 17
-export CTS_CLUSTER_DIAMETER := 60
-export CTS_BUFFER_DISTANCE := 200
+# clock tree settings
 export MEMORY_CLOCK_LEAD := 0.5
+# a clock gate and the buffer beside it count as two levels of the tree
+export CLOCK_GATE_LEVELS := 2
 
 # repair settings
 # Extracted hold at the slow corner came out up to 0.1 ns below the global-route figure on the
@@ -20,8 +20,8 @@ export SETUP_REPAIR_ITERATIONS ?= -1
 export HOLD_REPAIR_ITERATIONS ?= -1
 
 # clock tree and repair at both corners
-$(BACKEND)/cts/inputs: $(PLACED) flow/cts.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
-	$(call hash_inputs,$(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(MEMORY_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ELECTRICAL_MARGIN) \
+$(BACKEND)/cts/inputs: $(PLACED) flow/cts.tcl flow/clock_tree.tcl flow/clock_table.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
+	$(call hash_inputs,$(HALO) $(MEMORY_CLOCK_LEAD) $(CLOCK_GATE_LEVELS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ELECTRICAL_MARGIN) \
 		$(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 $(BACKEND)/cts/$(DESIGN).odb: $(BACKEND)/cts/inputs
@@ -35,7 +35,7 @@ export GRT_ADJUST_METAL3 := 0.5
 export GRT_ADJUST_UPPER := 0.15
 
 # global route, repair with its parasitics, antenna diodes
-$(BACKEND)/grt/inputs: $(BACKEND)/cts/$(DESIGN).odb flow/grt.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
+$(BACKEND)/grt/inputs: $(BACKEND)/cts/$(DESIGN).odb flow/grt.tcl flow/clock_table.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ELECTRICAL_MARGIN) \
 		$(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
@@ -56,7 +56,7 @@ route: $(BACKEND)/route/$(DESIGN).odb
 # fill, final views and extracted timing at both corners
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
-$(BACKEND)/final/inputs: $(BACKEND)/route/$(DESIGN).odb flow/finish.tcl flow/parasitics.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
+$(BACKEND)/final/inputs: $(BACKEND)/route/$(DESIGN).odb flow/finish.tcl flow/parasitics.tcl flow/clock_table.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BACKEND)/final/$(DESIGN).odb: $(BACKEND)/final/inputs

@@ -60,65 +60,22 @@ foreach {direction ports} {input {scan_in scan_en test_mode} output {scan_out}} 
 global_connect
 detailed_placement
 
-# Liberty's fanout limit of 8 holds on the tree too, so a leaf drives at most 8 sinks. Dummy loads
-# are left out, since the tree builder stops on them here with CTS-0118.
-clock_tree_synthesis -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 \
-  -dont_use_dummy_load \
-  -repair_clock_nets
-report_cts -out_file $stage/cts.rpt
+# The tree is built by script from the register bands, since the tree builder's own balance left the
+# registers of run10 1.1 ns apart at the slow corner. Liberty's fanout limit of 8 holds on the tree too.
+source flow/clock_tree.tcl
+set clock_levels {}
+foreach clock {clk cfg_clk} {
+  lappend clock_levels $clock [tree_clock $clock]
+}
+puts "clock tree levels: $clock_levels"
+set_propagated_clock [all_clocks]
 
-# A small tree can end with more leaves on its root than the fanout limit, so such a net gets a
-# level of buffers of the driver's kind, eight loads each, grouped from west to east.
-set block [ord::get_db_block]
-set split 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {([llength $loads] + 7) / 8}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_split_$split]
-    set output [odb::dbNet_create $block clock_split_net_$split]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    set x_sum 0
-    set y_sum 0
-    foreach load $group {
-      lassign $load x y iterm
-      $iterm disconnect
-      $iterm connect $output
-      incr x_sum $x
-      incr y_sum $y
-    }
-    $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr split
-  }
+# The platform's clock wire values are five times the resistance that extraction gives on Metal2 to
+# Metal5, which would show the long trunk nets as skew. The estimate takes Metal4's calibrated values.
+foreach corner {slow fast} {
+  set_wire_rc -corner $corner -clock -layer Metal4
 }
 
-# The tree builder balances the memories against the registers. Each memory gets a clock buffer of
-# its own beside its clock pins instead, hung on the first net up the tree from which the slow corner
-# reaches the pins MEMORY_CLOCK_LEAD before the registers' mean arrival. Buffers left without loads go.
 proc slow_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -153,6 +110,9 @@ proc remove_unloaded {net} {
   }
 }
 
+# The tree balances the memories against the registers. Each memory gets a clock buffer of its own
+# beside its clock pins instead, hung on the first net up the tree from which the slow corner reaches
+# the pins MEMORY_CLOCK_LEAD before the registers' mean arrival. Buffers left without loads go.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set dbu [$block getDbUnitsPerMicron]
 set memory_buffers {}
@@ -232,6 +192,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   foreach move $moves {
     lassign $move input chosen
+    if {[load_count $chosen] >= $::tree_fanout} {
+      continue
+    }
     set old [$input getNet]
     $input disconnect
     $input connect $chosen
@@ -242,7 +205,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 set register_mean [mean_clock_arrival clk slow]
 set log [open $stage/memory_clock.txt w]
-puts $log [format "register_mean_ns %.3f passes %d clock_splits %d" $register_mean $pass $split]
+puts $log [format "register_mean_ns %.3f passes %d levels %s" $register_mean $pass $clock_levels]
 foreach entry $memory_buffers {
   lassign $entry buffer pin
   set arrival [slow_arrival $pin]
@@ -261,6 +224,8 @@ report_clock_latency -scenes slow > $stage/latency.rpt
 report_clock_latency -scenes fast >> $stage/latency.rpt
 write_summary $stage
 file rename -force $stage/summary.txt $stage/summary_tree.txt
+source flow/clock_table.tcl
+write_tree_table $stage/tree.txt {slow fast} "clock tree, placement estimates"
 
 # repair at both corners
 # Extraction adds capacitance to the global-route estimate, so slew and capacitance keep a margin.

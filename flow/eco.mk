@@ -11,7 +11,7 @@ export ECO_CLOCK_PIN_SLEW := 0.18
 
 $(BACKEND)/final/$(DESIGN).spef $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef: $(BACKEND)/final/$(DESIGN).odb ;
 
-$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl flow/parasitics.tcl flow/summary.tcl \
+$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl flow/parasitics.tcl flow/clock_table.tcl flow/summary.tcl \
 		flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_CLOCK_PIN_SLEW) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
 		$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
@@ -26,3 +26,13 @@ $(BACKEND)/eco/$(DESIGN).gds: $(BACKEND)/eco/$(DESIGN).odb flow/gds.py
 		-rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd output=$@
 
 eco: $(BACKEND)/eco/$(DESIGN).gds
+
+# clock arrival by register group and tree level at the three corners, from the round's extraction
+.PHONY: tree-table
+TREE_FROM ?= $(BACKEND)/eco
+
+$(TREE_FROM)/tree_corners.txt: $(TREE_FROM)/$(DESIGN).odb flow/tree_table.tcl flow/clock_table.tcl
+	TREE_DB=$< TREE_SPEF=$(TREE_FROM)/$(DESIGN) TREE_TABLE=$@ TREE_TITLE="$(RUN), commit $(COMMIT), $(TREE_FROM)" \
+		$(OPENROAD) -log $(TREE_FROM)/tree_corners.log flow/tree_table.tcl
+
+tree-table: $(TREE_FROM)/tree_corners.txt

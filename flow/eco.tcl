@@ -252,6 +252,8 @@ report_clock_latency -scenes slow > $stage/latency.rpt
 report_clock_latency -scenes fast >> $stage/latency.rpt
 write_summary $stage
 report_design_area
+source flow/clock_table.tcl
+write_tree_table $stage/tree.txt {slow fast} "clock tree after the ECO round, extracted"
 
 set summary [open $stage/summary.txt a]
 puts $summary "drc_markers $markers"

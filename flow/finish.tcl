@@ -44,3 +44,5 @@ report_clock_latency -scenes slow > $stage/latency.rpt
 report_clock_latency -scenes fast >> $stage/latency.rpt
 write_summary $stage
 report_design_area
+source flow/clock_table.tcl
+write_tree_table $stage/tree.txt {slow fast} "clock tree, extracted"

@@ -68,5 +68,7 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3 > $stage/hold.rpt
 write_summary $stage
 report_design_area
+source flow/clock_table.tcl
+write_tree_table $stage/tree.txt {slow fast} "clock tree, global-route estimates"
 
 write_db $stage/straw_trigger.odb
