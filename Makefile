@@ -80,8 +80,9 @@ path-excerpt: $(BUILD)/eco/$(DESIGN).odb flow/path_excerpt.py
 power-sources: $(BUILD)/eco/$(DESIGN).odb flow/power_sources.py
 	$(OPENROAD_PYTHON) flow/power_sources.py --db $< --output signoff/power_sources.toml
 
-# the whole block to GDS through the ECO round, its hand-off views, then sign-off and the project's own checks
+# the whole block to GDS through the ECO round, its hand-off views and clock tree table, then sign-off and
+# the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
-signoff: eco handoff scan-shift power-sources
+signoff: eco handoff scan-shift power-sources tree-table
 	$(MAKE) -f tests/xcheck/xcheck.mk
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

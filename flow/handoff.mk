@@ -6,7 +6,8 @@ RUN ?= $(notdir $(CURDIR))
 COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
 export HANDOFF_FROM HANDOFF HANDOFF_ESTIMATE RUN COMMIT
 
-.PHONY: handoff check-loop-exceptions check-loop-exceptions-fault check-pin-order-fault
+.PHONY: handoff check-loop-exceptions check-loop-exceptions-fault check-pin-order-fault check-abstract-antenna \
+	check-abstract-antenna-fault
 
 # corners of the timing views and parasitics
 HANDOFF_CORNERS := slow typ fast
@@ -39,10 +40,34 @@ $(HANDOFF)/$(DESIGN).v: $(HANDOFF_FROM)/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# abstract with the supply pins on TopMetal1
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_DATABASE) flow/handoff_abstract.tcl
+# abstract with the supply pins on TopMetal1, then the antenna figures of every signal pin
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_DATABASE) flow/handoff_abstract.tcl flow/abstract_antenna.py
 	@mkdir -p $(HANDOFF)/work
 	$(OPENROAD) -log $(HANDOFF)/work/abstract.log flow/handoff_abstract.tcl
+	$(OPENROAD_PYTHON) flow/abstract_antenna.py --database $(HANDOFF_DATABASE) --abstract $(HANDOFF)/work/$(DESIGN).lef \
+		--output $@ > $(HANDOFF)/work/abstract_antenna.log; status=$$?; cat $(HANDOFF)/work/abstract_antenna.log; exit $$status
+
+# antenna figures of the abstract, read back by OpenDB and held to the routed wires
+ANTENNA_CHECK = $(OPENROAD_PYTHON) tests/check_abstract_antenna.py --database $(HANDOFF_DATABASE) --abstract $(1) \
+	--raw $(HANDOFF)/work/$(DESIGN).lef > $(2) 2>&1
+
+check-abstract-antenna: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_DATABASE) tests/check_abstract_antenna.py
+	@$(call ANTENNA_CHECK,$<,$(HANDOFF)/work/abstract_antenna_check.log); status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(HANDOFF)/work/abstract_antenna_check.log | tail -20; exit $$status
+
+# The metal area of trig_valid on its lowest layer raised by 0.01 um2 must fail the check on that pin.
+check-abstract-antenna-fault: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_DATABASE) tests/check_abstract_antenna.py
+	@mkdir -p $(HANDOFF)/work/antenna_fault
+	@awk '$$1 == "PIN" { pin = $$2 } \
+	  pin == "trig_valid" && !done && $$1 == "ANTENNAPARTIALMETALAREA" { \
+	    sub(/ANTENNAPARTIALMETALAREA [0-9.]+/, "ANTENNAPARTIALMETALAREA " sprintf("%.6f", $$2 + 0.01)); done = 1 } \
+	  { print }' $< > $(HANDOFF)/work/antenna_fault/$(DESIGN).lef
+	@! cmp -s $< $(HANDOFF)/work/antenna_fault/$(DESIGN).lef || { echo "FAIL the fault could not be planted on trig_valid"; exit 1; }
+	@if $(call ANTENNA_CHECK,$(HANDOFF)/work/antenna_fault/$(DESIGN).lef,$(HANDOFF)/work/antenna_fault/check.log); then \
+	  echo "FAIL the planted area passed the antenna check"; exit 1; fi
+	@grep -q '^FAIL trig_valid: ANTENNAPARTIALMETALAREA on .* in the abstract text' $(HANDOFF)/work/antenna_fault/check.log || \
+	  { echo "FAIL the antenna check failed, but not on trig_valid"; exit 1; }
+	@echo "PASS planted area caught: $$(grep -m1 '^FAIL trig_valid: ANTENNAPARTIALMETALAREA' $(HANDOFF)/work/antenna_fault/check.log)"
 
 # one extraction, scaled for the slow and fast corners as sign-off scales it
 $(HANDOFF_SPEF) &: $(HANDOFF_DATABASE) flow/handoff_parasitics.tcl flow/routed.tcl
@@ -127,8 +152,10 @@ check-pin-order-fault: $(HANDOFF_DATABASE) flow/pin_order.py tests/floorplan_fau
 	@rm -f $(HANDOFF)/work/pin_fault/$(DESIGN).odb
 	@echo "PASS planted offset caught: $$(grep -m1 '^FAIL readout_out\[7\]' $(HANDOFF)/work/pin_fault/pin_order.log)"
 
-# every file of the bundle with its size and hash, after both checks have been seen to fail on a fault
-$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) flow/manifest.py check-loop-exceptions-fault check-pin-order-fault FORCE
+# every file of the bundle with its size and hash, after the abstract's antenna figures have passed their
+# check and every check has been seen to fail on a fault
+$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) flow/manifest.py check-abstract-antenna check-loop-exceptions-fault \
+		check-pin-order-fault check-abstract-antenna-fault FORCE
 	$(PYTHON) flow/manifest.py --handoff $(HANDOFF) --run $(RUN) --output $@ $(HANDOFF_FILES)
 
 # The bundle's views rebuilt from the same layout in fresh sessions, into a folder of their own, and

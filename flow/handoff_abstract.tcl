@@ -2,7 +2,8 @@ set_thread_count $::env(THREADS)
 
 read_db $::env(HANDOFF_FROM)/straw_trigger.odb
 set block [ord::get_db_block]
-set abstract $::env(HANDOFF)/straw_trigger.lef
+# geometry only, the antenna figures of the signal pins are added from the routed wires after it
+set abstract $::env(HANDOFF)/work/straw_trigger.lef
 
 # supply pins only on the TopMetal1 straps
 foreach net {VDD VSS} {
