@@ -132,3 +132,4 @@ PLACED := $(BUILD)/stitch/$(DESIGN).odb
 include flow/backend.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/fill.mk
