@@ -32,7 +32,7 @@ eco: $(BACKEND)/eco/$(DESIGN).gds
 TREE_FROM ?= $(BACKEND)/eco
 
 $(TREE_FROM)/tree_corners.txt: $(TREE_FROM)/$(DESIGN).odb flow/tree_table.tcl flow/clock_table.tcl
-	TREE_DB=$< TREE_SPEF=$(TREE_FROM)/$(DESIGN) TREE_TABLE=$@ TREE_TITLE="$(RUN), commit $(COMMIT), $(TREE_FROM)" \
+	TREE_DB=$< TREE_SPEF=$(TREE_FROM)/$(DESIGN) TREE_TABLE=$@ TREE_TITLE="$(RUN), commit $(COMMIT), $(TREE_FROM); written by flow/tree_table.tcl" \
 		$(OPENROAD) -log $(TREE_FROM)/tree_corners.log flow/tree_table.tcl
 
 tree-table: $(TREE_FROM)/tree_corners.txt
