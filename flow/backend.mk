@@ -8,8 +8,6 @@ export PLACED BACKEND
 export MEMORY_CLOCK_LEAD := 0.5
 # a clock gate and the buffer beside it count as two levels of the tree
 export CLOCK_GATE_LEVELS := 2
-# a branch further than this from the registers' mean at the slow corner is resized
-export CLOCK_TRIM := 0.08
 
 # repair settings
 # Extracted hold at the slow corner came out up to 0.1 ns below the global-route figure on the
@@ -23,7 +21,7 @@ export HOLD_REPAIR_ITERATIONS ?= -1
 
 # clock tree and repair at both corners
 $(BACKEND)/cts/inputs: $(PLACED) flow/cts.tcl flow/clock_tree.tcl flow/clock_table.tcl flow/summary.tcl flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
-	$(call hash_inputs,$(HALO) $(MEMORY_CLOCK_LEAD) $(CLOCK_GATE_LEVELS) $(CLOCK_TRIM) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ELECTRICAL_MARGIN) \
+	$(call hash_inputs,$(HALO) $(MEMORY_CLOCK_LEAD) $(CLOCK_GATE_LEVELS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ELECTRICAL_MARGIN) \
 		$(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
 $(BACKEND)/cts/$(DESIGN).odb: $(BACKEND)/cts/inputs

@@ -113,7 +113,7 @@ proc tree_build {net waiting bands} {
   return $level
 }
 
-# band index of a height, counted from the south
+# band index of a height: 0 below the lowest macro row's middle, then one more for each row passed
 proc tree_band {y bands} {
   set band 0
   foreach edge $bands {
@@ -136,16 +136,16 @@ proc tree_clock {port} {
   set block [ord::get_db_block]
   set halo [expr {$::env(HALO) * [$block getDbUnitsPerMicron]}]
   set ::tree_keepouts {}
-  set rows {}
+  set ::tree_rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       lappend ::tree_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      lappend rows [list [$box yMin] [$box yMax]]
+      lappend ::tree_rows [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
-  set rows [lsort -integer -index 0 -unique $rows]
+  set ::tree_rows [lsort -integer -unique $::tree_rows]
 
   set net [[$block findBTerm $port] getNet]
   set waiting {}
@@ -171,10 +171,7 @@ proc tree_clock {port} {
     }
   }
 
-  # The south band ends in the gap above the lowest macro row, since the registers beside that row sit
-  # next to the south band. The north band starts at the middle of the highest row.
-  set bands [list [expr {([lindex $rows 0 1] + [lindex $rows 1 0]) / 2}] \
-    [expr {([lindex $rows end 0] + [lindex $rows end 1]) / 2}]]
+  set bands [list [lindex $::tree_rows 0] [lindex $::tree_rows end]]
 
   set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_$port]
   set trunk [odb::dbNet_create $block clock_trunk_$port]

@@ -214,59 +214,6 @@ foreach entry $memory_buffers {
 }
 close $log
 
-# Branches whose registers still arrive more than CLOCK_TRIM from the mean at the slow corner take
-# one buffer size up or down, first at the second level and then at the leaves.
-proc branch_registers {inst} {
-  set pins {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load [$iterm getInst]
-    if {[string match clock_tree_* [$load getName]]} {
-      lappend pins {*}[branch_registers $load]
-    } elseif {![string match memory_clock_* [$load getName]]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-set trims 0
-foreach {level faster slower} {2 sg13g2_buf_16 sg13g2_buf_4 1 sg13g2_buf_8 sg13g2_buf_2} {
-  set level_master [dict get $::tree_masters $level]
-  set register_mean [mean_clock_arrival clk slow]
-  set swaps {}
-  foreach inst [$block getInsts] {
-    if {![string match clock_tree_* [$inst getName]] || [[$inst getMaster] getName] ne $level_master} {
-      continue
-    }
-    set arrivals {}
-    foreach iterm [branch_registers $inst] {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {[dict exists $found clk slow]} {
-        lappend arrivals [sta::time_sta_ui [dict get $found clk slow]]
-      }
-    }
-    if {![llength $arrivals]} {
-      continue
-    }
-    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $register_mean}]
-    if {$offset > $::env(CLOCK_TRIM)} {
-      lappend swaps $inst $faster
-    } elseif {$offset < -$::env(CLOCK_TRIM)} {
-      lappend swaps $inst $slower
-    }
-  }
-  foreach {inst master} $swaps {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr trims
-  }
-  estimate_parasitics -placement
-}
-puts "clock branches resized: $trims"
-
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it exists.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
