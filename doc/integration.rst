@@ -8,23 +8,24 @@ is left to the chip, which brings the supplies to the block on TopMetal2 and may
 TopMetal2 only. A 130-bit readout bus of the front-end receiver, the west neighbour, passes through the
 block to the east neighbour with exactly two register stages.
 
-Every figure in these notes names the run that produced it. run10 is the signed layout: one ``make
-signoff`` from a clean checkout of commit 36583b4 that built the block from synthesis through the ECO round
-to GDS, wrote the hand-off bundle described under Hand-off views and ran the whole sign-off. Its stages and
-bundle equal those of run8, the layout signed before it. The outline, the pins and the supply straps are set
-by the floorplan and power-grid stages, and no later stage moves them.
+Every figure in these notes names the run that produced it. run11 is the signed layout of release 1.1:
+one ``make signoff`` from a clean checkout of commit 0e8ffaa that built the block from synthesis through
+the ECO round to GDS, wrote the hand-off bundle described under Hand-off views and ran the whole sign-off.
+The outline, the pins and the supply straps are set by the floorplan and power-grid stages, and no later
+stage moves them. They are the same as in release 1.0 (run10, commit 36583b4), whose clock tree, wiring
+and timing views differ.
 
-run10 meets setup (+0.178 ns at the slow corner) and hold (+0.100 ns at the fast corner) at sign-off, with
+run11 meets setup (+0.173 ns at the slow corner) and hold (+0.112 ns at the fast corner) at sign-off, with
 no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean
 with the kit's deck and its extra rules. Density is not part of that DRC, and the block carries no fill
-(see What the chip supplies).
+(see Fill).
 
 Outline
 -------
 
 The block is a rectangle with its origin at the lower left corner. The core, where cells and SRAMs are
-placed, leaves 16 sites and two rows on every side for the edge pins. It holds 90,747 instances besides
-filler cells, six of them SRAMs (run10).
+placed, leaves 16 sites and two rows on every side for the edge pins. It holds 89,959 instances besides
+filler cells, six of them SRAMs (run11).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -37,7 +38,7 @@ filler cells, six of them SRAMs (run10).
    * - core
      - 2,081.28 x 1,602.72 um, from 7.68 um to 2,088.96 um in x and from 7.56 um to 1,610.28 um in y
    * - core utilization after routing
-     - 59.0% (run10)
+     - 57.9% (run11)
    * - class and orientation
      - ``BLOCK``, placed unrotated (R0), since each pin side faces the unit it connects to
    * - layers used
@@ -50,7 +51,7 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide along the edge and 1.0 um deep, touching the die edge. Pins on
 the north and south edges are on Metal4, pins on the west and east edges on Metal3. Positions are pin
-centres from the pin lists of run10.
+centres from the pin lists of run11.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -96,7 +97,7 @@ SRAM is fed by Metal5 stripes joined to the straps.
 The chip is assumed to feed the block from horizontal TopMetal2 straps, one set for VDD and one for VSS,
 each at a 75.6 um pitch over the whole block. The block's static IR drop is limited to 3% of the supply
 on each rail, and sign-off analyses it with current fed only where those TopMetal2 straps cross the
-block's straps: 567 crossings on VDD and 588 on VSS (run10).
+block's straps: 567 crossings on VDD and 588 on VSS (run11).
 
 .. list-table:: Static drop with the assumed TopMetal2 straps
    :header-rows: 1
@@ -105,9 +106,9 @@ block's straps: 567 crossings on VDD and 588 on VSS (run10).
    * - Item
      - VDD
      - VSS
-   * - worst drop inside the block (run10)
-     - 1.55 mV (0.13%)
-     - 1.28 mV (0.11%)
+   * - worst drop inside the block (run11)
+     - 1.64 mV (0.14%)
+     - 0.77 mV (0.06%)
    * - chip's own drop down to the crossings (est.)
      - about 0.7%
      - about 0.7%
@@ -116,27 +117,28 @@ block's straps: 567 crossings on VDD and 588 on VSS (run10).
      - about 0.8%
 
 Sign-off analysed the drop at the power of its workload run (typical corner, switching activity from
-simulation), which was 120.2 mW in run10, 37.6 mW of it in the clock tree. A sparser TopMetal2 grid than the
-assumed one raises the block's share and must be agreed.
+simulation), which was 105.7 mW in run11, 23.8 mW of it in the clock tree (run10: 120.2 and 37.6 mW).
+A sparser TopMetal2 grid than the assumed one raises the block's share and must be agreed.
 
 Clocks
 ------
 
 ``clk`` (7.142 ns, 140 MHz) runs the data path, the SRAMs, the pass-through and the configuration storage.
-It enters at the centre of the south edge, and the block's clock tree runs from there northward through the
-gap between the SRAMs. ``cfg_clk`` (25 ns, 40 MHz) runs only the ``cfg_clk`` side of the register port.
-The two clocks are asynchronous. The block crosses between them internally by a four-phase handshake
+It enters at the centre of the south edge. A ``sg13g2_buf_16`` beside the pin drives one buffer in each of
+the three register bands (north lanes, memory channel, south band), and below them every register sits
+seven stages from the pin, with each clock gate and the buffer beside it counting as two. ``cfg_clk``
+(25 ns, 40 MHz) runs only the ``cfg_clk`` side of the register port. The two clocks are asynchronous. The block crosses between them internally by a four-phase handshake
 through two-flop synchronisers, and no path runs from a port of one clock to a port of the other, so the
 chip declares them asynchronous.
 
 The insertion delay below is the rising clock's arrival at the block's clock pins after its edge at the
-block's pin, on the extracted layout of run10 at each corner, from the bundle's clock reports. The mean is
+block's pin, on the extracted layout of run11 at each corner, from the bundle's clock reports. The mean is
 taken over every register of the clock, as sign-off places its port budgets, and equals sign-off's own
 measure on the same parasitics. The spread from the earliest to the latest register bounds the skew between
 any two registers. The tree reaches the SRAM clock pins ahead of the flops on purpose, which helps their
 read and hold paths, so they are listed apart.
 
-.. list-table:: Clock insertion delay and skew (run10)
+.. list-table:: Clock insertion delay and skew (run11)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -145,29 +147,33 @@ read and hold paths, so they are listed apart.
      - typical
      - fast
    * - ``clk``, mean over the registers
-     - 2.217 ns
-     - 1.398 ns
-     - 0.943 ns
+     - 1.435 ns
+     - 0.936 ns
+     - 0.651 ns
    * - ``clk``, earliest to latest register
-     - 1.746 to 2.851 ns
-     - 1.099 to 1.816 ns
-     - 0.727 to 1.245 ns
+     - 1.150 to 1.749 ns
+     - 0.725 to 1.168 ns
+     - 0.488 to 0.832 ns
    * - ``clk``, spread over the registers
-     - 1.105 ns
-     - 0.716 ns
-     - 0.517 ns
+     - 0.599 ns
+     - 0.443 ns
+     - 0.344 ns
    * - ``clk``, SRAM clock pins
-     - 1.335 to 1.747 ns
-     - 0.863 to 1.110 ns
-     - 0.600 to 0.754 ns
+     - 0.714 to 1.021 ns
+     - 0.456 to 0.701 ns
+     - 0.312 to 0.513 ns
    * - ``cfg_clk``, mean over the registers
-     - 0.521 ns
-     - 0.329 ns
-     - 0.221 ns
+     - 0.606 ns
+     - 0.379 ns
+     - 0.255 ns
    * - ``cfg_clk``, earliest to latest register
-     - 0.472 to 0.568 ns
-     - 0.295 to 0.361 ns
-     - 0.195 to 0.244 ns
+     - 0.532 to 0.667 ns
+     - 0.332 to 0.417 ns
+     - 0.223 to 0.280 ns
+
+Release 1.0's ``clk`` mean was 2.217, 1.398 and 0.943 ns at the three corners, with the registers spread
+over 1.105, 0.716 and 0.517 ns (run10), so a chip tree balanced to release 1.0 must reach the block's
+``clk`` pin about 0.78 ns later at the slow corner for release 1.1.
 
 The timing views include this insertion delay in every arc, so the chip's tree reaches the block's
 ``clk`` pin ahead of the chip's own registers by about the mean insertion at each corner. Both clocks must
@@ -183,7 +189,7 @@ The external delays are not counted from the block's clock pin but from the cloc
 the block's registers. The internal share is what remains of the period after the external delay and the
 0.2 ns setup uncertainty.
 
-.. list-table:: Port budgets and the bundle's slack on them (run10)
+.. list-table:: Port budgets and the bundle's slack on them (run11)
    :header-rows: 1
    :widths: 28 12 10 10 20 20
 
@@ -197,50 +203,50 @@ the block's registers. The internal share is what remains of the period after th
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +2.181 ns
-     - +0.112 ns
+     - +2.591 ns
+     - +0.209 ns
    * - ``hit_ready`` out
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +3.010 ns
-     - +0.170 ns
+     - +3.219 ns
+     - +0.187 ns
    * - ``readout_in`` in
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +1.301 ns
-     - +0.125 ns
+     - +1.521 ns
+     - +0.118 ns
    * - ``readout_out`` out
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +1.580 ns
-     - +0.248 ns
+     - +1.480 ns
+     - +0.307 ns
    * - ``trig_valid``, ``trig_data`` out
      - ``clk``
      - 3.6 ns
      - 3.34 ns
-     - +2.029 ns
-     - +0.105 ns
+     - +2.051 ns
+     - +0.112 ns
    * - ``reg_*`` in
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.274 ns
+     - +13.379 ns
      - +0.108 ns
    * - ``reg_ack``, ``reg_rdata`` out
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.699 ns
-     - +0.191 ns
+     - +13.773 ns
+     - +0.197 ns
    * - ``scan_in`` and ``scan_out`` bits 0 to 6
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +1.971 ns in, +2.207 ns out
-     - +0.136 ns in, +0.253 ns out
+     - +2.351 ns in, +1.852 ns out
+     - +0.122 ns in, +0.238 ns out
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
      - 2.9 ns
@@ -251,7 +257,7 @@ the block's registers. The internal share is what remains of the period after th
 The slack figures come from the bundle's own timing reports, which time the routed database with the
 bundle's parasitics and constraints, one corner at a time. Sign-off extracts afresh and reads the flow's
 constraints, so its figures differ a little: the worst functional setup slack at the slow corner is
-+0.038 ns in the bundle's report and +0.178 ns at sign-off (run10).
++0.088 ns in the bundle's report and +0.173 ns at sign-off (run11).
 
 The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
 10 fF. The resets carry no budget of their own, and their spread across the block is bounded to 7.0 ns.
@@ -274,7 +280,7 @@ at most 2.9 ns after the clock edge reaches that register, and an output delay o
 that corner's own mean, which can be a different register at each corner. The hand-off reference lies
 within 3 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
 
-.. list-table:: Reference registers of the budgets (run10)
+.. list-table:: Reference registers of the budgets (run11)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -282,22 +288,22 @@ within 3 ps of the mean at every corner, so the two conventions place the budget
      - slow
      - typical
      - fast
-   * - ``clk`` reference, ``g_lane[1].u_lane.skid_entry[0][27]``
-     - 2.219 ns
-     - 1.397 ns
-     - 0.941 ns
+   * - ``clk`` reference, ``g_lane[3].u_lane.u_window.window[6]``
+     - 1.435 ns
+     - 0.937 ns
+     - 0.650 ns
    * - ``clk`` reference less the mean
-     - +0.002 ns
-     - -0.001 ns
-     - -0.002 ns
-   * - ``cfg_clk`` reference, ``request_data[6]``
-     - 0.520 ns
-     - 0.329 ns
-     - 0.222 ns
-   * - ``cfg_clk`` reference less the mean
-     - -0.001 ns
      - 0.000 ns
      - +0.001 ns
+     - -0.001 ns
+   * - ``cfg_clk`` reference, ``request_data[11]``
+     - 0.606 ns
+     - 0.379 ns
+     - 0.255 ns
+   * - ``cfg_clk`` reference less the mean
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
 
 An integrator who checks the chip's paths against the budgets adds the reference register's arrival at
 the corner to the external delay: the chip must deliver an input by the reference arrival plus the input
@@ -419,7 +425,7 @@ input driver enters its arcs.
      - layout with the kit's cell and SRAM layouts, as streamed by the ECO stage
    * - ``straw_trigger.lef``
      - abstract from ``write_abstract_lef -bloat_occupied_layers``, supply pins on TopMetal1 (checked),
-       nothing on TopMetal2. It carries no antenna figures.
+       nothing on TopMetal2, and the antenna figures of every signal pin (see Antenna figures)
    * - ``straw_trigger.v``
      - final netlist, without filler cells
    * - ``straw_trigger_func.sdc``, ``straw_trigger_shift.sdc``
@@ -449,11 +455,103 @@ input driver enters its arcs.
    * - ``manifest.csv``
      - every file above with its size, SHA-256, run and commit
 
-Before the manifest is written, two checks of the bundle are each seen to fail on a planted fault: the pin
-order check on a copy of the database with ``readout_out[7]`` moved 50 um up, and the loop exception check
-with a multicycle path planted on the loop. The pin lists are written only when ``readout_out[i]`` lies at
+Before the manifest is written, three checks of the bundle are each seen to fail on a planted fault: the
+pin order check on a copy of the database with ``readout_out[7]`` moved 50 um up, the loop exception check
+with a multicycle path planted on the loop, and the antenna check on a copy of the LEF with one metal area
+of ``trig_valid`` raised. The pin lists are written only when ``readout_out[i]`` lies at
 exactly the height of ``readout_in[i]`` on the same layer for every bit, and the manifest only when the
 three timing views order their clock-to-output by corner.
+
+Antenna figures
+---------------
+
+Every signal pin of the abstract carries the antenna figures of its net inside the block, written by
+``flow/abstract_antenna.py`` from the routed wires of the ECO round's database.
+
+.. list-table:: Antenna figures of a pin
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Statement
+     - Meaning
+   * - ``ANTENNAGATEAREA``
+     - gate area of the cell inputs on the net, on the pin's layer (input pins)
+   * - ``ANTENNADIFFAREA``
+     - diffusion area of the net's driver and of any antenna diode on it, on the pin's layer
+   * - ``ANTENNAPARTIALMETALAREA``
+     - area of the net's wires, via pads, router patches and pin shape on each metal layer
+   * - ``ANTENNAPARTIALCUTAREA``
+     - area of the net's via cuts on each cut layer
+
+The kit's metal rules are cumulative, so each metal figure covers the whole net on its layer, whether or
+not that part joins the pin below the layer. Overlapping shapes are counted twice, which errs on the safe
+side by a few hundredths of a square micron per via. The chip's router adds the block's area on every layer
+up to the one it checks to its own wire's, divides by the gate area of the block and of the chip's own
+gates on the net, and holds the ratio to the kit's limit (200 on metal and 20 on a cut, higher where the
+diffusion area is large enough). A violation at the boundary is repaired on the chip's side. The supply
+pins carry no figures. ``make handoff`` reads the written LEF back with OpenDB and holds every figure to the
+layout before the manifest is written, and a copy with one area raised by 0.01 um2 must fail that check.
+
+Fill
+----
+
+The block carries filler cells but no metal or active fill, and the chip fills Activ to TopMetal2 over the
+block's outline together with its own area. The kit's density rules are judged over the whole die and in
+800 um windows that straddle the block's edges, TopMetal2 is the chip's layer, and the kit's fill scripts
+fill only inside the chip's seal ring, so only the chip's fill run can meet the rules, and fill drawn by
+the block would be judged and partly redrawn there again. The block draws no fill keep-out.
+
+The block's timing under that fill was measured on the released layout with the kit's own fill scripts at
+their closest spacing between squares (0.42 um), which puts the most metal beside the wires, and with the
+fill taken as grounded metal in the extraction, which bounds from above what floating fill adds
+(``make fill`` at commit fae4bbc on run11's layout). The figures are the flow's extraction at the slow
+corner unless named, scaled as sign-off scales it.
+
+.. list-table:: Slack under the chip's fill (at commit fae4bbc on run11's layout)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Path class
+     - without fill
+     - with fill
+   * - all paths, setup
+     - +0.088 ns
+     - -0.303 ns
+   * - all paths, hold at the fast corner
+     - +0.101 ns
+     - +0.094 ns
+   * - decision-table loop, same-slot bypass
+     - +0.366 ns
+     - +0.229 ns
+   * - decision-table loop, best-candidate compare
+     - +0.436 ns
+     - +0.278 ns
+   * - decision-table loop, region count
+     - +0.642 ns
+     - +0.489 ns
+   * - memory read from ``DOUT``
+     - +0.443 ns
+     - +0.454 ns
+   * - register to output
+     - +1.480 ns
+     - +1.471 ns
+   * - input to register, scan held low
+     - +1.521 ns
+     - +1.472 ns
+
+The fill adds 53.6 pF (7.8%) to the block's signal nets, mostly on long Metal3 to Metal5 wires. Under that
+bound the worst setup path at the slow corner, in a road search, misses by 0.303 ns, while the
+decision-table loop keeps +0.229 ns and hold changes by less than 10 ps. Floating fill adds less than
+the bound, but by how much was not measured, so the chip must time the block with its own extraction of
+the fill, or keep fill away from the block's slowest wires. A keep-out 2 um around the wires of the 3,951
+nets below 0.25 ns (and of the loop's paths), on their layer and the layers above and below, brought the
+worst path back to +0.014 ns in a trial (``make fill-with-keepout``, 24% of the die marked on at least
+one layer), but the released GDS carries no such markers. A chip that fills at the kit's batch spacing
+(1.5 um on Metal1 and Metal2, 2.0 um above) adds less, but leaves every metal layer over the block under
+its density minimum. At the closest spacing Metal1, Metal4, Metal5 and both top metals meet the rules
+over the block, while Metal2 (29.5%) and Metal3 (31.7%) stay under their 35% minimum, since the routing
+in the middle of the block leaves no room for fill squares there. The chip team must agree how that area
+is judged.
 
 Estimates
 ---------
@@ -471,14 +569,11 @@ What the chip supplies
   denser, with vias to every TopMetal1 strap that they cross.
 * No chip wiring on Metal1 to TopMetal1 over the outline. Signals that cross the block use TopMetal2
   between the supply straps.
-* Metal and active fill over the block's outline, since the block has filler cells but no fill shapes. The
-  kit's density deck reads Activ at 34.05%, Metal1 at 27.34%, Metal2 to Metal5 at 11.27 to 16.67% and
-  TopMetal1 at 10.40% over the block (run10), under the minimums of 35% (Activ, Metal1 to Metal5) and 25%
-  (TopMetal1, and any 800 x 800 um window on Metal2 to Metal5). The coupling that fill adds is not in the
-  bundle's SPEF.
-* An antenna diode (``sg13g2_antennanp``) beside each of the block's input pins and beside each chip gate
-  that a block output drives, placed before global routing, since the LEF gives the router no antenna
-  figures.
+* Metal and active fill over the block's outline with the kit's fill scripts (see Fill), with the timing
+  margin that section gives for it.
+* Antenna repair on the chip's side of each block pin where the chip's router finds the ratio of the
+  block's and the chip's metal over the gate area above the kit's limit (see Antenna figures), by a diode
+  or a layer change next to the pin.
 * ``clk`` at 140 MHz and ``cfg_clk`` at 40 MHz, asynchronous to each other, both running whenever a reset
   is asserted, with the chip's ``clk`` tree balanced to the insertion delay of the timing views.
 * ``rst_n`` and ``cfg_rst_n`` from the chip's reset control, asynchronous, active low.

@@ -1,6 +1,115 @@
 straw_trigger release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 block with a clock tree designed from the floorplan, antenna figures in the
+abstract, and its timing measured under the fill that the chip puts over it. The RTL (frozen at commit
+7f668c4), the top-level bench and its cases are those of release 1.0, and every bench figure repeats.
+
+The release is built by run11, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+0e8ffaa, which ran every stage from synthesis through the ECO round, the hand-off views and the whole
+sign-off, and ends with SIGNOFF PASS. Later commits add the fill measurement (``make fill`` and ``make
+fill-keepout``), documents and run records, and leave the stages that build the layout as they are in
+0e8ffaa.
+
+Changes
+~~~~~~~
+
+* Clock tree. The clock tree stage builds the tree by script from the floorplan's three register bands
+  instead of running the tree builder. Every ``clk`` register sits seven stages below the clock pin, a
+  clock gate with the buffer beside it counts as two stages, leaf groups are at most 80 um wide, and the
+  memories keep their 0.5 ns lead. Each stage writes a table of the arrivals by register group and tree level.
+* Antenna figures. Every signal pin of the LEF carries ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``,
+  ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` from the routed wires, checked against the
+  layout before the manifest is written.
+* Fill. The block leaves all fill to the chip. ``make fill`` measures the block's timing with the kit's
+  fill over it.
+
+.. list-table:: Results of run11 against release 1.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 (run10)
+     - 1.1 (run11)
+   * - setup, functional mode, slow corner (sign-off)
+     - +0.178 ns
+     - +0.173 ns (+2.387 ns typical, +2.905 ns fast)
+   * - hold, fast corner (sign-off)
+     - +0.100 ns
+     - +0.112 ns (+0.196 ns typical, +0.325 ns slow)
+   * - setup, shift mode, slow corner
+     - +0.316 ns
+     - +0.498 ns
+   * - decision-table loop, slow corner (bundle)
+     - +0.064 ns
+     - +0.366 ns (same-slot bypass), compare +0.436 ns, count +0.642 ns, close read +1.787 ns
+   * - ``clk`` mean insertion, slow, typical, fast
+     - 2.217, 1.398, 0.943 ns
+     - 1.435, 0.936, 0.651 ns
+   * - ``clk`` registers, earliest early to latest late, slow
+     - 1.746 to 2.851 ns (1.105 ns)
+     - 1.150 to 1.749 ns (0.599 ns)
+   * - finished block before the ECO round, setup, slow
+     - -0.493 ns
+     - -0.594 ns on one endpoint, -0.090 ns on the rest
+   * - hold buffers in the final netlist
+     - 1,488
+     - 614
+   * - power, typical corner, workload run
+     - 120.2 mW, clock tree 37.6 mW
+     - 105.7 mW, clock tree 23.8 mW
+   * - static IR drop
+     - 0.13% VDD
+     - 0.14% VDD
+   * - clock-pin slew, typical corner
+     - at most 110 ps
+     - at most 80 ps
+   * - worst setup under the kit's fill taken as ground, slow
+     - -0.177 ns
+     - -0.303 ns
+   * - decision-table loop under that fill, slow
+     - -0.079 ns
+     - +0.229 ns
+   * - antenna figures in the LEF
+     - none
+     - 534 signal pins, 3,935 figures
+   * - DRC with the extra rules, LVS
+     - clean
+     - clean
+
+The figures under fill come from ``make fill`` (commit fae4bbc) on run11's layout, the others from run11
+itself. Targets of this release that were missed, each after the attempts in the run records:
+
+* Register spread at the slow corner at most half of run10's (0.55 ns). run11 reads 0.599 ns from the
+  earliest early to the latest late arrival, and 0.419 ns between the registers' mid arrivals (run10:
+  0.826 ns). Trials 3, 5 (run11) and 6 (run12) read 0.595, 0.419 and 0.419 ns between mid arrivals on the
+  finished block. The extraction widens the global route's estimate by 0.1 to 0.15 ns, and the 5% derates
+  add about 0.15 ns to the first measure.
+* Finished block before the ECO round nearer to zero than run10's -0.493 ns. run11 reads -0.594 ns on one
+  667 um net whose extraction reads 199 fF, with 0.42 ns of clock skew against it. Trial 3 reached
+  -0.285 ns and trial 6 (run12) -0.210 ns, but run12 left the decision-table loop at +0.119 ns and at
+  -0.004 ns under the fill, so it was not released.
+* Setup margin under the chip's fill. A fill keep-out on the slowest nets, drawn on their layer and the
+  layers above and below, took run11's worst setup under the fill from -0.303 to +0.014 ns in a trial,
+  but it is not in the signed GDS of this release.
+
+Known limits
+~~~~~~~~~~~~
+
+* Two tracks in one slot can form points from views of different tracks and miss true points (DR-17).
+* Slots beyond the rate condition of the specification's Throughput section throttle that arm's map
+  lane, so the block then takes fewer than four hits per cycle. No word is lost.
+* Cuts and drift segments are loaded while CONTROL.run is 0.
+* Under the kit's fill at its closest spacing, taken as ground, the block keeps no setup margin
+  (-0.303 ns at the slow corner, the decision-table loop +0.229 ns), and the kit's fill cannot bring
+  Metal2 and Metal3 to their density minimum over the block.
+* Control mutants 91 and 106 survive every bench run, and are argued, not proved, to reach no output.
+* Sign-off's comparison of the final netlist with the RTL leaves 74 of 34,449 compare points, products of
+  constant multiplications, to 64 random runs of 20,000 cycles.
+
 Release 1.0
 -----------
 
@@ -14,7 +123,7 @@ stages.
 
 The release is built by run10, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
 36583b4, which ran every stage from synthesis through the ECO round, the hand-off views and the whole
-sign-off. Later commits change only documents and run records. The RTL has been frozen since commit 7f668c4.
+sign-off. It stays buildable from that commit. The RTL has been frozen since commit 7f668c4.
 
 Deliverables
 ~~~~~~~~~~~~

@@ -39,3 +39,17 @@ run10_grt,full_06.rst,clean clone of 36583b4: global route (equal to run6 and ru
 run10_final,full_06.rst,clean clone of 36583b4: route + filler cells + extraction (byte-equal to run7),-0.493,-2.715,0.010,0,0,1965985,67787,58.9
 run10_eco,full_06.rst,ECO round with clock-pin buffers + electrical repair (byte-equal to run8),0.038,0.0,0.084,0,0,1967629,67787,59.0
 run10_signoff,full_06.rst,whole make signoff --record from a clean clone of 36583b4: SIGNOFF PASS,0.178,0.0,0.100,0,0,1440862,67787,59.0
+tree1_cts,tree_01.rst,trial 1: tree by level from the register bands (CTS),-0.824,-0.828,0.098,,,1914285,67787,57.4
+tree3_cts,tree_01.rst,trial 3: buffer beside each clock gate (CTS),-0.007,-0.007,0.101,,,1911734,67787,57.3
+tree3_grt,tree_01.rst,trial 3: global route,0.004,0.000,0.099,0,,1916161,67787,57.4
+tree3_final,tree_01.rst,trial 3: route + filler cells + extraction,-0.285,-3.055,0.040,0,,1916319,67787,57.4
+tree4_cts,tree_01.rst,trial 4: room for the memories above the leaves (CTS; global route stopped with GRT-0183),-0.006,-0.006,0.100,,,1910754,67787,57.3
+tree5_cts,tree_01.rst,trial 5: leaf groups at most 80 um wide (CTS),0.007,0.000,0.098,,,1922633,67787,57.6
+tree5_grt,tree_01.rst,trial 5: global route,0.038,0.000,0.100,0,,1928833,67787,57.8
+tree6_cts,tree_01.rst,trial 6: branches resized toward the mean (CTS),0.005,0.000,0.098,,,1921579,67787,57.6
+tree6_grt,tree_01.rst,trial 6: global route,-0.032,-0.075,0.098,0,,1926512,67787,57.8
+run11_final,full_07.rst,clean clone of 0e8ffaa (trial 5): route + filler cells + extraction,-0.594,-1.304,0.019,0,0,1928975,67787,57.8
+run11_eco,full_07.rst,ECO round,0.088,0.000,0.101,0,0,1929844,67787,57.9
+run11_signoff,full_07.rst,whole make signoff --record from a clean clone of 0e8ffaa: SIGNOFF PASS (release 1.1),0.173,0.0,0.112,0,0,1403077,67787,57.9
+run12_final,full_07.rst,clean clone of e52e70b (trial 6): route + filler cells + extraction,-0.210,-2.397,0.064,0,0,1926632,67787,57.8
+run12_eco,full_07.rst,ECO round,0.046,0.000,0.078,0,0,1927636,67787,57.8

@@ -10,45 +10,66 @@ six SRAM macros (four RM_IHPSG13_2P_256x32 pairing memories and two RM_IHPSG13_1
 
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run10 after its ECO round, the layout that sign-off judged (drawn by
+The routed block of run11 after its ECO round, the layout that sign-off judged (drawn by
 flow/routed_picture.py, as `make doc-routed-picture` does, from the GDS of the ECO round): Metal2 blue,
 Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories
 in grey. The pairing memories fill the upper two macro rows and the road tables the lowest, with the
 lanes in the north band, the searches in the memory channel between the first two rows, and the arm
-match, kick unit and decision table in the south band. Metal5 crosses the memory rows and carries the
-memory channel, and the central corridor between the memory pairs carries most of the Metal4.
+match, kick unit and decision table in the south band.
+
+## Releases
+
+| Release | Commit | Run | Verdict | Content |
+|---|---|---|---|---|
+| 1.1 | 0e8ffaa | run11 (runs/full_07.rst) | SIGNOFF PASS | the designed clock tree, antenna figures in the LEF, timing under the chip's fill measured |
+| 1.0 | 36583b4 | run10 (runs/full_06.rst) | SIGNOFF PASS | the first signed layout |
+
+Each release builds from its commit with `make signoff`. doc/release_notes.rst describes both. The RTL is
+the same in both (frozen at 7f668c4), and the top-level bench and its cases are the locked ones.
 
 ## Targets and results
 
-The block is signed off. run10, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean checkout
-of commit 36583b4, built the block from synthesis through the ECO round to GDS, wrote the hand-off bundle
-and ran the whole sign-off, which ends with SIGNOFF PASS. `signoff run --release` on the same build ends
-with SIGNOFF PASS as well (30 checks passed, the figures of runs/signoff.csv among them). Its DRC leaves
-out the kit's extra rules for a block of this size, which the whole run ran clean. The figures below come
-from run10 (runs/full_06.rst). Its stage results, its layout and its bundle equal those of run8
-(runs/full_05.rst), the layout signed before it. Figures that rest on the kit's SRAM Liberty views are as
+Release 1.1 is signed off. run11, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean
+checkout of commit 0e8ffaa, built the block from synthesis through the ECO round to GDS, wrote the
+hand-off bundle and ran the whole sign-off, which ends with SIGNOFF PASS. `signoff run --release` on the
+same build passes as well (30 checks, the figures of runs/signoff.csv among them), and `make
+handoff-compare` finds all 28 bundle files equal to the manifest (runs/handoff_compare_run11.txt). The
+figures below come from run11 (runs/full_07.rst) and, for comparison, run10. Figures that rest on the kit's SRAM Liberty views are as
 good as those views.
 
-| Target | Required | Measured | Status |
-|---|---|---|---|
-| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | sign-off: +0.178 ns slow, +2.327 ns typical, +2.859 ns fast; the ECO round's own extraction +0.038 ns (global route -0.190 ns, finished block -0.493 ns before the round) | met |
-| Hold | slow, typical and fast corners, 0.05 ns uncertainty | sign-off: +0.100 ns fast, +0.176 ns typical, +0.282 ns slow | met |
-| Shift mode | 50 ns | sign-off: setup +0.316 ns slow, hold +0.100 ns fast | met |
-| Decision-table loop | one cycle, no exception | +0.064 ns worst (same-slot bypass from an update select), best-candidate compare +0.092 ns, region count +0.314 ns, close read +1.418 ns, slow corner extracted (bundle's loop report); no exception in either mode | met |
-| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle on mixed slot lengths (bench run `workload`); `hit_ready` high through the alternating 101- and 11-word case | met on RTL |
-| Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | met on RTL |
-| Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells at `WINDOW_DEPTH` 6 | under the ceiling, far above the estimate |
-| Die area | at most 3,400,000 um2 | 3,392,028 um2, 2,096.64 x 1,617.84 um | met |
-| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, core 2,081.28 x 1,602.72 um, 59.0% routed | met |
-| Static IR drop | 3% per rail | 0.13% (1.55 mV) on VDD and 0.11% (1.28 mV) on VSS, fed at the assumed TopMetal2 crossings | met |
-| Electrical limits | slew, capacitance and fanout of the Liberty views and the SDC | no pin over (sign-off electrical, 19 of 19 items) | met |
-| Clock tree | clock-pin slew at most 150 ps at typical | at most 110 ps at the register clock pins after the ECO round's three clock-pin buffers (sign-off clocks, 16 of 16 items) | met |
-| Routing, antennas | clean | sign-off routing and antenna checks pass; the ECO round's router reports no violation and no antenna net | met |
-| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 30 of 30 in the full draw and 18 of 20 in the control draw | met |
-| LVS | clean | clean (sign-off lvs, 11 of 11 items) | met |
-| DRC | clean, the kit's deck with its extra rules | clean: the kit's main deck and the six decks of its extra rules, no marker; sign-off notes that density was not checked | met |
-| Density | no target; the kit's density rules | the kit's density deck on its own: every layer under its minimum (Activ 34.05%, Metal1 27.34%, Metal2 to Metal5 11.27 to 16.67%), since the block has no fill | open, left to the chip's fill |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run10, commit 36583b4, one whole `make signoff`) | met |
+| Target | Required | run11 (1.1) | run10 (1.0) | Status |
+|---|---|---|---|---|
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | +0.173 ns slow, +2.387 ns typical, +2.905 ns fast | +0.178 ns slow | met |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | +0.112 ns fast, +0.196 ns typical, +0.325 ns slow | +0.100 ns fast | met |
+| Shift mode | 50 ns | setup +0.498 ns slow, hold +0.112 ns fast | +0.316 ns, +0.100 ns | met |
+| Decision-table loop | one cycle, no exception | +0.366 ns worst (same-slot bypass from an update select), compare +0.436 ns, region count +0.642 ns, close read +1.787 ns; no exception in either mode | +0.064 ns worst | met |
+| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle on mixed slot lengths (bench run `workload`); `hit_ready` high through the alternating 101- and 11-word case | the same | met on RTL |
+| Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | the same | met on RTL |
+| Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells by the project's count, 67,762 by sign-off's, at `WINDOW_DEPTH` 6 | the same | under the ceiling, far above the estimate |
+| Die area | at most 3,400,000 um2 | 3,392,028 um2, 2,096.64 x 1,617.84 um | the same | met |
+| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, 57.9% routed | 59.0% routed | met |
+| Static IR drop | 3% per rail | 0.14% (1.64 mV) | 0.13% | met |
+| Electrical limits | slew, capacitance and fanout of the Liberty views and the SDC | no pin over (19 of 19 items) | the same | met |
+| Clock tree | clock-pin slew at most 150 ps at typical | at most 80 ps | at most 110 ps | met |
+| Clock insertion, slow corner | lower than run10's mean | mean 1.435 ns | 2.217 ns | met |
+| Register spread, slow corner | at most half of run10's (0.55 ns) | 0.599 ns, earliest early arrival to latest late (bundle's clock report); 0.419 ns between the registers' mid arrivals (sign-off's `clock_skew_ns`) | 1.105 ns and 0.826 ns | missed, see Release 1.1 |
+| Finished block before the ECO round | setup nearer to zero than run10's | -0.594 ns on one net, -0.090 ns on the rest, TNS -1.304 ns over 14 endpoints | -0.493 ns, TNS -2.715 ns | missed in run11, met by trial 6 (run12, not released), see Release 1.1 |
+| Hold buffers | no more than run10's | 614 in the final netlist | 1,488 | met |
+| Power, typical corner, workload run | none | 105.7 mW, clock tree 23.8 mW | 120.2 mW, 37.6 mW | |
+| Routing, antennas | clean | sign-off routing and antenna checks pass | the same | met |
+| Antenna figures in the LEF | every signal pin | 534 pins, 3,935 figures, held to the layout by `check-abstract-antenna` | none | met |
+| Timing under the chip's fill | measured, margin recovered at its cause | with the kit's fill at its closest spacing, taken as ground: worst setup +0.088 to -0.303 ns, loop +0.366 to +0.229 ns, hold +0.101 to +0.094 ns (runs/fill_01.rst, `make fill` at fae4bbc) | worst -0.177 ns, loop -0.079 ns (measured now) | measured; keep-out trial +0.014 ns, not in the release |
+| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 30 of 30 in the full draw and 18 of 20 in the control draw | the same | met |
+| LVS | clean | clean (11 of 11 items) | clean | met |
+| DRC | clean, the kit's deck with its extra rules | clean, no marker | clean | met |
+| Density | no target; the kit's density rules | left to the chip's fill, which the kit's scripts cannot bring to the Metal2 and Metal3 minimums over this block | | open, see Release 1.1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
+
+The two cell counts differ by the 25 delay cells (`sg13g2_dlygate4sd1_1` and `sg13g2_dlygate4sd2_1`) that
+synthesis places. flow/count_cells.py, which writes `build/synth/cell_count.txt`, leaves out only the
+`sg13g2_buf_N` buffers, the ties and the memories, and counts the delay cells as logic. Sign-off's
+`logic_cells` figure leaves out every cell whose Liberty function is a buffer, the delay cells among
+them. Both count the same synthesised netlist, and neither count changed from release 1.0.
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
@@ -58,45 +79,61 @@ map. The planned size is corrected to 65,000 logic cells, and the map point buff
 
 Throughput holds on slots of unequal length since each map lane has a buffer of ten points ahead of its
 memory write (design-review finding DR-16). The specification's Throughput section states the exact
-condition and a simpler sufficient one (for alternating 101- and 11-word slots, any traffic with at most
-10 queued points in each long slot, and up to 24 for typical tracks), and the model's `rate_check`
-computes it. The bench's `workload` run draws slot lengths at random between 11 and 101 words, with short
-slots after long ones, and reads 4.000 hits per cycle. Its `backpressure` run sends the review's
-alternating 101- and 11-word slots at full rate on all four lanes and checks that every `hit_ready` stays
-high, then a case beyond the condition that must stall through `hit_ready` and lose no word. On the RTL
-before the buffer the workload read 3.978 and the alternating case held the map lanes' `hit_ready` low in
-200 of 1,334 cycles.
+condition and a simpler sufficient one, and the model's `rate_check` computes it. The bench's `workload`
+run draws slot lengths at random between 11 and 101 words and reads 4.000 hits per cycle, and its
+`backpressure` run sends the review's alternating 101- and 11-word slots at full rate on all four lanes.
 
-## Closed and open
+## Release 1.1
 
-Release 1.0 is the layout of run10, built from commit 36583b4. Later commits change only documents and run
-records. doc/release_notes.rst names the release, its bundle and its known limits.
+Release 1.1 changes the layout and the hand-off of the 1.0 block on the same RTL and bench.
 
-Closed: SIGNOFF PASS on run10, one whole `make signoff` from a clean checkout of commit 36583b4, with the
-throughput of DR-16 on slots of unequal length (4.000 hits per cycle on the mixed workload), setup and hold
-at every corner in both modes, the electrical limits, the clock tree, IR drop, DRC, LVS, the loop evidence,
-and the hand-off bundle. `make handoff-compare` rebuilt run10's views in fresh sessions and found all 28
-files equal to the manifest (runs/handoff_compare_run10.txt, runs/handoff_manifest_run10.csv).
+**Clock tree.** flow/clock_tree.tcl builds the tree in place of the tree builder, by level from the
+floorplan's register bands, so that every register sits seven stages below the clock pin. Clock gates get a
+buffer beside them and count as two stages, leaf groups are at most 80 um wide, and the memories keep their
+0.5 ns lead. runs/tree_01.rst reads run10's tree (gated branches 8 to 16 stages deep against 13 for the
+rest, 2.2 ns of insertion) and follows the new one through its trials. Insertion fell from 2.217 to 1.435 ns
+at the slow corner, clock power from 37.6 to 23.8 mW, hold buffers from 1,488 to 614, and the loop's worst
+path gained 0.3 ns.
 
-Open or weak:
+**Antenna figures.** Every signal pin of the hand-off LEF carries its gate, diffusion, metal and cut areas,
+written from the routed wires by flow/abstract_antenna.py and read back and held to the layout before the
+manifest is written. The integration notes say how the chip's router uses them.
 
-- The block has filler cells but no metal or active fill. Sign-off's DRC does not check density, and the
-  kit's density deck, run on its own on run10's GDS, finds every layer from Activ to TopMetal2 under its
-  minimum (runs/full_06.rst). The chip's fill must cover the block, and the coupling it adds is not in
-  the bundle's SPEF.
-- Two mutants of the control draw survive every bench run: `started` held at 1 in the map lane's ready
-  term, and the point builder's kept coordinates written on every cycle. No item reaches the map lane
-  before its start flag rises, and a kept coordinate written out of turn reaches only the pairing
-  memory's write pins while the memory is not written, so neither can change an output as far as that
-  analysis goes; neither is proved.
-- Sign-off's comparison of the synthesised netlist with the RTL proves 10,841 of 10,913 registers' next
-  states. The other 72, products of constant multiplications in the road searches (68) and the point
-  builders (4), rest on 64 random runs of 20,000 cycles, not on a proof. The final netlist is proved equal
-  to the synthesised one.
-- The cell count (67,787) is more than twice the 31,000-cell estimate at `WINDOW_DEPTH` 6, the end of its
-  range nearest the estimate.
-- DR-17 (two tracks in one slot can lose a true point) remains a known limit of release 1.0.
-- The hand-off LEF carries no antenna figures.
+**Fill.** The block carries no fill and leaves Activ to TopMetal2 to the chip; the integration notes give
+the reasons. `make fill` fills a copy of the signed layout with the kit's own scripts and times it with the
+fill taken as ground, an upper bound on floating fill (runs/fill_01.rst).
+
+Open or missed in release 1.1:
+
+- Register spread. 0.599 ns on the bundle's measure against the target of 0.55 ns (half of run10's
+  1.105 ns), and 0.419 ns between mid arrivals against run10's 0.826 ns. Three tree designs were taken to
+  the finished block: trial 3 (0.595 ns between mid arrivals), trial 5, which is run11 (0.419 ns), and
+  trial 6, which resizes branches toward the mean and was built whole as run12 (0.419 ns, 0.594 ns on the
+  bundle's measure). The extraction widens the global route's estimate by 0.1 to 0.15 ns, and the 5%
+  derates add about 0.15 ns to the bundle's measure.
+- Finished block before the ECO round. -0.594 ns against run10's -0.493 ns, on one net of 667 um from a
+  `sg13g2_a21oi_1` in the east map logic to `u_search_down.u_map.overwrite_seen`, whose extraction reads
+  199 fF where the global route's estimate passed it, with 0.42 ns of clock skew against it. Every other
+  endpoint is within -0.090 ns, the total is half of run10's, and the ECO round mends it (+0.088 ns after
+  the round). Trial 3 reached -0.285 ns and run12 -0.210 ns. run12 also passed sign-off, but its
+  decision-table loop kept only +0.119 ns, and -0.004 ns under the fill, so run11 is the release.
+- Setup under fill. With the kit's fill at its closest spacing taken as ground, worst setup falls from
+  +0.088 to -0.303 ns on a road-search path whose long Metal3 and Metal4 nets gain capacitance, while the
+  loop keeps +0.229 ns. A fill keep-out around the slowest nets, on their layer and the layers above and
+  below (24% of the die), took the worst path back to +0.014 ns in a trial on run11's layout
+  (`make fill-with-keepout`), but it is not in the signed GDS, so the block as released keeps no setup
+  margin under that bound.
+- Density. The kit's fill scripts bring Metal1 and Metal4 to TopMetal2 within the kit's density rules but
+  leave Metal2 at 29.5% and Metal3 at 31.7% against 35%, since the routing in the middle of the block
+  leaves no room for fill squares there.
+- DR-17 (two tracks in one slot can lose a true point) stays a known limit.
+- Control mutants 91 and 106 survive every bench run. The analysis in the release notes argues that
+  neither can reach an output; neither is proved.
+- Sign-off's comparison of the final netlist with the RTL leaves 74 of 34,449 compare points (products of
+  constant multiplications in the road searches and point builders) to 64 random runs of 20,000 cycles
+  instead of a proof (72 in run10).
+
+Release 1.0 is the layout of run10, built from commit 36583b4, and stays buildable from that commit.
 
 ## Loop evidence
 
@@ -105,7 +142,7 @@ Open or weak:
 | directed decision-table test | `make unit`, case `decision_table_loop` | 16 back-to-back candidates for one slot, then alternating slots, against the model's table on every cycle |
 | one-cycle slot update | the same case | each candidate's update is visible in the slot entry at the next edge |
 | two-cycle pass-through | every top-level bench run | `readout_out` equals `readout_in` of exactly two `clk` edges earlier, every cycle |
-| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run10.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
+| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run11.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
 | no exception on the loop | `make handoff`, `timing/loop_exceptions_*.rpt`, and `check-loop-exceptions-fault` | every exception of both modes against the loop registers; a planted multicycle must fail |
 
 ## RTL freeze
@@ -116,8 +153,8 @@ sign-off report, a design-review finding or a failing test. No RTL has changed s
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (12 minutes from a clean clone of commit 36583b4 with
-an empty HOME, at low priority beside a sign-off run):
+The test command, which CI runs through `.ci/run` (it installs pytest, and Icarus Verilog where `iverilog`
+or `vvp` is missing, and checks the other tools):
 
     make ci
 
@@ -129,33 +166,43 @@ simulation of the stitched block.
 
 `make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins, scan
 swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, filler cells and
-extraction, the ECO round, GDS), writes the hand-off bundle, renews the supply feed points, and runs the
-scan-shift simulation, the four-state simulation and the whole sign-off. In run10, on 12 threads, the stages
-up to the finished and extracted block took 63 minutes, 41 of them in the detailed route (63 in run7), the ECO
-round with its GDS 24 minutes, the hand-off bundle and the simulations 10 minutes, and the sign-off 43
-minutes, most of it in the kit's DRC deck with its extra rules (2 hours 19 minutes in all).
+extraction, the ECO round, GDS), writes the hand-off bundle and the clock tree table at three corners,
+renews the supply feed points, and runs the scan-shift simulation, the four-state simulation and the whole
+sign-off. run11 took 1 hour 47 minutes on 12 threads: 50 minutes to the ECO round's GDS, 11 minutes for
+the bundle and simulations, and 46 minutes of sign-off, most of it in the kit's DRC deck with its extra
+rules.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+
+The clock tree stage (flow/cts.tcl with flow/clock_tree.tcl) builds the tree by script, and each stage from
+there on writes `tree.txt`, the arrival by register group, by tree level and gated against free
+(flow/clock_table.tcl). `make tree-table` writes the same table at the slow, typical and fast corners from
+the ECO round's extraction.
 
 The ECO round (flow/eco.tcl) works on the routed and extracted block. It gives register clock pins over
 the slew bound a buffer beside them, resizes the drivers of nets within 10% of a slew or capacitance
 limit (or buffers a load pin whose driver has no stronger size), resizes cells on failing setup paths,
 buffers long nets of failing paths, repairs hold, and reroutes only the nets it touched, then extracts
-again. Every electrical repair keeps the routed wire where the timer sees it, so the round's own
-extraction and the sign-off agree.
+again.
 
 `make handoff` writes the bundle for the chip integrator into `build/handoff/` from the ECO round's
-layout: GDS, LEF with the supply pins on TopMetal1, the final netlist, the SDC of both modes with nothing
-sourced, Liberty and SPEF at the slow, typical and fast corners (each Liberty view written in a session
-with its corner alone), extracted timing reports at each corner, the decision-table loop report, the
-loop-exception check of both modes, the pin order of every edge with `readout_out[i]` checked level with
-`readout_in[i]`, and a manifest with the size, SHA-256, run and commit of every file. The loop-exception
-and pin-order checks are each run once on a planted fault, which they must fail, before the manifest is
-written. `make handoff-compare` rebuilds the views in fresh sessions into a folder of their own and
-compares every file with the manifest. doc/integration.rst describes the bundle and how the chip uses it,
-and doc/release_notes.rst names the release.
+layout: GDS, LEF with the supply pins on TopMetal1 and the antenna figures of every signal pin, the final
+netlist, the SDC of both modes with nothing sourced, Liberty and SPEF at the slow, typical and fast
+corners (each Liberty view written in a session with its corner alone), extracted timing reports at each
+corner, the decision-table loop report, the loop-exception check of both modes, the pin order of every
+edge with `readout_out[i]` checked level with `readout_in[i]`, and a manifest with the size, SHA-256, run
+and commit of every file. The LEF's antenna figures are read back and held to the layout, and the
+antenna, loop-exception and pin-order checks are each run once on a planted fault, which they must fail,
+before the manifest is written. `make handoff-compare` rebuilds the views in fresh sessions into a folder
+of their own and compares every file with the manifest. doc/integration.rst describes the bundle and how
+the chip uses it, and doc/release_notes.rst names the releases.
+
+`make fill` fills a copy of the signed layout with the kit's fill scripts, checks its density with the
+kit's deck, and times it with the fill taken as ground beside the same extraction without fill. It ends
+with an error while the filled copy breaks a density rule, which it does on Metal2 and Metal3 today.
 
 Tools used: the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`
+with its KLayout fill scripts and density deck.
 
 ## Repository
 
