@@ -166,5 +166,15 @@ the tree changes nothing before the clock tree stage.
 
 The register spread misses its target of 0.55 ns on the bundle's measure by 0.049 ns, and on the mid
 arrivals the spread is 51% of run10's. The extraction widens the spread by 0.106 ns over the global
-route's estimate (0.313 to 0.419 ns). Trial 6 narrows the global-route spread to 0.270 ns, but was not
-carried to the finished block in this release.
+route's estimate (0.313 to 0.419 ns). Trial 6 narrows the global-route spread to 0.270 ns, and was built
+whole as run12 (runs/full_07.rst): its extracted spread is again 0.419 ns between mid arrivals (0.594 ns on
+the bundle's measure), since its resized branches were judged on the estimate. Its earliest registers
+sit on leaves that the resizing slowed to ``sg13g2_buf_2`` in the south band, and its latest behind a
+drift-table gate in the memory channel whose registers lie 280 um north of it. Trial 3 read 0.595 ns on
+its finished block. Three designs therefore miss the spread target, and run11's 0.419 ns (0.599 ns on the
+bundle's measure) is the best figure.
+
+Trial 6's finished block reads -0.210 ns (TNS -2.397 ns over 31 endpoints), which meets the target of a
+finished block nearer to zero than run10's, and trial 3's reads -0.285 ns. run12's decision-table loop,
+however, keeps only +0.119 ns (+0.366 ns in run11) and -0.004 ns under the grounded fill of
+runs/fill_01.rst, so release 1.1 keeps trial 5's tree.
