@@ -30,7 +30,7 @@ Method
 Results
 -------
 
-run11's ECO round layout, slack in ns (``make fill``, 14 minutes on 4 threads):
+run11's ECO round layout, slack in ns (``make fill`` at commit fae4bbc, 14 minutes on 4 threads):
 
 =================================  ======  =======  ======  ====================================================
 Class, check                       corner  without  with    worst path with fill
@@ -85,7 +85,9 @@ is below 0.25 ns, and of every net on the decision-table loop's paths (3,951 net
 nets), and ``make fill-with-keepout`` repeats the measurement on the marked copy. In the kit's extraction
 rules a Metal3 wire with grounded metal 0.42 um away has about 2.15 times its isolated edge capacitance,
 and metal 2.1 um away adds only 5% of that increase, so 2 um removes the first column of fill squares.
-Metal1 is left open, since the fill brings it only 0.8 points above its minimum. On run11's layout:
+Metal1 is left open, since the fill brings it only 0.8 points above its minimum. On run11's layout, with
+both measurements made from commit fae4bbc (runs/fill_timing_run11.txt, runs/fill_keepout_run11.txt and
+runs/fill_keepout_nets_run11.txt, written by flow/fill_compare.py and flow/fill_keepout.py):
 
 =====================================  =========  ==========  ===============  ===================
 Check, slow corner unless named        no fill    plain fill  keep-out, the    keep-out, the wire's
