@@ -53,3 +53,4 @@ run11_eco,full_07.rst,ECO round,0.088,0.000,0.101,0,0,1929844,67787,57.9
 run11_signoff,full_07.rst,whole make signoff --record from a clean clone of 0e8ffaa: SIGNOFF PASS (release 1.1),0.173,0.0,0.112,0,0,1403077,67787,57.9
 run12_final,full_07.rst,clean clone of e52e70b (trial 6): route + filler cells + extraction,-0.210,-2.397,0.064,0,0,1926632,67787,57.8
 run12_eco,full_07.rst,ECO round,0.046,0.000,0.078,0,0,1927636,67787,57.8
+run12_signoff,full_07.rst,whole make signoff --record from a clean clone of e52e70b (trial 6): SIGNOFF PASS (not released),0.164,0.0,0.092,0,0,,67787,
