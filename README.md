@@ -99,7 +99,7 @@ path gained 0.3 ns.
 written from the routed wires by flow/abstract_antenna.py and read back and held to the layout before the
 manifest is written. The integration notes say how the chip's router uses them.
 
-**Fill.** The block carries no fill and leaves Activ to TopMetal2 to the chip; the integration notes give
+**Fill.** The block carries no fill and leaves Activ to TopMetal2 to the chip, and the integration notes give
 the reasons. `make fill` fills a copy of the signed layout with the kit's own scripts and times it with the
 fill taken as ground, an upper bound on floating fill (runs/fill_01.rst).
 
@@ -153,7 +153,8 @@ sign-off report, a design-review finding or a failing test. No RTL has changed s
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (it installs pytest, and Icarus Verilog where `iverilog`
+The test command, which CI runs through `.ci/run` (11 minutes from a clean clone of commit 06778fc with an
+empty HOME; it installs pytest, and Icarus Verilog where `iverilog`
 or `vvp` is missing, and checks the other tools):
 
     make ci
