@@ -20,10 +20,15 @@ $(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)
 $(BACKEND)/eco/$(DESIGN).odb: $(BACKEND)/eco/inputs
 	$(OPENROAD) -log $(BACKEND)/eco/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 
-$(BACKEND)/eco/$(DESIGN).gds: $(BACKEND)/eco/$(DESIGN).odb flow/gds.py
+$(BACKEND)/eco/$(DESIGN)_streamed.gds: $(BACKEND)/eco/$(DESIGN).odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd design=$(BACKEND)/eco/$(DESIGN).def -rd top_name=$(DESIGN) \
 		-rd layer_map=$(PLATFORM)/sg13g2.map -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 		-rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd output=$@
+
+# The signed layout: the stream with nofill markers around the slowest wires (flow/fill.mk), since the
+# chip's fill at its closest spacing would otherwise take the block's setup margin.
+$(BACKEND)/eco/$(DESIGN).gds: $(FILL_KEEPOUT)/$(DESIGN)_keepout.gds
+	cp $< $@
 
 eco: $(BACKEND)/eco/$(DESIGN).gds
 

@@ -1,9 +1,10 @@
 # timing under the chip's fill: the kit's fill on a copy of the layout, its density, and extraction with the fill as ground
-.PHONY: fill fill-layout fill-density fill-probe fill-keepout fill-with-keepout
+.PHONY: fill fill-layout fill-density fill-probe fill-keepout fill-with-keepout fill-signed
 
 FILL_FROM ?= $(or $(BACKEND),$(BUILD))/eco
 FILL ?= $(BUILD)/fill
-FILL_GDS ?= $(FILL_FROM)/$(DESIGN).gds
+# the layout without the keep-out; the signed one ($(DESIGN).gds) is measured with fill-signed
+FILL_GDS ?= $(FILL_FROM)/$(DESIGN)_streamed.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # The kit's Activ and GatPoly fill ran out of 10 GB within three minutes on this die. It lies below the
@@ -70,7 +71,7 @@ $(FILL)/with/classes.txt: $(FILL_TIMING_INPUTS) $(FILL)/fill_shapes.txt
 $(FILL)/fill_timing.txt: $(FILL)/without/classes.txt $(FILL)/with/classes.txt $(FILL)/density.txt $(FILL)/probe.txt flow/fill_compare.py
 	$(PYTHON) flow/fill_compare.py --stage $(FILL_FROM) --def $(FILL_FROM)/$(DESIGN).def --without $(FILL)/without --with $(FILL)/with \
 		--density $(FILL)/density.txt --probe $(FILL)/probe.txt --output $@ \
-		--title "timing of $(FILL_FROM) under the kit's fill$(if $(filter-out $(FILL_FROM)/$(DESIGN).gds,$(FILL_GDS)), on $(FILL_GDS)), metal fill spacing $(if $(FILL_SPACING),$(FILL_SPACING) um,of the batch default), $(RUN) (commit $(COMMIT)); written by flow/fill_compare.py"
+		--title "timing of $(FILL_FROM) under the kit's fill$(if $(filter-out $(FILL_FROM)/$(DESIGN)_streamed.gds,$(FILL_GDS)), on $(FILL_GDS)), metal fill spacing $(if $(FILL_SPACING),$(FILL_SPACING) um,of the batch default), $(RUN) (commit $(COMMIT)); written by flow/fill_compare.py"
 
 # the comparison first, then the density verdict
 fill: $(FILL)/fill_timing.txt
@@ -98,12 +99,12 @@ FILL_KEEPOUT_LAYERS ?= Metal2 Metal3 Metal4 Metal5
 # one on all three layers 0.32 ns. FILL_KEEPOUT_NEIGHBOURS=0 marks the own layer only.
 FILL_KEEPOUT_NEIGHBOURS ?= 1
 
-$(FILL_KEEPOUT)/inputs: $(FILL_FROM)/$(DESIGN).odb $(FILL_FROM)/$(DESIGN).gds $(FILL_KEEPOUT_TIMING)/classes.txt flow/fill_keepout.py \
+$(FILL_KEEPOUT)/inputs: $(FILL_FROM)/$(DESIGN).odb $(FILL_GDS) $(FILL_KEEPOUT_TIMING)/classes.txt flow/fill_keepout.py \
 		flow/parasitics.tcl flow/libraries.tcl flow/handoff_loop.tcl $(SDC) FORCE
 	$(call hash_inputs,$(FILL_KEEPOUT_SLACK) $(FILL_KEEPOUT_DISTANCE) $(FILL_KEEPOUT_LAYERS) $(FILL_KEEPOUT_NEIGHBOURS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(FILL_KEEPOUT)/$(DESIGN)_keepout.gds: $(FILL_KEEPOUT)/inputs
-	$(OPENROAD_PYTHON) flow/fill_keepout.py --db $(FILL_FROM)/$(DESIGN).odb --gds $(FILL_FROM)/$(DESIGN).gds \
+	$(OPENROAD_PYTHON) flow/fill_keepout.py --db $(FILL_FROM)/$(DESIGN).odb --gds $(FILL_GDS) \
 		--parasitics $(FILL_KEEPOUT_TIMING) --slack $(FILL_KEEPOUT_SLACK) --distance $(FILL_KEEPOUT_DISTANCE) \
 		--layers $(FILL_KEEPOUT_LAYERS) $(if $(filter 1,$(FILL_KEEPOUT_NEIGHBOURS)),--neighbours) \
 		--output $@.new --nets $(FILL_KEEPOUT)/nets.txt --report $(FILL_KEEPOUT)/keepout.txt > $(FILL_KEEPOUT)/keepout.log 2>&1; \
@@ -114,3 +115,18 @@ fill-keepout: $(FILL_KEEPOUT)/$(DESIGN)_keepout.gds
 # the same fill, density and timing on the marked copy, in a folder of its own
 fill-with-keepout: $(FILL_KEEPOUT)/$(DESIGN)_keepout.gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) FILL=$(FILL_KEEPOUT)/fill FILL_GDS=$< fill
+
+# The same on a copy of the signed layout, which carries the stage's keep-out; the bundle takes its
+# comparison. The copy keeps the signed file out of the inner make's keep-out rule, which would otherwise
+# make it from itself. The inner make decides what is out of date.
+FILL_SIGNED ?= $(FILL)/signed
+
+$(FILL_SIGNED)/$(DESIGN).gds: $(FILL_FROM)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FILL_SIGNED)/fill/fill_timing.txt: $(FILL_SIGNED)/$(DESIGN).gds FORCE
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) FILL=$(FILL_SIGNED)/fill FILL_GDS=$< $@
+
+fill-signed: $(FILL_SIGNED)/fill/fill_timing.txt
+	@tail -1 $(FILL_SIGNED)/fill/density.txt; grep -q '^PASS' $(FILL_SIGNED)/fill/density.txt

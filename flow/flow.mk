@@ -130,6 +130,7 @@ include flow/scan.mk
 # stages after placement start from the stitched block
 PLACED := $(BUILD)/stitch/$(DESIGN).odb
 include flow/backend.mk
+# the signed layout of the ECO stage carries the fill keep-out, so fill.mk comes first
+include flow/fill.mk
 include flow/eco.mk
 include flow/handoff.mk
-include flow/fill.mk

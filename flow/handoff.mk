@@ -23,13 +23,23 @@ HANDOFF_PINS := $(foreach edge,readout_west readout_east north south,$(HANDOFF)/
 HANDOFF_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,setup hold clocks,$(HANDOFF)/timing/$(DESIGN)_$(corner)_$(kind).rpt))
 HANDOFF_LOOP := $(HANDOFF)/timing/decision_loop_slow.rpt $(HANDOFF)/timing/decision_loop_$(RUN).txt
 HANDOFF_EXCEPTIONS := $(HANDOFF)/timing/loop_exceptions_func.rpt $(HANDOFF)/timing/loop_exceptions_shift.rpt
+HANDOFF_FILL := $(HANDOFF)/fill/keepout.txt $(HANDOFF)/fill/fill_timing.txt
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_LIBERTY) \
-	$(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_PINS) $(HANDOFF_REPORTS) $(HANDOFF_LOOP) $(HANDOFF_EXCEPTIONS)
+	$(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_PINS) $(HANDOFF_REPORTS) $(HANDOFF_LOOP) $(HANDOFF_EXCEPTIONS) $(HANDOFF_FILL)
 
 handoff: $(HANDOFF)/manifest.csv
 
 # layout and netlist as the ECO stage wrote them
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the fill keep-out drawn into the GDS, and the signed layout's timing under the kit's fill (flow/fill.mk)
+$(HANDOFF)/fill/keepout.txt: $(HANDOFF_FROM)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $(FILL_KEEPOUT)/keepout.txt $@
+
+$(HANDOFF)/fill/fill_timing.txt: $(FILL_SIGNED)/fill/fill_timing.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
