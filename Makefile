@@ -3,7 +3,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture doc-routed-picture power-sources path-excerpt
+.PHONY: all ci unit scan-shift signoff signoff-ci signoff-early check-floorplan check-floorplan-faults clean doc-picture doc-routed-picture doc-keepout-picture power-sources path-excerpt
 
 all: place
 
@@ -68,6 +68,10 @@ doc-picture: $(BUILD)/place/$(DESIGN).png
 # the README's routed picture, from the signed GDS
 doc-routed-picture: $(BUILD)/eco/$(DESIGN).gds flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd gds=$< -rd png=doc/layout_routed.png -rd width=1300
+
+# the fill keep-out of the signed GDS, all four marker layers in one colour
+doc-keepout-picture: $(BUILD)/eco/$(DESIGN).gds flow/routed_picture.py
+	klayout -zz -r flow/routed_picture.py -rd gds=$< -rd keepout=1 -rd png=doc/keepout.png -rd width=1300
 
 # the run record's excerpt of the worst setup and hold paths at the slow and fast corners, from the ECO
 # round's own extraction
