@@ -8,17 +8,23 @@ is left to the chip, which brings the supplies to the block on TopMetal2 and may
 TopMetal2 only. A 130-bit readout bus of the front-end receiver, the west neighbour, passes through the
 block to the east neighbour with exactly two register stages.
 
-Every figure in these notes names the run that produced it. run11 is the signed layout of release 1.1:
-one ``make signoff`` from a clean checkout of commit 0e8ffaa that built the block from synthesis through
-the ECO round to GDS, wrote the hand-off bundle described under Hand-off views and ran the whole sign-off.
-The outline, the pins and the supply straps are set by the floorplan and power-grid stages, and no later
-stage moves them. They are the same as in release 1.0 (run10, commit 36583b4), whose clock tree, wiring
-and timing views differ.
+Every figure in these notes names the run that produced it. run13 is the signed layout of release 1.1.1:
+one ``make signoff`` from a clean checkout of commit f6b6e7d that built the block from synthesis through
+the ECO round to GDS, drew the fill keep-out into the GDS (see Fill), wrote the hand-off bundle described
+under Hand-off views and ran the whole sign-off. Its stages up to the ECO round are those of release 1.1
+(run11, commit 0e8ffaa). Of the bundle files that run11 also wrote, the LEF, the timing views, the SDC
+files and the pin lists are byte for byte run11's, the timing reports differ only in the title line that
+names the run, and the netlist and parasitics only in the names of two ECO pin buffers, which the two runs
+gave in the opposite order (the same cells in the same places with the same wires, runs/full_08.rst). The
+GDS adds the keep-out's markers to that layout. Figures below that name run11 are therefore run13's as
+well. The outline, the pins and the supply straps are set by the floorplan and power-grid stages, and no
+later stage moves them. They are the same as in release 1.0 (run10, commit 36583b4), whose clock tree,
+wiring and timing views differ.
 
-run11 meets setup (+0.173 ns at the slow corner) and hold (+0.112 ns at the fast corner) at sign-off, with
+run13 meets setup (+0.173 ns at the slow corner) and hold (+0.112 ns at the fast corner) at sign-off, with
 no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean
-with the kit's deck and its extra rules. Density is not part of that DRC, and the block carries no fill
-(see Fill).
+with the kit's deck and its extra rules on the GDS with the keep-out. Density is not part of that DRC; the
+block carries no fill, and its keep-out tells the chip's fill where to stay away (see Fill).
 
 Outline
 -------
@@ -422,7 +428,8 @@ input driver enters its arcs.
    * - File
      - Content
    * - ``straw_trigger.gds``
-     - layout with the kit's cell and SRAM layouts, as streamed by the ECO stage
+     - layout with the kit's cell and SRAM layouts, as streamed by the ECO stage, with the fill keep-out's
+       nofill markers on Metal2 to Metal5 in the top cell (see Fill)
    * - ``straw_trigger.lef``
      - abstract from ``write_abstract_lef -bloat_occupied_layers``, supply pins on TopMetal1 (checked),
        nothing on TopMetal2, and the antenna figures of every signal pin (see Antenna figures)
@@ -452,6 +459,12 @@ input driver enters its arcs.
        for the run records
    * - ``timing/loop_exceptions_func.rpt``, ``_shift.rpt``
      - every timing exception of each mode, and the finding that none reaches the loop
+   * - ``fill/keepout.txt``
+     - the fill keep-out: how its nets were chosen, and its area on each layer
+   * - ``fill/fill_timing.txt``
+     - the signed GDS filled by the kit's scripts at 0.42 um and extracted with the fill as ground: the
+       extraction without fill held to the ECO stage's own figures, the worst path of each class with and
+       without the fill, the capacitance the fill adds, and the density of each layer
    * - ``manifest.csv``
      - every file above with its size, SHA-256, run and commit
 
@@ -499,59 +512,126 @@ The block carries filler cells but no metal or active fill, and the chip fills A
 block's outline together with its own area. The kit's density rules are judged over the whole die and in
 800 um windows that straddle the block's edges, TopMetal2 is the chip's layer, and the kit's fill scripts
 fill only inside the chip's seal ring, so only the chip's fill run can meet the rules, and fill drawn by
-the block would be judged and partly redrawn there again. The block draws no fill keep-out.
+the block would be judged and partly redrawn there again.
 
-The block's timing under that fill was measured on the released layout with the kit's own fill scripts at
-their closest spacing between squares (0.42 um), which puts the most metal beside the wires, and with the
-fill taken as grounded metal in the extraction, which bounds from above what floating fill adds
-(``make fill`` at commit fae4bbc on run11's layout). The figures are the flow's extraction at the slow
+The block draws a fill keep-out instead: nofill markers on Metal2 to Metal5 (datatype 23 of each metal
+layer), which the kit's metal fill leaves empty. They lie in the block's top cell of the signed GDS and
+were part of the layout that sign-off's DRC and LVS judged. The ECO stage writes them
+(``flow/fill_keepout.py``, called from ``flow/fill.mk``): it fills a copy of its own layout with the kit's
+fill scripts at their closest spacing between squares (0.42 um), extracts it with the fill taken as
+grounded metal, and selects every net whose driver has less than 0.25 ns of setup slack at the slow corner
+under that fill, and every net on the worst path to each endpoint of the decision-table loop whatever its
+slack. The routed wires of those nets, enlarged by 2 um on every side, are marked on their own layer and
+on the metal layers directly above and below it. At 2 um the first column of fill squares beside a wire
+is gone, and the next adds about 5% of what the first did. Metal1, TopMetal1 and TopMetal2 carry no
+markers: the kit's fill brings Metal1 only 0.8% above its density minimum and it adds little capacitance
+there, and the top metals hold the supply straps. ``fill/keepout.txt`` in the bundle gives the figures.
+
+.. list-table:: Fill keep-out (run13)
+   :header-rows: 1
+   :widths: 20 16 22 22 20
+
+   * - Layer
+     - Marker
+     - Routed length marked
+     - Keep-out
+     - Share of the die
+   * - Metal2
+     - 10/23
+     - 63.8 mm
+     - 519,028 um2
+     - 15.30%
+   * - Metal3
+     - 30/23
+     - 125.9 mm
+     - 704,451 um2
+     - 20.77%
+   * - Metal4
+     - 50/23
+     - 107.8 mm
+     - 773,717 um2
+     - 22.81%
+   * - Metal5
+     - 67/23
+     - 94.6 mm
+     - 560,747 um2
+     - 16.53%
+   * - any of them
+     -
+     -
+     - 824,151 um2
+     - 24.30%
+
+The markers cover 3,951 nets: 2,396 below the threshold and 1,555 more of the loop's paths, 225 of them
+clock nets. The chip's fill follows these rules:
+
+* Fill over the block only with the block's GDS in place, and without removing or flattening its markers.
+  The kit's fill scripts leave every area on 10/23, 30/23, 50/23 and 67/23 empty on Metal2 to Metal5.
+  Another fill tool must take those shapes as fill blockages on the same layers.
+* Elsewhere over the block, fill no closer than 0.42 um to the block's wires (the kit's closest spacing,
+  rule MnFil.b). The timing below bounds that fill.
+* Fill Metal1, TopMetal1 and TopMetal2 over the block as the chip's own rules ask.
+
+The block's timing under that fill was measured on the signed GDS with the kit's own fill scripts at 0.42
+um, and with the fill taken as grounded metal in the extraction, which bounds from above what floating
+fill adds (``fill/fill_timing.txt`` in the bundle, run13, written by ``make signoff`` through the
+stage's ``fill-signed`` measurement). The same measurement of run11's GDS without the keep-out (``make
+fill`` at commit fae4bbc) shows what the markers recover. The figures are the flow's extraction at the slow
 corner unless named, scaled as sign-off scales it.
 
-.. list-table:: Slack under the chip's fill (at commit fae4bbc on run11's layout)
+.. list-table:: Slack under the chip's fill
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Path class
      - without fill
-     - with fill
+     - fill, no keep-out (run11)
+     - fill with the keep-out (run13)
    * - all paths, setup
      - +0.088 ns
      - -0.303 ns
+     - +0.014 ns
    * - all paths, hold at the fast corner
      - +0.101 ns
      - +0.094 ns
+     - +0.099 ns
    * - decision-table loop, same-slot bypass
      - +0.366 ns
      - +0.229 ns
+     - +0.341 ns
    * - decision-table loop, best-candidate compare
      - +0.436 ns
      - +0.278 ns
+     - +0.399 ns
    * - decision-table loop, region count
      - +0.642 ns
      - +0.489 ns
+     - +0.594 ns
    * - memory read from ``DOUT``
      - +0.443 ns
      - +0.454 ns
+     - +0.439 ns
    * - register to output
      - +1.480 ns
      - +1.471 ns
+     - +1.464 ns
    * - input to register, scan held low
      - +1.521 ns
      - +1.472 ns
+     - +1.494 ns
 
-The fill adds 53.6 pF (7.8%) to the block's signal nets, mostly on long Metal3 to Metal5 wires. Under that
-bound the worst setup path at the slow corner, in a road search, misses by 0.303 ns, while the
-decision-table loop keeps +0.229 ns and hold changes by less than 10 ps. Floating fill adds less than
-the bound, but by how much was not measured, so the chip must time the block with its own extraction of
-the fill, or keep fill away from the block's slowest wires. A keep-out 2 um around the wires of the 3,951
-nets below 0.25 ns (and of the loop's paths), on their layer and the layers above and below, brought the
-worst path back to +0.014 ns in a trial (``make fill-with-keepout``, 24% of the die marked on at least
-one layer), but the released GDS carries no such markers. A chip that fills at the kit's batch spacing
-(1.5 um on Metal1 and Metal2, 2.0 um above) adds less, but leaves every metal layer over the block under
-its density minimum. At the closest spacing Metal1, Metal4, Metal5 and both top metals meet the rules
-over the block, while Metal2 (29.5%) and Metal3 (31.7%) stay under their 35% minimum, since the routing
-in the middle of the block leaves no room for fill squares there. The chip team must agree how that area
-is judged.
+Under the bound the block keeps +0.014 ns of setup at the slow corner with the keep-out honoured, on a
+road-search path (``u_search_up.second_point[20]`` to ``hit``) whose nets are marked but still see fill
+beyond 2 um and on Metal1. The decision-table loop keeps +0.341 ns, and hold changes by less than 5 ps.
+Sign-off, with its own extraction, reads +0.173 ns without fill where the flow reads +0.088 ns. A chip that
+ignores the markers loses 0.39 ns on that path (-0.303 ns).
+
+The keep-out costs density. With it, the kit's fill at 0.42 um brings Metal1 (35.8%), Metal4 (39.6%),
+Metal5 (40.7%) and both top metals within their rules over the block, while Metal2 (28.0%) and Metal3
+(30.0%) stay under their 35% minimum (29.5% and 31.7% without the keep-out), since the routing in the
+middle of the block leaves no room for fill squares there. The chip team must agree how that area is
+judged. A chip that fills at the kit's batch spacing (1.5 um on Metal1 and Metal2, 2.0 um above) adds less
+capacitance, but leaves every metal layer over the block under its density minimum.
 
 Estimates
 ---------
@@ -569,8 +649,8 @@ What the chip supplies
   denser, with vias to every TopMetal1 strap that they cross.
 * No chip wiring on Metal1 to TopMetal1 over the outline. Signals that cross the block use TopMetal2
   between the supply straps.
-* Metal and active fill over the block's outline with the kit's fill scripts (see Fill), with the timing
-  margin that section gives for it.
+* Metal and active fill over the block's outline with the kit's fill scripts, outside the block's nofill
+  markers (see Fill), with the timing margin that section gives for it.
 * Antenna repair on the chip's side of each block pin where the chip's router finds the ratio of the
   block's and the chip's metal over the gate area above the kit's limit (see Antenna figures), by a diode
   or a layer change next to the pin.

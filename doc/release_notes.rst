@@ -1,6 +1,75 @@
 straw_trigger release notes
 ===========================
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is release 1.1 with a fill keep-out in its GDS. Release 1.1 measured the block's timing under
+the chip's fill and found that the fill, at the kit's closest spacing and taken as ground, takes the worst
+setup path at the slow corner to -0.303 ns. This release recovers that margin where it is lost: the signed
+GDS carries nofill markers around the wires of the slowest nets and of the decision-table loop, which the
+kit's fill scripts leave empty, and the bundle states the margin that the block keeps under that fill. The
+RTL (frozen at commit 7f668c4), the top-level bench and its cases, the netlist, the routed database and
+every timing view are those of release 1.1, and every bench figure repeats.
+
+The release is built by run13, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+f6b6e7d, which ran every stage from synthesis through the ECO round, the keep-out, the hand-off views and
+the whole sign-off, and ends with SIGNOFF PASS. Every sign-off figure equals run11's. Of the bundle files
+that run11 also wrote, all but the GDS are the same in run13, apart from the title line of the timing
+reports and the names of two ECO pin buffers in the netlist and parasitics, which trade names between the
+runs (runs/full_08.rst).
+
+Changes
+~~~~~~~
+
+* Fill keep-out. The ECO stage streams its database as before and then fills a copy with the kit's fill
+  scripts at 0.42 um, extracts it with the fill as ground, and marks every net below 0.25 ns of setup slack
+  under that fill and every net of the loop's worst paths: their wires enlarged by 2 um, on their own layer
+  and the metal layers above and below, on Metal2 to Metal5 (nofill, datatype 23). 3,951 nets are marked,
+  24.3% of the die on at least one layer. The signed GDS is that stream with the markers, and sign-off's
+  DRC and LVS judged it.
+* Bundle. ``fill/keepout.txt`` describes the keep-out, and ``fill/fill_timing.txt`` gives the signed
+  layout's timing under the kit's fill with the markers honoured, beside the same extraction without fill.
+
+.. list-table:: Results of run13 against release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 (run11)
+     - 1.1.1 (run13)
+   * - setup and hold at sign-off, slow and fast
+     - +0.173 ns, +0.112 ns
+     - +0.173 ns, +0.112 ns
+   * - worst setup under the kit's fill taken as ground, slow
+     - -0.303 ns
+     - +0.014 ns
+   * - decision-table loop under that fill, slow
+     - +0.229 ns
+     - +0.341 ns
+   * - density of Metal2 and Metal3 over the block with that fill
+     - 29.5%, 31.7%
+     - 28.0%, 30.0%
+   * - DRC with the extra rules, LVS
+     - clean
+     - clean, with the markers
+
+The figures under fill for release 1.1 come from ``make fill`` (commit fae4bbc) on run11's layout, those of
+this release from the bundle of run13. Release 1.1's other figures hold for this release unchanged,
+including the two targets of release 1.1 that were missed after three attempts each: the register spread at
+the slow corner (0.599 ns on the bundle's measure against 0.55 ns) and the finished block before the ECO
+round (-0.594 ns against run10's -0.493 ns).
+
+Known limits
+~~~~~~~~~~~~
+
+* The chip's fill must keep to the markers. A chip that removes them, or fills with a tool that ignores
+  them, loses the setup margin at the slow corner (-0.303 ns under the bound).
+* With the keep-out, the kit's fill brings Metal2 to 28.0% and Metal3 to 30.0% over the block, under their
+  35% minimum. The chip team must agree how that area is judged.
+* The limits of release 1.1 (DR-17, the control mutants 91 and 106 argued but not proved equivalent, 74
+  compare points left to random simulation) stand.
+
 Release 1.1
 -----------
 

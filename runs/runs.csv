@@ -54,3 +54,6 @@ run11_signoff,full_07.rst,whole make signoff --record from a clean clone of 0e8f
 run12_final,full_07.rst,clean clone of e52e70b (trial 6): route + filler cells + extraction,-0.210,-2.397,0.064,0,0,1926632,67787,57.8
 run12_eco,full_07.rst,ECO round,0.046,0.000,0.078,0,0,1927636,67787,57.8
 run12_signoff,full_07.rst,whole make signoff --record from a clean clone of e52e70b (trial 6): SIGNOFF PASS (not released),0.164,0.0,0.092,0,0,,67787,
+run13_final,full_08.rst,clean clone of f6b6e7d (release 1.1.1): route + filler cells + extraction,-0.594,-1.304,0.019,0,0,1928975,67787,57.8
+run13_eco,full_08.rst,ECO round (signed GDS with the fill keep-out),0.088,0.000,0.101,0,0,1929844,67787,57.9
+run13_signoff,full_08.rst,whole make signoff --record from a clean clone of f6b6e7d: SIGNOFF PASS (release 1.1.1),0.173,0.0,0.112,0,0,1403077,67787,57.9

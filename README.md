@@ -10,34 +10,46 @@ six SRAM macros (four RM_IHPSG13_2P_256x32 pairing memories and two RM_IHPSG13_1
 
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run11 after its ECO round, the layout that sign-off judged (drawn by
-flow/routed_picture.py, as `make doc-routed-picture` does, from the GDS of the ECO round): Metal2 blue,
-Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories
-in grey. The pairing memories fill the upper two macro rows and the road tables the lowest, with the
-lanes in the north band, the searches in the memory channel between the first two rows, and the arm
-match, kick unit and decision table in the south band.
+The routed block of run13 (release 1.1.1) after its ECO round, the layout that sign-off judged (drawn by
+flow/routed_picture.py, as `make doc-routed-picture` does, from the signed GDS; the picture is byte for
+byte run11's): Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in
+pale yellow, the six memories in grey. The pairing memories fill the upper two macro rows and the road
+tables the lowest, with the lanes in the north band, the searches in the memory channel between the first
+two rows, and the arm match, kick unit and decision table in the south band.
+
+![Fill keep-out](doc/keepout.png)
+
+The fill keep-out of run13's signed GDS (`make doc-keepout-picture`): the nofill markers of Metal2 to
+Metal5 in red over the cell rows, around the slowest nets and the decision-table loop's paths, where the
+chip's fill must stay away (runs/fill_02.rst).
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
+| 1.1.1 | f6b6e7d | run13 (runs/full_08.rst) | SIGNOFF PASS | release 1.1 with the fill keep-out in the signed GDS and the margin under fill in the bundle |
 | 1.1 | 0e8ffaa | run11 (runs/full_07.rst) | SIGNOFF PASS | the designed clock tree, antenna figures in the LEF, timing under the chip's fill measured |
 | 1.0 | 36583b4 | run10 (runs/full_06.rst) | SIGNOFF PASS | the first signed layout |
 
-Each release builds from its commit with `make signoff`. doc/release_notes.rst describes both. The RTL is
-the same in both (frozen at 7f668c4), and the top-level bench and its cases are the locked ones.
+Each release builds from its commit with `make signoff`. doc/release_notes.rst describes each. The RTL is
+the same in all three (frozen at 7f668c4), and the top-level bench and its cases are the locked ones.
+Release 1.1.1 has the netlist, routed database and timing views of release 1.1; only its GDS (with the
+keep-out's markers) and the bundle's two fill reports differ.
 
 ## Targets and results
 
-Release 1.1 is signed off. run11, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean
-checkout of commit 0e8ffaa, built the block from synthesis through the ECO round to GDS, wrote the
-hand-off bundle and ran the whole sign-off, which ends with SIGNOFF PASS. `signoff run --release` on the
-same build passes as well (30 checks, the figures of runs/signoff.csv among them), and `make
-handoff-compare` finds all 28 bundle files equal to the manifest (runs/handoff_compare_run11.txt). The
-figures below come from run11 (runs/full_07.rst) and, for comparison, run10. Figures that rest on the kit's SRAM Liberty views are as
-good as those views.
+Release 1.1.1 is signed off. run13, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean
+checkout of commit f6b6e7d, built the block from synthesis through the ECO round and the fill keep-out to
+GDS, wrote the hand-off bundle and ran the whole sign-off, which ends with SIGNOFF PASS. `signoff run
+--release` on the same build passes as well (30 checks, the figures of runs/signoff.csv among them), and
+`make handoff-compare` finds all 30 bundle files equal to the manifest (runs/handoff_compare_run13.txt).
+run13's layout up to the keep-out is run11's: its stage summaries, timing views and timing reports are
+equal to run11's, and its netlist and parasitics differ only in the names of two ECO pin buffers, which
+trade names (runs/full_08.rst). The figures below that name run11 therefore hold for run13, and run10
+stands beside them for comparison. Figures that rest on the kit's SRAM Liberty views are as good as those
+views.
 
-| Target | Required | run11 (1.1) | run10 (1.0) | Status |
+| Target | Required | run11 (1.1) and run13 (1.1.1) | run10 (1.0) | Status |
 |---|---|---|---|---|
 | Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | +0.173 ns slow, +2.387 ns typical, +2.905 ns fast | +0.178 ns slow | met |
 | Hold | slow, typical and fast corners, 0.05 ns uncertainty | +0.112 ns fast, +0.196 ns typical, +0.325 ns slow | +0.100 ns fast | met |
@@ -58,11 +70,11 @@ good as those views.
 | Power, typical corner, workload run | none | 105.7 mW, clock tree 23.8 mW | 120.2 mW, 37.6 mW | |
 | Routing, antennas | clean | sign-off routing and antenna checks pass | the same | met |
 | Antenna figures in the LEF | every signal pin | 534 pins, 3,935 figures, held to the layout by `check-abstract-antenna` | none | met |
-| Timing under the chip's fill | measured, margin recovered at its cause | with the kit's fill at its closest spacing, taken as ground: worst setup +0.088 to -0.303 ns, loop +0.366 to +0.229 ns, hold +0.101 to +0.094 ns (runs/fill_01.rst, `make fill` at fae4bbc) | worst -0.177 ns, loop -0.079 ns (measured now) | measured; keep-out trial +0.014 ns, not in the release |
+| Timing under the chip's fill | measured, margin recovered at its cause | with the kit's fill at its closest spacing, taken as ground: run13's signed layout with its fill keep-out worst setup +0.088 to +0.014 ns, loop +0.366 to +0.341 ns, hold +0.101 to +0.099 ns (bundle's `fill/fill_timing.txt`, runs/fill_02.rst); run11 without the keep-out -0.303 ns, loop +0.229 ns (runs/fill_01.rst) | worst -0.177 ns, loop -0.079 ns | met in 1.1.1 |
 | Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 30 of 30 in the full draw and 18 of 20 in the control draw | the same | met |
 | LVS | clean | clean (11 of 11 items) | clean | met |
-| DRC | clean, the kit's deck with its extra rules | clean, no marker | clean | met |
-| Density | no target; the kit's density rules | left to the chip's fill, which the kit's scripts cannot bring to the Metal2 and Metal3 minimums over this block | | open, see Release 1.1 |
+| DRC | clean, the kit's deck with its extra rules | clean, no violation (run13 with the nofill markers) | clean | met |
+| Density | no target; the kit's density rules | left to the chip's fill, which the kit's scripts cannot bring to the Metal2 and Metal3 minimums over this block (28.0% and 30.0% with the keep-out, 29.5% and 31.7% without) | | open, see Release 1.1.1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
 
 The two cell counts differ by the 25 delay cells (`sg13g2_dlygate4sd1_1` and `sg13g2_dlygate4sd2_1`) that
@@ -82,6 +94,28 @@ memory write (design-review finding DR-16). The specification's Throughput secti
 condition and a simpler sufficient one, and the model's `rate_check` computes it. The bench's `workload`
 run draws slot lengths at random between 11 and 101 words and reads 4.000 hits per cycle, and its
 `backpressure` run sends the review's alternating 101- and 11-word slots at full rate on all four lanes.
+
+## Release 1.1.1
+
+Release 1.1.1 is release 1.1 with a fill keep-out in the signed GDS, which recovers the setup margin that
+the chip's fill took in release 1.1. The netlist, routed database, timing views and every figure of release
+1.1 stay as they were.
+
+**Fill keep-out.** The ECO stage streams its database, fills a copy with the kit's fill scripts at their
+closest spacing, extracts it with the fill as ground, and marks the nets whose drivers have less than 0.25
+ns of setup slack under that fill, with every net of the decision-table loop's paths: their wires enlarged
+by 2 um, on their own layer and the metal layers directly above and below, as nofill shapes (datatype 23)
+on Metal2 to Metal5, which the kit's fill leaves empty. run13 marked 3,951 nets, 24.3% of the die on at
+least one layer (doc/keepout.png). The signed GDS is the stream with those markers, and sign-off's DRC and
+LVS judged it. Under the kit's fill taken as ground, worst setup at the slow corner is +0.014 ns with the
+markers against -0.303 ns without them, and the loop keeps +0.341 ns (runs/fill_02.rst). The bundle
+carries the keep-out report and that comparison (`fill/keepout.txt`, `fill/fill_timing.txt`), and the
+integration notes give the rules that the chip's fill follows.
+
+Open or missed in release 1.1.1: the register spread and finished-block targets of release 1.1 (below,
+unchanged), Metal2 and Metal3 density over the block (28.0% and 30.0% with the keep-out), and the limits
+listed under release 1.1. The fill is bounded as grounded metal; how much less floating fill adds was not
+measured.
 
 ## Release 1.1
 
@@ -121,8 +155,8 @@ Open or missed in release 1.1:
   +0.088 to -0.303 ns on a road-search path whose long Metal3 and Metal4 nets gain capacitance, while the
   loop keeps +0.229 ns. A fill keep-out around the slowest nets, on their layer and the layers above and
   below (24% of the die), took the worst path back to +0.014 ns in a trial on run11's layout
-  (`make fill-with-keepout`), but it is not in the signed GDS, so the block as released keeps no setup
-  margin under that bound.
+  (`make fill-with-keepout`), but it is not in release 1.1's GDS, so release 1.1 keeps no setup margin
+  under that bound. Release 1.1.1 carries the keep-out.
 - Density. The kit's fill scripts bring Metal1 and Metal4 to TopMetal2 within the kit's density rules but
   leave Metal2 at 29.5% and Metal3 at 31.7% against 35%, since the routing in the middle of the block
   leaves no room for fill squares there.
@@ -167,11 +201,11 @@ simulation of the stitched block.
 
 `make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins, scan
 swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, filler cells and
-extraction, the ECO round, GDS), writes the hand-off bundle and the clock tree table at three corners,
-renews the supply feed points, and runs the scan-shift simulation, the four-state simulation and the whole
-sign-off. run11 took 1 hour 47 minutes on 12 threads: 50 minutes to the ECO round's GDS, 11 minutes for
-the bundle and simulations, and 46 minutes of sign-off, most of it in the kit's DRC deck with its extra
-rules.
+extraction, the ECO round, the fill keep-out, GDS), writes the hand-off bundle and the clock tree table at
+three corners, renews the supply feed points, and runs the scan-shift simulation, the four-state simulation
+and the whole sign-off. run13 took 2 hours 8 minutes on 12 threads: 55 minutes to the signed GDS (8 of them for
+the keep-out), 27 minutes for the bundle (the signed layout's timing under fill among it) and simulations,
+and 48 minutes of sign-off, most of it in the kit's DRC deck with its extra rules.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The clock tree stage (flow/cts.tcl with flow/clock_tree.tcl) builds the tree by script, and each stage from
@@ -197,9 +231,12 @@ before the manifest is written. `make handoff-compare` rebuilds the views in fre
 of their own and compares every file with the manifest. doc/integration.rst describes the bundle and how
 the chip uses it, and doc/release_notes.rst names the releases.
 
-`make fill` fills a copy of the signed layout with the kit's fill scripts, checks its density with the
-kit's deck, and times it with the fill taken as ground beside the same extraction without fill. It ends
-with an error while the filled copy breaks a density rule, which it does on Metal2 and Metal3 today.
+`make fill` fills a copy of the ECO round's layout without the keep-out (`straw_trigger_streamed.gds`)
+with the kit's fill scripts, checks its density with the kit's deck, and times it with the fill taken as
+ground beside the same extraction without fill. `make fill-signed` does the same on the signed GDS with its
+keep-out, and the bundle takes its comparison. Both end with an error while the filled copy breaks a
+density rule, which it does on Metal2 and Metal3 today. The keep-out's threshold, distance and layers are
+the `FILL_KEEPOUT_*` settings of flow/fill.mk.
 
 Tools used: the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`
