@@ -112,7 +112,8 @@ at least one layer (15.3% of Metal2, 20.8% of Metal3, 22.8% of Metal4, 16.5% of 
 Metal2 and Metal3, which already fail under plain fill, about 1.5 points further down.
 
 The keep-out was measured on run11's layout only and is not in the signed GDS of release 1.1, since it
-came after the release's run had started, and it was not judged by sign-off's DRC or LVS.
+came after the release's run had started, and it was not judged by sign-off's DRC or LVS. Release 1.1.1
+(run13) carries it in the signed GDS, judged by both: runs/fill_02.rst.
 
 Not run
 -------

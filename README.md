@@ -115,7 +115,9 @@ integration notes give the rules that the chip's fill follows.
 Open or missed in release 1.1.1: the register spread and finished-block targets of release 1.1 (below,
 unchanged), Metal2 and Metal3 density over the block (28.0% and 30.0% with the keep-out), and the limits
 listed under release 1.1. The fill is bounded as grounded metal; how much less floating fill adds was not
-measured.
+measured. The ECO round numbers the pin buffers it inserts in the order of OpenDB's pin handles, which can
+change between runs of one commit: two of them traded names between run11 and run13, with the same cells,
+places and wires (runs/full_08.rst), so a rebuilt netlist can differ from the released one in those names.
 
 ## Release 1.1
 
@@ -187,7 +189,7 @@ sign-off report, a design-review finding or a failing test. No RTL has changed s
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (11 minutes from a clean clone of commit 06778fc with an
+The test command, which CI runs through `.ci/run` (11 minutes from a clean clone of commit c049608 with an
 empty HOME; it installs pytest, and Icarus Verilog where `iverilog`
 or `vvp` is missing, and checks the other tools):
 
