@@ -33,8 +33,8 @@ chip's fill must stay away (runs/fill_02.rst).
 
 Each release builds from its commit with `make signoff`. doc/release_notes.rst describes each. The RTL is
 the same in all three (frozen at 7f668c4), and the top-level bench and its cases are the locked ones.
-Release 1.1.1 has the netlist, routed database and timing views of release 1.1; only its GDS (with the
-keep-out's markers) and the bundle's two fill reports differ.
+Release 1.1.1 has the placement, wiring and timing views of release 1.1; its GDS adds the keep-out's
+markers, its bundle two fill reports, and its netlist differs only in the names of two ECO buffers.
 
 ## Targets and results
 
@@ -98,8 +98,8 @@ run draws slot lengths at random between 11 and 101 words and reads 4.000 hits p
 ## Release 1.1.1
 
 Release 1.1.1 is release 1.1 with a fill keep-out in the signed GDS, which recovers the setup margin that
-the chip's fill took in release 1.1. The netlist, routed database, timing views and every figure of release
-1.1 stay as they were.
+the chip's fill took in release 1.1. The placement, wiring, timing views and every sign-off figure of
+release 1.1 stay as they were.
 
 **Fill keep-out.** The ECO stage streams its database, fills a copy with the kit's fill scripts at their
 closest spacing, extracts it with the fill as ground, and marks the nets whose drivers have less than 0.25
