@@ -16,6 +16,7 @@
     "rtl/kick_square_sum.sv",
     "rtl/kick_unit.sv",
     "rtl/lane.sv",
+    "rtl/lane_lead.sv",
     "rtl/map_buffer.sv",
     "rtl/pairing_ram.sv",
     "rtl/passthrough.sv",

@@ -96,7 +96,6 @@ module config_regs
     if (!rst_n) begin
       state         <= IDLE;
       complete      <= 1'b0;
-      complete_data <= '0;
       road_request  <= '0;
       road_delay    <= '0;
       settle_delay  <= '0;
@@ -123,7 +122,6 @@ module config_regs
         end
         SETTLE: begin
           if (settle_delay == 2'd0) begin
-            complete_data <= access_write ? 32'd0 : read_value_held;
             complete      <= 1'b1;
             state         <= FINISHED;
           end else begin
@@ -135,7 +133,6 @@ module config_regs
             road_request <= '0;
             road_delay   <= 2'd2;
             if (access_write) begin
-              complete_data <= '0;
               complete      <= 1'b1;
               state         <= FINISHED;
             end else begin
@@ -145,7 +142,6 @@ module config_regs
         end
         ROAD_READ: begin
           if (road_delay == 2'd0) begin
-            complete_data <= road_entry[31:0];
             read_hold     <= road_entry[47:32];
             complete      <= 1'b1;
             state         <= FINISHED;
@@ -163,6 +159,18 @@ module config_regs
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // completion data has no reset: a completion already in the cfg_clk synchroniser when cfg_rst_n
+  // reaches this side is still acknowledged there, with the word the access left
+  always_ff @(posedge clk) begin
+    if (state == SETTLE && settle_delay == 2'd0) begin
+      complete_data <= access_write ? 32'd0 : read_value_held;
+    end else if (state == ROAD_WAIT && road_granted && access_write) begin
+      complete_data <= '0;
+    end else if (state == ROAD_READ && road_delay == 2'd0) begin
+      complete_data <= road_entry[31:0];
     end
   end
 

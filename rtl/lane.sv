@@ -20,6 +20,8 @@ module lane
   output logic [3:0]  first_slot,
   input  logic [3:0]  start_slot,
   input  logic        start_release,
+  output logic [5:0]  position,
+  input  logic        lead_hold,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -70,6 +72,10 @@ module lane
   logic               emit_hit;
   logic               emit_end;
   logic               count_error;
+  logic [2:0]         queued_trailers;
+  logic [5:0]         slots_closed;
+  logic [5:0]         lag;
+  logic [3:0]         first_lag;
 
   logic               classified_valid;
   logic               classified_end;
@@ -149,7 +155,7 @@ module lane
     if (!port_rst_n) begin
       hit_ready <= 1'b0;
     end else begin
-      hit_ready <= phase != HOLD && skid_count + 3'(port_accepted) + 3'(hit_ready) <= 3'd3;
+      hit_ready <= phase != HOLD && !lead_hold && skid_count + 3'(port_accepted) + 3'(hit_ready) <= 3'd3;
     end
   end
 
@@ -230,6 +236,37 @@ module lane
       endcase
     end
   end
+
+  // stream position, the slot of the next word at the port counted from the common start slot. It
+  // follows the words the lane has handled, so stale and skipped slots are placed where the link put
+  // them, and adds every trailer still between the port and the skid head.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queued_trailers <= '0;
+    end else begin
+      queued_trailers <= queued_trailers + 3'(port_accepted && port_word.trailer) - 3'(skid_pop && head.trailer);
+    end
+  end
+
+  assign first_lag = first_slot - start_slot + 4'd1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slots_closed <= '0;
+      lag          <= '0;
+    end else if (phase == HOLD) begin
+      lag <= {{2{first_lag[3]}}, first_lag};
+    end else if (phase == RUN) begin
+      slots_closed <= slots_closed + 6'(emit_end);
+      if (skid_pop && !(head.malformed && !head.trailer)) begin
+        lag <= word_stale ? {{2{slot_distance[3]}}, slot_distance} + 6'(head.trailer) : '0;
+      end else if (emit_end) begin
+        lag <= lag - 6'd1;
+      end
+    end
+  end
+
+  assign position = slots_closed + lag + 6'(queued_trailers) + 6'(port_accepted && port_word.trailer);
 
   // error counter, saturating
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -4,6 +4,7 @@ package straw_pkg;
   parameter int LANES = 4;
   parameter int SLOTS = 16;
   parameter int MAP_BUFFER_DEPTH = 10;
+  parameter int LEAD_LIMIT = 6;
 
   typedef struct packed {
     logic        trailer;

@@ -66,6 +66,8 @@ module straw_trigger
   logic [LANES-1:0][3:0]  first_slot;
   logic [3:0]             start_slot;
   logic                   start_release;
+  logic [LANES-1:0][5:0]  lane_position;
+  logic [LANES-1:0]       lead_hold;
 
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0]       lane_ready;
@@ -214,6 +216,8 @@ module straw_trigger
       .first_slot         (first_slot[n]),
       .start_slot         (start_slot),
       .start_release      (start_release),
+      .position           (lane_position[n]),
+      .lead_hold          (lead_hold[n]),
       .out_valid          (lane_valid[n]),
       .out_ready          (lane_ready[n]),
       .out_end            (lane_end[n]),
@@ -230,6 +234,13 @@ module straw_trigger
     .first_slot         (first_slot),
     .start_slot         (start_slot),
     .start_release      (start_release)
+  );
+
+  lane_lead u_lane_lead (
+    .start_release (start_release),
+    .position      (lane_position),
+    .hit_ready     (hit_ready),
+    .lead_hold     (lead_hold)
   );
 
   // road searches, upstream on lanes 0 and 1, downstream on lanes 2 and 3
