@@ -656,6 +656,7 @@ What the chip supplies
   or a layer change next to the pin.
 * ``clk`` at 140 MHz and ``cfg_clk`` at 40 MHz, asynchronous to each other, both running whenever a reset
   is asserted, with the chip's ``clk`` tree balanced to the insertion delay of the timing views.
+  ``cfg_clk`` may stop while no register access is pending and neither reset is asserted.
 * ``rst_n`` and ``cfg_rst_n`` from the chip's reset control, asynchronous, active low.
 * ``scan_en`` and ``test_mode`` held low in functional operation, and the eight scan chains connected to
   the chip's test access.

@@ -169,7 +169,8 @@ after its first trailer during start-up, and while a lane is stalled by its road
 
 Each lane sends the trailer of every slot and its slots in increasing order modulo 16. A lane that starts
 sending in mid-stream is served: after every data-path reset each lane discards its words up to and
-including its first trailer, and the lanes start together at the common start slot.
+including its first trailer, and the lanes start together at the common start slot. The first trailers of
+the four lanes after a data-path reset must lie within seven slots of each other.
 
 Trigger primitive
 -----------------
@@ -208,8 +209,10 @@ at a time.
 The request crosses into ``clk`` through a two-flop synchroniser and the completion returns through a
 two-flop synchroniser into ``cfg_clk``. ``reg_ack`` rises 4 to 7 ``cfg_clk`` cycles after ``reg_req`` is
 first sampled high (est.). A road-table access can wait a few ``clk`` cycles more for its SRAM cycle. The
-block acknowledges every request within 16 ``cfg_clk`` cycles while neither side of the port is in reset.
-Every address is acknowledged, including unlisted ones.
+block acknowledges every request within 16 ``cfg_clk`` cycles of the first edge that samples ``reg_req``
+high with both sides of the port out of reset. Every address is acknowledged, including unlisted ones. A
+read returns its register as it stands at one ``clk`` edge between the first ``cfg_clk`` edge that samples
+``reg_req`` high and the rise of ``reg_ack``.
 
 Register map
 ~~~~~~~~~~~~
@@ -426,7 +429,8 @@ Release and the first access
 The data path leaves reset when the last of its three conditions ends: ``rst_n`` and ``cfg_rst_n`` high,
 and CONTROL.run = 1. ``hit_ready`` then rises within six rising ``clk`` edges, and a word offered in the
 first cycle with ``hit_ready`` high is accepted as the lane's first word after the reset. It is discarded
-unless it is the lane's first trailer, by the start-up rule.
+unless it is the lane's first trailer, by the start-up rule. After a write of CONTROL.run = 1 that ends the
+data-path reset, ``hit_ready`` rises on every lane before ``reg_ack`` of that write rises.
 
 A request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises, or held through the reset, is
 performed once both sides of the register port have left reset, and is acknowledged as usual.

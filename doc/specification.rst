@@ -141,9 +141,11 @@ Start-up after a data-path reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a data-path reset the lanes do not know where their streams stand. Each lane discards every word, hits
-and trailers alike and without counting, up to and including its first trailer. Call the slot of lane n's
-first trailer f(n). The lane then holds its input (``hit_ready`` low) until all four lanes have seen their
-first trailer.
+and trailers alike, malformed hits included, without counting, up to and including its first trailer. Call
+the slot of lane n's first trailer f(n). The lane then holds its input (``hit_ready`` low) until all four
+lanes have seen their first trailer. ``hit_ready`` falls at the third ``clk`` edge after the first trailer
+is accepted, so a lane accepts at most three more words. They are kept and processed from the common start
+slot on.
 
 ``slot_align`` then chooses the latest first slot. Lane i is latest when (f(i) - f(j)) mod 16 < 8 for every
 lane j, and the lowest such lane index wins. If no lane satisfies this, which needs first slots spread over
@@ -153,8 +155,8 @@ input in the same cycle.
 
 A lane that started behind then sees words of slots before C. From its release until its first word with
 d = 0 to 7, such stale words are dropped without counting an error. Malformed hits are counted in this phase
-as at any other time. For example, first trailers of slots 3, 5, 4 and 5 give C = 6. Lane 0 then drops its
-words of slots 4 and 5 silently, and lane 2 those of slot 5.
+as at any other time and do not end it. For example, first trailers of slots 3, 5, 4 and 5 give C = 6.
+Lane 0 then drops its words of slots 4 and 5 silently, and lane 2 those of slot 5.
 
 Lane processing
 ---------------
@@ -367,10 +369,10 @@ the queue, and otherwise pushes an entry that carries the close alone.
 The head entry of slot k is processed once half k[0] is complete. Its arm d is compared with every kept
 upstream arm u(i) of slot k in one cycle. The score of u(i) is usat16(abs(ty(d) - ty(u(i)))). The best arm
 has the lowest score, and the lowest index wins a tie. If the best score is at most CUT_TY, a candidate
-(slot, tx of the upstream arm, ty of the upstream arm, tx of the downstream arm) is sent. An entry with the
-close flag then closes slot k with the lost flag set if either done event was lost or an upstream arm of
-slot k was dropped. The close frees half k[0] and is reported to the upstream search. The arm match takes
-two stages.
+(slot, tx of the upstream arm, ty of the upstream arm, tx of the downstream arm) is sent. A downstream arm
+of a slot without kept upstream arms gives no candidate. An entry with the close flag then closes slot k
+with the lost flag set if either done event was lost or an upstream arm of slot k was dropped. The close
+frees half k[0] and is reported to the upstream search. The arm match takes two stages.
 
 Candidate and close travel side by side through the kick unit, one word per cycle, each with its own valid
 bit. The close of a slot is therefore never behind a later candidate nor ahead of its own candidates, and it
@@ -522,9 +524,20 @@ Pipeline and latency
      - 2
      - loop and output register
 
-The latency from the trailer of the last chamber to end a slot to that slot's primitive is about 40 cycles
-plus one cycle per queued point of the slot in the slower arm (est.). The results do not depend on the
-latency. The reference model computes them without any timing.
+Within the rate condition the primitive of slot s leaves no later than cycle
+:math:`\max(T_s + 48, P_{s-1} + 19) + Q_s`. :math:`T_s` is the cycle at which the last of the four trailers
+of slot s is accepted, :math:`P_{s-1}` the cycle at which the primitive of slot s - 1 leaves, and
+:math:`Q_s` the number of queued points of slot s in both arms together. A cycle is counted at the ``clk``
+edge that transfers the word or samples ``trig_valid`` high. With idle searches a search opens 13 cycles
+after the trailer and ends one cycle after its last queued point, the arm match closes the slot 16 cycles
+later, and the kick unit and the decision table add 18, which gives the first term. The term
+:math:`P_{s-1} + 19` covers a search of an earlier slot that is still running, an upstream search that
+waits for the close of slot s - 2 and a map end event that waits behind items in the map buffer.
+:math:`Q_s` counts the points of both arms, since downstream arms that wait for the upstream half delay
+the close and can pause the downstream search. The common start slot has no earlier primitive, and the
+first term alone bounds it. A road-table register access during the searches of the slot adds one cycle.
+The bound holds on every primitive of the top-level bench's runs that stay within the rate condition. The
+results do not depend on the latency. The reference model computes them without any timing.
 
 Memories
 --------
