@@ -165,12 +165,14 @@ word format is given in the specification. A word transfers at a rising ``clk`` 
 ``hit_ready`` comes from a flop. A skid buffer behind it takes every word that is offered while
 ``hit_ready`` is high, so a lane can accept a word in every cycle and never loses one that it accepted
 while its pipeline stalls. ``hit_ready`` is low while the data-path reset is active, while a lane holds
-after its first trailer during start-up, and while a lane is stalled by its road search.
+after its first trailer during start-up, while a lane is stalled by its road search, and while a lane is
+six slots ahead of the slowest lane (the lead limit of the specification).
 
 Each lane sends the trailer of every slot and its slots in increasing order modulo 16. A lane that starts
 sending in mid-stream is served: after every data-path reset each lane discards its words up to and
 including its first trailer, and the lanes start together at the common start slot. The first trailers of
-the four lanes after a data-path reset must lie within seven slots of each other.
+the four lanes after a data-path reset must lie within seven slots of each other. The lead limit keeps the
+block's own holds from moving the links further apart than six slots.
 
 Trigger primitive
 -----------------
@@ -481,7 +483,9 @@ Road-table holding registers
 
 Reset during a register access
   ``rst_n`` and CONTROL.run do not affect the register port, and an access during them completes as usual.
-  ``cfg_rst_n`` during an access holds ``reg_ack`` low. If the master keeps ``reg_req`` high through the
+  ``cfg_rst_n`` during an access holds ``reg_ack`` low from the edge given under Assertion. A completion
+  that is already on its way can raise ``reg_ack`` before that edge, and the read data is then the register
+  as the access found it, so the master can take it. If the master keeps ``reg_req`` high through the
   reset, the access is performed after the release and acknowledged once. A write to a cut register, the
   drift table or CONTROL then takes effect after the reset has cleared them. The reset also clears the
   road-table holding registers, so a high-word write performed after the release stores 0 in bits 31:0 of

@@ -158,6 +158,25 @@ d = 0 to 7, such stale words are dropped without counting an error. Malformed hi
 as at any other time and do not end it. For example, first trailers of slots 3, 5, 4 and 5 give C = 6.
 Lane 0 then drops its words of slots 4 and 5 silently, and lane 2 those of slot 5.
 
+Lead limit
+~~~~~~~~~~
+
+Once the lanes have started, ``lane_lead`` keeps every lane within ``LEAD_LIMIT`` (6) slots of the slowest
+lane. Each lane reports its stream position, the slot of the next word at its port counted from the common
+start slot. The position follows the slots that the lane has ended, places a stale or skipped slot where
+the link put it, and adds every trailer that has been accepted but has not yet left the skid buffer. A lane
+holds ``hit_ready`` while its next word could take it more than six slots past the lowest position, a word
+that its raised ``hit_ready`` may already be taking included. The slowest lane is never held by this rule.
+
+Without the limit the block's own back-pressure could move the links apart without bound. Within an arm the
+map lane runs on into its map buffer while its queue lane is held, and across the arms the downstream lanes
+run on until the arm queue holds 16 entries. A data-path reset would then find first trailers more than
+seven slots apart, which the start-up rule cannot resolve, and every later primitive would combine
+different events. With the limit, the positions of the lanes stay within six slots of each other from the
+first cycle in which they are, so a later reset finds the first trailers within six slots. Links that
+start further apart are brought within the limit by holding the leading lanes. The hold costs no sustained
+rate, because the arm match takes the slots in order at the pace of the slower arm.
+
 Lane processing
 ---------------
 
@@ -761,6 +780,8 @@ completion returns as a level the same way, with the read data held stable until
 side returns its level to zero before the next request starts, so zero on both sides means that nothing is
 pending. Either side can therefore be reset at any time without a stale acknowledge or a repeated access,
 which a toggle scheme cannot offer, since the two sides leave reset up to two ``cfg_clk`` cycles apart.
+The read data has no reset. A completion that is already in the ``cfg_clk`` synchroniser when
+``cfg_rst_n`` clears the ``clk`` side is still acknowledged, and it carries the word that the access left.
 The crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with
 ``set_false_path -hold``.
 
