@@ -52,6 +52,9 @@ decision table keeps one entry per slot and emits the primitive when the slot cl
    * - ``slot_align``
      - 1
      - common start slot of the four lanes after a data-path reset
+   * - ``lane_lead``
+     - 1
+     - lead limit, which holds a lane that runs six slots ahead of the slowest lane
    * - ``road_search``
      - 2
      - point queue or cell map control of both pairing memories of one arm, road table reads, arm formation
