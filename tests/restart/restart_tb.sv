@@ -28,6 +28,7 @@ module restart_tb;
   localparam logic [15:0] ADDR_ROAD0 = 16'h1000;
   localparam logic [31:0] ID_VALUE = 32'h5354_0001;
   localparam logic [31:0] PAIR_SUM_VALUE = 32'h0000_04D2;
+  localparam logic [31:0] PAIR_SUM_RESET = 32'd1750;
   localparam int ROAD_ENTRY = 8'h5A;
   localparam logic [47:0] ROAD_VALUE = 48'h2468_1357_9BDF;
 
@@ -151,10 +152,7 @@ module restart_tb;
   end
 
   // register port protocol
-  int      fall_edges = 0;
-  realtime cfg_fall_at = -1.0;
-
-  always @(negedge cfg_rst_n) cfg_fall_at = $realtime;
+  int fall_edges = 0;
 
   // the interface allows an acknowledge at the first cfg_clk edge after cfg_rst_n falls, not later; reg_ack is
   // judged as a master samples it, since an acknowledge set and cleared by the port reset at one edge leaves
@@ -619,26 +617,45 @@ module restart_tb;
       fail($sformatf("reg_ack high after the reset during the read of %04h", address));
   endtask
 
-  task automatic sweep_read(input logic [15:0] address, input logic [31:0] expected, input bit rewrite,
-                            input int edges);
+  // edges from R to the acknowledge of an undisturbed read, which the sweep spans with one cycle to spare
+  task automatic read_latency(input logic [15:0] address, output int edges);
+    realtime requested;
+    cfg_step();
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    requested = cfg_rise_at + CFG_PERIOD_NS;
+    edges = 0;
+    do begin
+      cfg_step();
+      edges++;
+    end while (!reg_ack && edges <= ACK_CYCLES);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for the read of %04h", address));
+      finish_run();
+    end
+    edges = int'((cfg_rise_at - requested) / CFG_PERIOD_NS + 0.5);
+    reg_req = 1'b0;
+    repeat (2) cfg_step();
+  endtask
+
+  task automatic sweep_read(input logic [15:0] address, input logic [31:0] expected, input bit rewrite);
+    int edges;
     int steps;
     int counts [5];
+    read_latency(address, edges);
     counts = '{reads, acked_before, acked_after, not_acked, wrong_reads};
     steps = int'((edges + 1) * CFG_PERIOD_NS / 0.5);
     for (int step = 0; step < steps; step++) begin
       read_meets_reset(address, expected, 0.1 + 0.5 * step);
       restart_config(rewrite);
     end
-    $display("reads of %04h: %0d, %0d acknowledged before the fall, %0d after it, %0d not acknowledged, %0d wrong",
-             address, reads - counts[0], acked_before - counts[1], acked_after - counts[2], not_acked - counts[3],
-             wrong_reads - counts[4]);
+    $display("reads of %04h (undisturbed acknowledge at edge R + %0d): %0d, %0d acknowledged before the fall, %0d after it, %0d not acknowledged, %0d wrong",
+             address, edges, reads - counts[0], acked_before - counts[1], acked_after - counts[2],
+             not_acked - counts[3], wrong_reads - counts[4]);
   endtask
 
   task automatic test_read_reset();
-    realtime requested;
-    int edges;
-    logic [31:0] data;
-
     power_up();
     reg_write_word(ADDR_PAIR_SUM, PAIR_SUM_VALUE);
     reg_check(ADDR_PAIR_SUM, PAIR_SUM_VALUE);
@@ -647,24 +664,12 @@ module restart_tb;
     reg_check(ADDR_ROAD0 + 2 * ROAD_ENTRY, ROAD_VALUE[31:0]);
     reg_check(ADDR_ID, ID_VALUE);
 
-    // edges from R to the acknowledge of an undisturbed read, which the sweep spans
-    cfg_step();
-    reg_req = 1'b1;
-    reg_addr = ADDR_PAIR_SUM;
-    requested = cfg_rise_at + CFG_PERIOD_NS;
-    edges = 0;
-    do begin
-      cfg_step();
-      edges++;
-    end while (!reg_ack && edges <= ACK_CYCLES);
-    edges = int'((cfg_rise_at - requested) / CFG_PERIOD_NS + 0.5);
-    reg_req = 1'b0;
-    repeat (2) cfg_step();
-    $display("an undisturbed read is acknowledged at edge R + %0d", edges);
+    sweep_read(ADDR_PAIR_SUM, PAIR_SUM_VALUE, 1'b1);
+    sweep_read(ADDR_ID, ID_VALUE, 1'b0);
+    sweep_read(ADDR_ROAD0 + 2 * ROAD_ENTRY, ROAD_VALUE[31:0], 1'b0);
 
-    sweep_read(ADDR_PAIR_SUM, PAIR_SUM_VALUE, 1'b1, edges);
-    sweep_read(ADDR_ID, ID_VALUE, 1'b0, edges);
-    sweep_read(ADDR_ROAD0 + 2 * ROAD_ENTRY, ROAD_VALUE[31:0], 1'b0, edges);
+    // the last sweeps rewrite nothing, so PAIR_SUM is back at its reset value and the road table unchanged
+    reg_check(ADDR_PAIR_SUM, PAIR_SUM_RESET);
     reg_check(ADDR_ROAD0 + 2 * ROAD_ENTRY, ROAD_VALUE[31:0]);
 
     $display("%0d reads: %0d acknowledged before the fall, %0d after it, %0d not acknowledged, %0d with wrong data",
