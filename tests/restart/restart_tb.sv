@@ -154,9 +154,9 @@ module restart_tb;
   // register port protocol
   int fall_edges = 0;
 
-  // the interface allows an acknowledge at the first cfg_clk edge after cfg_rst_n falls, not later; reg_ack is
-  // judged as a master samples it, since an acknowledge set and cleared by the port reset at one edge leaves
-  // no level at any edge (such pulses are counted)
+  // An acknowledge may rise at the first cfg_clk edge after cfg_rst_n falls, not later. reg_ack is judged as a
+  // master samples it, a quarter period after each edge, since the port reset can set and clear it at one
+  // edge without a level that any edge samples. Such pulses are counted.
   logic ack_sampled = 1'b0;
   int   ack_pulses = 0;
   int   ack_levels = 0;
@@ -259,8 +259,8 @@ module restart_tb;
     hit_data <= next_data;
   end
 
-  // primitive monitor: before the restart the lanes began together at stream slot 0, so primitive k is that
-  // of stream slot k + 1; after it every primitive is kept and placed once the common start slot is known
+  // Before the restart the lanes began together at stream slot 0, so primitive k is that of stream slot
+  // k + 1. After it every primitive is kept and placed once the common start slot is known.
   logic [31:0] expect_words [SLOT_DEPTH];
   logic [31:0] skewed_down [SLOT_DEPTH];
   logic [31:0] skewed_all [SLOT_DEPTH];
@@ -580,8 +580,8 @@ module restart_tb;
     join_none
     reads++;
 
-    // the master takes an acknowledge seen at an edge; at the first edge that finds cfg_rst_n low without one
-    // it drops the request, as its own reset would
+    // The master takes an acknowledge seen at an edge. At the first edge that finds cfg_rst_n low without one
+    // it drops the request, as its own reset would.
     waited = 0;
     forever begin
       @(posedge cfg_clk);

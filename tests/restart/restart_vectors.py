@@ -24,8 +24,8 @@ FULL = 0xFFFF_FFFF
 
 
 def chain_words(rng, times, slot, y, hits):
-    # y hits on neighbouring straws in alternating layers, so that every hit pairs with the one before it;
-    # the radii alternate around half the pair sum, so that every neighbouring sum is exactly PAIR_SUM
+    # y hits on neighbouring straws in alternating layers, so that every hit pairs with the one before it.
+    # The radii alternate around half the pair sum, so that every neighbouring sum is exactly PAIR_SUM.
     start = max(1, min((y + 4480) // 35 - hits // 2, 254 - hits))
     radius = rng.randint(800, 950)
     words = []
@@ -46,9 +46,9 @@ def far_y(y):
 
 
 def stream_slot(rng, times, index):
-    # chamber 1 queues six or seven points in every slot, so that the upstream search is slower than the links;
-    # in a track slot one of them, and one point of every other chamber, form the track, and the rest lie in
-    # a map cell that no other point of the slot reaches
+    # Chamber 1 queues six or seven points in every slot, so that the upstream search is slower than the links.
+    # In a track slot one of them forms the track with one point of every other chamber, and the rest lie in a
+    # map cell that no other point of the slot reaches.
     slot = index % 16
     lanes = [[] for _ in range(4)]
     if rng.random() < TRACK_SHARE:
@@ -78,8 +78,8 @@ def config():
 
 
 def primitives_from(cfg, slots, starts):
-    # primitives of a stream whose lane n begins with slot starts[n]; the first slot of every lane only
-    # supplies the first trailer, so the result is indexed by chamber 1's slot from starts[0] + 1 on
+    # The first slot of every lane only supplies the first trailer, so the primitives follow chamber 1's
+    # slots from starts[0] + 1 on.
     words = [[word for slot in slots[start:] for word in slot[lane]] for lane, start in enumerate(starts)]
     result = model.run(cfg, words)
     if result.start_slot != (starts[0] + 1) % 16:
@@ -102,8 +102,8 @@ def main():
     times = cases.RadiusTimes(cfg)
     slots = [stream_slot(rng, times, index) for index in range(SLOTS)]
 
-    # aligned reference, indexed by stream slot; the primitive of a slot depends on that slot's words alone,
-    # which two different starting points must show
+    # The aligned reference is indexed by stream slot. A primitive depends on its own slot's words alone,
+    # which two later starting points must show.
     aligned = primitives_from(cfg, slots, [0] * 4)
     expected = [0] + aligned.primitives
     if len(expected) != SLOTS:
@@ -116,8 +116,8 @@ def main():
     if any(model.decode_primitive(p)["lost"] for p in expected[1:]):
         raise cases.CaseError("a slot is flagged lost")
 
-    # the downstream chambers, or chambers 2 to 4, sixteen slots ahead of chamber 1: what a restart that pairs
-    # the chambers of different events gives, which the expected primitives must tell apart
+    # primitives with chambers 3 and 4, or chambers 2 to 4, sixteen slots ahead of chamber 1, which the
+    # expected ones must tell apart
     skewed = {}
     for name, starts in (("skewed_down", [0, 0, SKEW, SKEW]), ("skewed_all", [0, SKEW, SKEW, SKEW])):
         skewed[name] = [0] + primitives_from(cfg, slots, starts).primitives
