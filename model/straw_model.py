@@ -983,6 +983,7 @@ def rate_check(cfg, lane_words, lane_gaps=None, start_slot=None):
                      "ended": {}, "released": 0, "slot": 0, "active": False, "issued": 0, "idle_from": 0,
                      "issues": deque(), "releases": [], "peak": 0, "first": None, "stall": None,
                      "out": None, "spare": None, "waiting": None})
+    arriving = deque()
     queue = deque()
     queue_free = ARM_QUEUE_DEPTH
     up_complete = {}
@@ -995,10 +996,18 @@ def rate_check(cfg, lane_words, lane_gaps=None, start_slot=None):
         credits += sum(1 for slot, close in closes.items() if close == cycle - 1)
 
         # arm queue of the match: one entry per cycle once the upstream half of its slot is complete
-        if queue and queue[0][0] < cycle and up_complete.get(queue[0][1], limit) < cycle:
-            _, slot, close = queue.popleft()
+        if queue and up_complete.get(queue[0][0], limit) < cycle:
+            slot, close = queue.popleft()
             if close:
                 closes[slot] = cycle + CLOSE_STAGES
+
+        # a done sets the close flag of the tail entry if that is an arm of its slot, or else enters alone
+        while arriving and arriving[0][0] <= cycle:
+            _, slot, close = arriving.popleft()
+            if close and queue and queue[-1] == (slot, False):
+                queue[-1] = (slot, True)
+            else:
+                queue.append((slot, close))
 
         for arm, state in enumerate(arms):
             occupancy = len(state["buffer"])
@@ -1053,7 +1062,7 @@ def rate_check(cfg, lane_words, lane_gaps=None, start_slot=None):
                 room = arm == 0 or len(state["issues"]) + 1 < queue_free
                 if room and state["issued"] < len(points):
                     if arm == 1 and points[state["issued"]]:
-                        queue.append((cycle + ARM_STAGE, k, False))
+                        arriving.append((cycle + ARM_STAGE, k, False))
                     state["issued"] += 1
                     state["issues"].append(cycle)
                 elif room:
@@ -1065,7 +1074,7 @@ def rate_check(cfg, lane_words, lane_gaps=None, start_slot=None):
                     if arm == 0:
                         up_complete[k] = cycle + DONE_STAGE
                     else:
-                        queue.append((cycle + DONE_STAGE, k, True))
+                        arriving.append((cycle + DONE_STAGE, k, True))
             elif (k < count and slots[arm][k][0] <= cycle and state["ended"].get(k, limit) <= cycle
                   and k - state["released"] <= 1 and cycle >= state["idle_from"] and (arm == 1 or credits > 0)):
                 state["active"] = True
@@ -1073,7 +1082,7 @@ def rate_check(cfg, lane_words, lane_gaps=None, start_slot=None):
                 if arm == 0:
                     credits -= 1
 
-        queue_free = ARM_QUEUE_DEPTH - sum(1 for pushed, _, _ in queue if pushed <= cycle)
+        queue_free = ARM_QUEUE_DEPTH - len(queue)
         cycle += 1
     return RateResult(all(arm["first"] is None for arm in arms), [arm["peak"] for arm in arms],
                       [arm["first"] for arm in arms], [arm["stall"] for arm in arms],

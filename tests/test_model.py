@@ -688,3 +688,41 @@ def test_rate_skew_of_one_queue_chamber():
         result = model.rate_check(cfg, lanes, gaps)
         assert result.holds == holds
         assert result.first_slot == [None if holds else 2, None]
+
+
+def arm_run_streams(arms, slots=200):
+    # 11-word slots: one y pair and four x pairs in each queue chamber, of which the first arms x pairs lie
+    # in an enabled road; the map chambers give a point from the fourth word on
+    cfg = road_config()
+    map_x = 35 * 140 - 4480 + 17
+    map_y = 35 * 100 - 4480 + 17
+    cell = model.map_cell(model.Point(map_x, map_y, 0))
+    near = [map_x - 280 + 140 * index + 17 * (index % 2) for index in range(4)]
+    far = [x - 35 * 86 for x in near]
+    for arm in range(2):
+        for x in near:
+            address = model.road_address(model.Point(x, map_y, 0))
+            cfg.road[arm][address] = model.road_entry(1, cell, -511, 511, -511, 511)
+    lanes = [[model.trailer_word(15)] for _ in range(4)]
+    for number in range(slots):
+        slot = number % 16
+        queued = view_hits(slot, model.VIEW_Y, map_y)
+        for index in range(4):
+            queued += view_hits(slot, model.VIEW_X, (near if index < arms else far)[index], index % 2)
+        even, odd = view_hits(slot, model.VIEW_Y, map_y)
+        mapped = view_hits(slot, model.VIEW_X, map_x) + [even, odd] * 4
+        for lane in range(4):
+            lanes[lane] += (queued if lane % 2 == 0 else mapped) + [model.trailer_word(slot)]
+    return cfg, lanes
+
+
+def test_rate_close_waits_one_cycle_per_waiting_downstream_arm_beyond_the_first():
+    # four queued points in 11-word slots leave the upstream search no spare cycle before the close of slot
+    # s - 2: one downstream arm per slot still closes 16 cycles after the markers, two close a cycle later,
+    # so the upstream search falls behind by a cycle per slot until the map lane of chamber 2 holds
+    cfg, lanes = arm_run_streams(1)
+    assert model.rate_check(cfg, lanes).holds
+    cfg, lanes = arm_run_streams(2)
+    result = model.rate_check(cfg, lanes)
+    assert not result.holds
+    assert result.stall_cycle[0] is not None
