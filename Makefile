@@ -15,6 +15,7 @@ unit:
 	$(MAKE) -f tests/unit/core.mk
 	$(MAKE) -f tests/unit/backend.mk
 	$(MAKE) -f tests/xcheck/xcheck.mk
+	$(MAKE) -f tests/throughput/throughput.mk
 
 # sign-off of sources, bench and mutants
 signoff-ci:
