@@ -118,6 +118,7 @@ module throughput_tb;
   longint first_low [LANES] = '{default: -1};
   int     close_waits = 0;
   int     queue_pauses = 0;
+  int     lead_holds [LANES] = '{default: 0};
   int     primitives = 0;
   int     slots = 0;
 
@@ -152,8 +153,8 @@ module throughput_tb;
       primitives++;
   end
 
-  // cycles in which the upstream search has its slot ready and waits only for the close of slot k - 2, and
-  // in which the downstream search keeps room in the arm queue
+  // cycles in which the upstream search has its slot ready and waits only for the close of slot k - 2, in
+  // which the downstream search keeps room in the arm queue, and in which a lane is held for its lead
   always @(posedge clk) begin
     if (driving && dut.u_search_up.started && !dut.u_search_up.slot_active && dut.u_search_up.head_valid
         && dut.u_search_up.half_ended[dut.u_search_up.head_slot[0]]
@@ -161,6 +162,9 @@ module throughput_tb;
       close_waits++;
     if (driving && dut.u_search_down.slot_active && !dut.u_search_down.flow_ok)
       queue_pauses++;
+    for (int n = 0; n < LANES; n++)
+      if (driving && dut.lead_hold[n])
+        lead_holds[n]++;
   end
 
   always @(posedge clk) begin
@@ -282,6 +286,8 @@ module throughput_tb;
                first_low[n] < 0 ? -1 : first_low[n] - window_start);
     $display("FIGURE %0s upstream search waited for the close in %0d cycles", case_dir, close_waits);
     $display("FIGURE %0s downstream search paused for the arm queue in %0d cycles", case_dir, queue_pauses);
+    $display("FIGURE %0s lead limit held lanes 0 to 3 in %0d %0d %0d %0d cycles", case_dir, lead_holds[0],
+             lead_holds[1], lead_holds[2], lead_holds[3]);
     if (primitives != slots) begin
       $display("FAIL %0s: %0d primitives for %0d slots", case_dir, primitives, slots);
       errors++;
