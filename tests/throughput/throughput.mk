@@ -20,12 +20,14 @@ VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-sty
                    -DFUNCTIONAL --top-module throughput_tb
 
 # queued points per long slot of 101- and 11-word slots (map chambers with a point in every word from the
-# fourth, or with a y pair per point), and per slot of a run of 11-word slots
-LONG_BOUND  := 5
-PAIRS_BOUND := 24
-SHORT_BOUND := 2
+# fourth, or with a y pair per point), and per slot of a run of 11-word slots (with any downstream arms, or
+# with at most one per slot)
+LONG_BOUND       := 5
+PAIRS_BOUND      := 24
+SHORT_BOUND      := 2
+SINGLE_ARM_BOUND := 4
 
-# CORRUPT=1 moves every case one queued point beyond its bound, so the cases at the bound must fail
+# CORRUPT=1 moves every case one step beyond its bound, so the cases at the bound must fail
 ifeq ($(CORRUPT),1)
 CASES          := $(BUILD)/cases_corrupt
 GENERATE_FLAGS := --corrupt
@@ -40,7 +42,7 @@ endif
 all: $(BUILD)/throughput_tb
 	@failed=0; \
 	$(PYTHON) tests/throughput/throughput_cases.py --out $(CASES) --long-bound $(LONG_BOUND) \
-	  --pairs-bound $(PAIRS_BOUND) --short-bound $(SHORT_BOUND) $(GENERATE_FLAGS) || failed=1; \
+	  --pairs-bound $(PAIRS_BOUND) --short-bound $(SHORT_BOUND) --single-arm-bound $(SINGLE_ARM_BOUND) $(GENERATE_FLAGS) || failed=1; \
 	passed=0; \
 	while read name expected close_wait; do \
 	  log=$(CASES)/$$name.log; \

@@ -121,6 +121,7 @@ def case(kind, queued, slots, seed, arms, form="dense"):
 
 # kind, map chamber form, queued points beyond the bound, slots, seed, downstream arms, expected outcome;
 # the queued points are per long slot of 101- and 11-word slots, and per slot of a run of 11-word slots
+# (short), or of one with at most one downstream arm per slot (single)
 CASES = [
     ("alternating", "dense", 0, 60, 1, "random", "run"),
     ("alternating", "dense", 0, 60, 2, "random", "run"),
@@ -133,6 +134,9 @@ CASES = [
     ("short", "dense", 0, 400, 2, "random", "run"),
     ("short", "dense", 0, 400, 3, "all", "run"),
     ("short", "dense", 1, 400, 1, "all", "hold"),
+    ("single", "dense", 0, 400, 1, 1, "run"),
+    ("single", "dense", 0, 400, 2, 1, "run"),
+    ("single", "dense", 0, 400, 1, 2, "hold"),
 ]
 
 
@@ -152,19 +156,25 @@ def main():
     parser.add_argument("--long-bound", type=int, required=True)
     parser.add_argument("--pairs-bound", type=int, required=True)
     parser.add_argument("--short-bound", type=int, required=True)
+    parser.add_argument("--single-arm-bound", type=int, required=True)
     parser.add_argument("--corrupt", action="store_true",
-                        help="state every case one point beyond its bound, so every case at the bound must fail")
+                        help="move every case one step beyond its bound, so every case at the bound must fail")
     arguments = parser.parse_args()
 
     cfg = config()
     manifest = []
     failed = 0
     bounds = {("alternating", "dense"): arguments.long_bound, ("alternating", "pairs"): arguments.pairs_bound,
-              ("short", "dense"): arguments.short_bound}
+              ("short", "dense"): arguments.short_bound, ("single", "dense"): arguments.single_arm_bound}
     for kind, form, beyond, slots, seed, arms, expected in CASES:
-        queued = bounds[kind, form] + beyond + (1 if arguments.corrupt else 0)
-        label = f"{kind}_{form}_q{queued}_{arms}_seed{seed}"
-        lanes = case(kind, queued, slots, seed, arms, form)
+        # one step beyond is a queued point more, or a downstream arm more where the arms are fixed
+        queued = bounds[kind, form] + beyond
+        if arguments.corrupt and isinstance(arms, int):
+            arms += 1
+        elif arguments.corrupt:
+            queued += 1
+        label = f"{kind}_{form}_q{queued}_arms{arms}_seed{seed}"
+        lanes = case("alternating" if kind == "alternating" else "short", queued, slots, seed, arms, form)
         write_case(arguments.out / label, cfg, lanes)
 
         # the model must give the expected outcome as well
@@ -174,7 +184,7 @@ def main():
         print(f"{verdict} model {label}: {outcome}, expected {expected} (buffer peak {rate.peak}, "
               f"first hold at cycle {rate.stall_cycle})")
         failed += verdict == "FAIL"
-        close_wait = "never" if kind == "short" and expected == "run" else "free"
+        close_wait = "never" if kind != "alternating" and expected == "run" else "free"
         manifest.append(f"{label} {expected} {close_wait}")
     (arguments.out / "manifest.txt").write_text("\n".join(manifest) + "\n")
     return 1 if failed else 0
