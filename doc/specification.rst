@@ -634,16 +634,22 @@ hit gives at most one pair and each pair at most one point. A search takes one q
 a done event in at most one extra cycle, and the arm match passes at most one candidate per cycle to the
 kick unit and the decision table, which take one per cycle without stalling. The queue lanes hold only on
 the conditions listed under stalls. A map lane can also be held by slots of unequal length, and the rate
-condition below states when it is not.
+condition below states when it is not. Four hits per cycle hold only within this condition.
 
 A map lane writes slot s + 2 only after the search has freed the map half of slot s. Until then its items
 of slot s + 2 and later (points and end events) wait in the map buffer of ``MAP_BUFFER_DEPTH`` (10) entries
 ahead of the map write, and one more waits in the lane's output register. An item that arrives while the
 output register still waits is taken by the point builder's spare register, which holds the lane
-pipeline, and ``hit_ready`` falls a cycle later. The cycles that decide this are given below for lanes at
-full rate. A word is accepted at its hit port in cycle t, :math:`T^Q_s` and :math:`T^M_s` are the cycles
-at which the queue and map chambers' trailers of slot s are accepted, :math:`Q_s` is the number of queued
-points of slot s, and :math:`W_s` is the map chamber's slot s in words, trailer included.
+pipeline, and ``hit_ready`` falls a cycle later. The buffer passes one item per cycle in arrival order, so
+items that waited delay every item behind them, the end event of slot s + 2 included, until the buffer has
+drained. A map chamber that gives an item in every cycle leaves the buffer no cycle to drain in, and the
+end event of slot s + 2 then leaves as many cycles late as items of that slot waited when the half of slot
+s was freed.
+
+The cycles that decide this are given below for lanes at full rate. A word is accepted at its hit port in
+cycle t, :math:`T^Q_s` and :math:`T^M_s` are the cycles at which the queue and map chambers' trailers of
+slot s are accepted, :math:`Q_s` is the number of queued points of slot s, and :math:`W_s` is the map
+chamber's slot s in words, trailer included.
 
 .. list-table:: Cycles of one arm at full rate
    :header-rows: 1
@@ -653,53 +659,72 @@ points of slot s, and :math:`W_s` is the map chamber's slot s in words, trailer 
      - Cycle
    * - item of the word reaches the lane output
      - t + 11
+   * - end event of slot s leaves the map buffer (:math:`E_s`)
+     - :math:`T^M_s + 12`, or the cycle after the item ahead of it leaves if that is later. No item of slot
+       s leaves before :math:`R_{s-2}`.
    * - search of slot s opens (:math:`O_s`)
-     - the latest of :math:`T^Q_s + 12`, :math:`T^M_s + 13`, the cycle after the marker of slot s - 1 and,
+     - the latest of :math:`T^Q_s + 12`, :math:`E_s + 1`, the cycle after the marker of slot s - 1 and,
        upstream only, the cycle after the arm match has closed slot s - 2
    * - marker of slot s
-     - :math:`O_s + Q_s + 1`, later by the cycles in which the downstream search waits for room in the
+     - :math:`O_s + Q_s + 1`, later by the cycles in which the downstream search pauses for room in the
        arm queue
    * - map buffer passes items of slot s + 2 (:math:`R_s`)
      - marker + 8
    * - arm match closes slot s
-     - 16 cycles after the later marker of the two searches, when no downstream arm waits
+     - 16 cycles after the later marker of the two searches, and one cycle later for each downstream arm of
+       the slot beyond the first that is still in the arm queue when the upstream half is complete
+
+The arm match takes one entry of the downstream arm queue per cycle, and an entry of slot s only once the
+upstream done event of slot s has completed its half, 13 cycles after the upstream marker. The downstream
+done event sets the close flag of the slot's last arm while that arm waits, so the close leaves with the
+last arm. The downstream search issues a point only while the arm queue has room for every item in its
+pipeline and one more, so with its 11 stages full it pauses once four entries wait.
 
 With both trailers of slot s in the same cycle :math:`T_s` and nothing else holding the search, the half is
 freed at :math:`R_s = T_s + Q_s + 22`. The cycles by which the search opens later than the map chamber's
 own trailer allows are :math:`H_s = O_s - T^M_s - 13`. They cover the lag of the queue chamber's link
-behind the map chamber's, a search of slot s - 1 that is still running and, upstream, a close of slot
-s - 2 that is still to come.
+behind the map chamber's, the wait of the end event behind items in the map buffer, a search of slot s - 1
+that is still running and, upstream, a close of slot s - 2 that is still to come.
 
 The rate condition is met, and ``hit_ready`` of the map lane stays high, when for every slot s the map
 chamber's words accepted after its trailer of slot s + 1 and no later than cycle :math:`R_s - 10` give at
 most 11 items. These are :math:`Q_s + H_s + 12 - W_{s+1}` words. If slot s + 2 ends among them, its end
 event and the items of slot s + 3 count as well, and items still in the buffer at :math:`R_{s+1}` count
-against slot s + 1. ``rate_check`` of the reference model applies the rule cycle by cycle to whole word
-streams.
+against slot s + 1. Slots are taken in order, since :math:`H_{s+2}` depends on the items of slot s + 2
+that waited. ``rate_check`` of the reference model applies the rule cycle by cycle to whole word streams.
 
-Since a word gives at most one item, a simpler form is sufficient. Let the four lanes' trailers of each
-slot lie within :math:`\sigma` cycles of each other, and let no downstream slot hold more than four arms.
-Four hits per cycle then hold if, for every run of consecutive slots j to s,
+Since a word gives at most one item and a slot gives no point before its fourth word, a simpler form is
+sufficient. It keeps every item of slot s + 2 from waiting in the map buffer, so no end event is delayed
+there. Let the four lanes' trailers of each slot lie within :math:`\sigma` cycles of each other, let no
+downstream slot hold more than three arms, and let :math:`A_s` be the downstream arms of slot s beyond the
+first. Four hits per cycle then hold if, for every run of consecutive slots j to s,
 
 .. math::
 
-   \sum_{i=j}^{s} (Q_i + 2) + \sigma \le \sum_{i=j+1}^{s+1} W_i + 1
+   \sum_{i=j}^{s} (Q_i + 2) + \sigma \le \sum_{i=j+1}^{s+1} W_i - 4
 
 in both arms, and if the upstream search never waits for the close of slot s - 2, which holds when
-:math:`Q_{s-2} + 2\sigma + 18` is at most the words of slots s - 1 and s together. The run of one slot
-gives :math:`Q_s + \sigma \le W_{s+1} - 1`. When every map point takes a pair of hit words of its own and
-slot s + 2 outlasts the window, that bound relaxes to :math:`Q_s + \sigma \le W_{s+1} + 11`. For slots of
-101 and 11 words in turn at zero skew the condition therefore allows 10 queued points per long slot on any
-traffic and 22 with a pair per map point, and the exact rule allows 24 when the long map-chamber slots
-start with one x pair and then y pairs. Two 11-word slots in a row after a slot with more than
-:math:`4 - 2\sigma` queued points make the upstream search wait for the close. A downstream slot with more
-than four arms can pause its search until the upstream search of the slot is done, which adds the pause
-to :math:`H_s`.
+:math:`Q_{s-2} + A_{s-2} + 2\sigma + 18` is at most the words of slots s - 1 and s together. The run of one
+slot gives :math:`Q_s + \sigma \le W_{s+1} - 6`.
 
-Beyond the rate condition the map lane holds through ``hit_ready`` until the search frees the half. Its
-words wait on the link and in the skid buffer, so no word is lost and the results are unchanged. The hold
-delays the slot ends of that lane, so the searches of its arm and, through the close of slot s - 2, the
-upstream search start later.
+For slots of 101 and 11 words in turn at zero skew, the form allows 5 queued points per long slot on any
+traffic, and the exact rule allows 24 when the long map-chamber slots start with one x pair and then y
+pairs. In a run of 11-word slots the upstream search waits for the close after a slot with more than
+:math:`4 - 2\sigma - A_{s-2}` queued points. At zero skew this allows 2 queued points per slot when every
+queued point can form a downstream arm, and 4 when no slot has more than one. More than three downstream
+arms in a slot, or arms of two slots while the downstream chamber leads, can pause the downstream search,
+which adds the pause to :math:`H_s`. Each of these figures is checked by the throughput test
+(``make -f tests/throughput/throughput.mk``) on the RTL and by ``rate_check``. At its bound ``hit_ready``
+stays high on every lane over 60 to 400 slots, and one queued point or downstream arm more makes the map
+lanes hold.
+
+Beyond the rate condition the map lane holds through ``hit_ready`` until the search frees the half, and
+the block takes fewer than four hits per cycle, which misses the requirement of four hits per cycle with no
+condition. The words wait on the link and in the skid buffer, so no word is lost and the results are
+unchanged. The hold delays the slot ends of that lane, so the searches of its arm and, through the close of
+slot s - 2, the upstream search start later. The other lanes run on until the queue lane of that arm finds
+its slot-end FIFO full or a lane would lead the slowest lane by more than six slots, and then hold as
+well.
 
 Resets, clocks and crossings
 ----------------------------
@@ -776,10 +801,13 @@ Known limits
 * With two tracks in one slot, the point builder keeps only the latest coordinate of each view, so
   points that combine the views of different tracks can be formed and some true points are missed. This
   is a known limit of release 1.0.
-* Four hits per cycle hold within the rate condition under throughput, which bounds the queued points of
-  a slot by the length of the map chamber's next slot. A slot of 101 words with 25 queued points, followed
-  by an 11-word slot and a map-chamber slot that starts with its points, exceeds it. The map lane then
-  holds through ``hit_ready`` while the other lanes run on, and no word is lost.
+* Four hits per cycle hold only within the rate condition under throughput, which bounds the queued points
+  of a slot by the length of the map chamber's next slot. This misses the requirement, which asks for four
+  hits per cycle with no condition. Slots of 101 and 11 words in turn at zero skew exceed it from 6 queued
+  points per long slot when the map chamber gives a point in every word from the fourth, and runs of
+  11-word slots from 3 queued points per slot that all form downstream arms. The map lane then holds
+  through ``hit_ready``, and later the other lanes as well. No word is lost, but the block takes fewer than
+  four hits per cycle (3.987 and 3.861 in these two cases over 60 and 400 slots in the throughput test).
 * A write of a cut register or a drift segment while the data path runs takes effect at one clock edge.
   A hit is converted with either the old or the new segment, but a candidate inside the kick pipeline can
   combine old and new cut values. Tables and cuts are therefore loaded while CONTROL.run is 0.
