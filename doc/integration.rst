@@ -396,11 +396,15 @@ Known limits
    * - Two tracks in one slot. The point builder keeps only the latest coordinate of each view.
      - Points can combine views of different tracks, and some true points are missed, so a primitive can
        count a false candidate or miss a true one when two tracks share a slot.
-   * - Slots beyond the rate condition of the specification's Throughput section (more queued points in
-       a long slot than the map buffer of ten points covers) throttle the map lane.
-     - ``hit_ready`` of that lane falls while the other lanes run, so the link receivers hold words. No
-       word is lost, but the block takes fewer than four hits per cycle and the primitive of a slot leaves
-       later. Within the condition every lane runs at full rate.
+   * - Four hits per cycle hold only within the rate condition of the specification's Throughput section,
+       which bounds the queued points of a slot by the length of the map chamber's next slot. This misses
+       the requirement of four hits per cycle with no condition. Slots of 101 and 11 words in turn at zero
+       skew meet it up to 5 queued points per long slot on any traffic, runs of 11-word slots up to 2
+       queued points per slot.
+     - Within the condition every lane runs at full rate. Beyond it ``hit_ready`` of the map lane falls,
+       and later that of the other lanes, so the link receivers hold words and the block takes fewer than
+       four hits per cycle (3.987 and 3.861 in the throughput test one queued point beyond these two
+       bounds). No word is lost, and the primitive of a slot leaves later.
    * - A cut or drift segment written while CONTROL.run is 1.
      - A candidate inside the kick pipeline can combine old and new cut values. Load the configuration
        while CONTROL.run is 0.

@@ -1,6 +1,21 @@
 straw_trigger release notes
 ===========================
 
+Release 1.2
+-----------
+
+Known limits
+~~~~~~~~~~~~
+
+* Four hits per cycle hold only within the rate condition of the specification's Throughput section, which
+  misses the requirement of four hits per cycle with no condition. For slots of 101 and 11 words in turn at
+  zero skew the condition allows 5 queued points per long slot when the map chamber gives a point in every
+  word from the fourth, and runs of 11-word slots allow 2 queued points per slot, or 4 with at most one
+  downstream arm per slot. Beyond it the map lane holds through ``hit_ready``, and later the other lanes,
+  so the block takes fewer than four hits per cycle (3.987 with 6 queued points per long slot over 60
+  slots, 3.861 with 3 queued points and arms per 11-word slot over 400 slots, throughput test on the RTL).
+  No word is lost.
+
 Release 1.1.1
 -------------
 
