@@ -19,9 +19,9 @@ RTL := rtl/straw_pkg.sv $(filter-out rtl/straw_pkg.sv,$(sort $(wildcard rtl/*.sv
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                    -DFUNCTIONAL --top-module restart_tb
 
-RUNS ?= skew_restart skew_run_enable read_reset
+RUNS ?= skew_restart skew_run_enable skew_restart_map skew_run_enable_map read_reset
 
-# CORRUPT=1 flips the candidate bit of every expected primitive that has one, so both skew runs must fail
+# CORRUPT=1 flips the candidate bit of every expected primitive that has one, so every skew run must fail
 ifeq ($(CORRUPT),1)
 VECTORS        := $(BUILD)/vectors_corrupt
 GENERATE_FLAGS := --corrupt
@@ -32,12 +32,14 @@ endif
 
 .PHONY: all build vectors
 
-all: $(BUILD)/restart_tb $(VECTORS)/expect.hex
+# the runs named *_map take the map stream, whose map lanes run ahead of their queue lanes
+all: $(BUILD)/restart_tb $(VECTORS)/expect.hex $(VECTORS)_map/expect.hex
 	mkdir -p $(BUILD)/logs
 	@status=0; for test in $(RUNS); do \
 	  log=$(BUILD)/logs/$$test.log; \
+	  case $$test in *_map) vectors=$(VECTORS)_map ;; *) vectors=$(VECTORS) ;; esac; \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(BUILD)/restart_tb +test=$$test +vectors=$(VECTORS) > $$log 2>&1; \
+	  timeout 120 $(BUILD)/restart_tb +test=$$test +vectors=$$vectors > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  seconds=$$(printf '%.1f' $$(echo "$$end - $$start" | bc)); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
@@ -52,7 +54,7 @@ all: $(BUILD)/restart_tb $(VECTORS)/expect.hex
 
 build: $(BUILD)/restart_tb
 
-vectors: $(VECTORS)/expect.hex
+vectors: $(VECTORS)/expect.hex $(VECTORS)_map/expect.hex
 
 $(BUILD)/restart_tb: $(RTL) tests/restart/restart_tb.sv
 	mkdir -p $(BUILD)
@@ -61,3 +63,6 @@ $(BUILD)/restart_tb: $(RTL) tests/restart/restart_tb.sv
 
 $(VECTORS)/expect.hex: tests/restart/restart_vectors.py tests/gen_cases.py model/straw_model.py rtl/straw_pkg.sv
 	$(PYTHON) tests/restart/restart_vectors.py --out $(VECTORS) $(GENERATE_FLAGS)
+
+$(VECTORS)_map/expect.hex: tests/restart/restart_vectors.py tests/gen_cases.py model/straw_model.py rtl/straw_pkg.sv
+	$(PYTHON) tests/restart/restart_vectors.py --out $(VECTORS)_map --stream map $(GENERATE_FLAGS)

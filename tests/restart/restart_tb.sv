@@ -17,7 +17,8 @@ module restart_tb;
   localparam logic [47:0] MISSING = '1;
 
   // restart point: a spread of 9 slots between the lanes, or the widest spread seen once chamber 1 has
-  // passed RESET_SLOT, or RESET_LATEST at the latest
+  // passed RESET_SLOT, or RESET_LATEST at the latest. The map runs take the lead of lane 1 over lane 0
+  // in place of the spread.
   localparam int RESET_SPREAD = 9;
   localparam int RESET_SLOT = 150;
   localparam int RESET_LATEST = 190;
@@ -88,6 +89,7 @@ module restart_tb;
   int      errors = 0;
   bit      monitors_on = 1'b0;
   bit      finished = 1'b0;
+  bit      map_lead = 1'b0;
 
   // clocks
   initial begin
@@ -229,6 +231,10 @@ module restart_tb;
     return high - low;
   endfunction
 
+  function automatic int restart_measure();
+    return map_lead ? offered_slot(1) - offered_slot(0) : slot_spread();
+  endfunction
+
   function automatic bit lanes_done();
     for (int n = 0; n < LANES; n++)
       if (lane_index[n] <= lane_count[n])
@@ -264,6 +270,7 @@ module restart_tb;
   logic [31:0] expect_words [SLOT_DEPTH];
   logic [31:0] skewed_down [SLOT_DEPTH];
   logic [31:0] skewed_all [SLOT_DEPTH];
+  logic [31:0] skewed_map [SLOT_DEPTH];
   logic [31:0] after_words [SLOT_DEPTH];
   longint      after_cycles [SLOT_DEPTH];
   int          before_count = 0;
@@ -308,11 +315,13 @@ module restart_tb;
     expect_words[0] = '1;
     skewed_down[0] = '1;
     skewed_all[0] = '1;
+    skewed_map[0] = '1;
     $readmemh({vector_dir, "/expect.hex"}, expect_words);
     $readmemh({vector_dir, "/skewed_down.hex"}, skewed_down);
     $readmemh({vector_dir, "/skewed_all.hex"}, skewed_all);
+    $readmemh({vector_dir, "/skewed_map.hex"}, skewed_map);
     if (expect_words[0] == '1 || expect_words[0] >= SLOT_DEPTH || skewed_down[0] >= SLOT_DEPTH
-        || skewed_all[0] >= SLOT_DEPTH) begin
+        || skewed_all[0] >= SLOT_DEPTH || skewed_map[0] >= SLOT_DEPTH) begin
       fail($sformatf("cannot read the expected primitives in %0s", vector_dir));
       finish_run();
     end
@@ -407,11 +416,11 @@ module restart_tb;
     last_progress = cycle;
     forever begin
       clk_step();
-      if (slot_spread() > widest)
-        widest = slot_spread();
-      if (slot_spread() >= RESET_SPREAD)
+      if (restart_measure() > widest)
+        widest = restart_measure();
+      if (restart_measure() >= RESET_SPREAD)
         break;
-      if (offered_slot(0) >= RESET_SLOT && slot_spread() >= widest)
+      if (offered_slot(0) >= RESET_SLOT && restart_measure() >= widest)
         break;
       if (offered_slot(0) >= RESET_LATEST)
         break;
@@ -420,10 +429,14 @@ module restart_tb;
         finish_run();
       end
     end
-    $display("restart at stream slots %0d %0d %0d %0d (spread %0d, widest before %0d), %0d primitives before",
-             offered_slot(0), offered_slot(1), offered_slot(2), offered_slot(3), slot_spread(), widest,
-             before_count);
+    $display("restart at stream slots %0d %0d %0d %0d (spread %0d, %0s %0d before), %0d primitives before",
+             offered_slot(0), offered_slot(1), offered_slot(2), offered_slot(3), slot_spread(),
+             map_lead ? "widest lead of lane 1" : "widest", widest, before_count);
+    $display("lane leads at the restart: lane 1 over lane 0 %0d slots, lane 3 over lane 2 %0d, lanes 2 and 3 over lane 0 %0d %0d",
+             offered_slot(1) - offered_slot(0), offered_slot(3) - offered_slot(2), offered_slot(2) - offered_slot(0),
+             offered_slot(3) - offered_slot(0));
     $display("FIGURE spread_at_restart %0d", slot_spread());
+    $display("FIGURE lane1_lead_at_restart %0d", offered_slot(1) - offered_slot(0));
   endtask
 
   // common start slot by the start-up rule, from the stream slots of the first trailers after the restart
@@ -450,6 +463,7 @@ module restart_tb;
     int wrong;
     int down_like;
     int all_like;
+    int map_like;
     int shown;
 
     last_progress = cycle;
@@ -478,6 +492,7 @@ module restart_tb;
     wrong = 0;
     down_like = 0;
     all_like = 0;
+    map_like = 0;
     shown = 0;
     for (int k = 0; k < after_count && start + k < SLOT_DEPTH; k++) begin
       logic [31:0] expected;
@@ -491,6 +506,8 @@ module restart_tb;
           down_like++;
         if (start + k < int'(skewed_all[0]) && after_words[k] === skewed_all[start + k + 1])
           all_like++;
+        if (start + k < int'(skewed_map[0]) && after_words[k] === skewed_map[start + k + 1])
+          map_like++;
         if (shown < 8) begin
           fail($sformatf("stream slot %0d (primitive %0d after the restart, cycle %0d): got %0s, expected %0s",
                          start + k, k, after_cycles[k], primitive_text(after_words[k]), primitive_text(expected)));
@@ -502,8 +519,8 @@ module restart_tb;
              expected_count, matched, wrong);
     if (wrong > 0) begin
       fail($sformatf("%0d of %0d primitives after the restart differ from their stream slot's", wrong, after_count));
-      $display("of these, %0d equal stream slot n of chambers 1 and 2 with slot n + 16 of chambers 3 and 4, %0d slot n of chamber 1 with slot n + 16 of chambers 2 to 4",
-               down_like, all_like);
+      $display("of these, %0d equal stream slot n of chambers 1 and 2 with slot n + 16 of chambers 3 and 4, %0d slot n of chamber 1 with slot n + 16 of chambers 2 to 4, %0d slot n of chambers 1 and 3 with slot n + 16 of chambers 2 and 4",
+               down_like, all_like, map_like);
     end
     if (after_count == 0)
       fail("no primitive after the restart");
@@ -686,6 +703,14 @@ module restart_tb;
     case (test_name)
       "skew_restart": test_skew(1'b0);
       "skew_run_enable": test_skew(1'b1);
+      "skew_restart_map": begin
+        map_lead = 1'b1;
+        test_skew(1'b0);
+      end
+      "skew_run_enable_map": begin
+        map_lead = 1'b1;
+        test_skew(1'b1);
+      end
       "read_reset": begin
         period_ns = 7.142;
         test_read_reset();
