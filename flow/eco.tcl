@@ -200,9 +200,10 @@ proc route_design {arguments} {
 set route_arguments [list -output_drc $stage/drc.rpt -verbose 1]
 route_design $route_arguments
 
-# antennas on rerouted nets, each repair followed by another route
+# antennas on rerouted nets, each repair followed by another route. A diode placed in one round can
+# push the reroute of a neighbouring net over its ratio, so the loop allows four rounds.
 set rounds 0
-while {[check_antennas -report_file $stage/antenna.rpt] > 0 && $rounds < 2} {
+while {[check_antennas -report_file $stage/antenna.rpt] > 0 && $rounds < 4} {
   repair_antennas sg13g2_antennanp
   route_design $route_arguments
   incr rounds
