@@ -19,7 +19,7 @@ FILL_LAYERS := $(if $(filter 1,$(FILL_ACTIV)),Activ GatPoly) Metal1 Metal2 Metal
 FILL_SPACING ?= 0.42
 
 # a net of the decision-table loop, routed on Metal2 to Metal4
-FILL_PROBE_NET ?= _087891_
+FILL_PROBE_NET ?= u_decision_table.same_slot
 
 # the kit's fill scripts on a copy of the layout, and the fill rectangles for the database
 $(FILL)/inputs: $(FILL_GDS) flow/fill_layout.py FORCE
