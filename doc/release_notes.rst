@@ -1,8 +1,24 @@
 straw_trigger release notes
 ===========================
 
-Release 1.2
------------
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 is not signed off. Its RTL (commit 9fe700d) mends two faults of the frozen RTL, and its layout
+run, run14, had reached the end of the ECO round (setup +0.093 ns, hold +0.098 ns) without sign-off
+(runs/full_09.rst).
+
+Changes
+~~~~~~~
+
+* Lead limit. ``lane_lead`` holds ``hit_ready`` of a lane whose next word could take it more than six slots
+  past the slowest lane, so the block's own back-pressure no longer moves the links further apart than the
+  start-up rule resolves. Before, a data-path reset taken while the lanes were eight or more slots apart
+  left every later primitive combining different events.
+* Register port. The completion data has no reset, so a read whose completion is already on its way when
+  ``cfg_rst_n`` falls is acknowledged with the register's value instead of 0.
+* The Throughput section of the specification is corrected to what the block does, and the start-up,
+  handshake, latency and arm-match texts give the figures that were missing.
 
 Known limits
 ~~~~~~~~~~~~

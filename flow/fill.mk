@@ -18,7 +18,7 @@ FILL_LAYERS := $(if $(filter 1,$(FILL_ACTIV)),Activ GatPoly) Metal1 Metal2 Metal
 # taken with it bounds the chip's fill. Empty for the batch default.
 FILL_SPACING ?= 0.42
 
-# a net of the decision-table loop, routed on Metal2 to Metal4
+# a net of the decision-table loop, named by the register that drives it
 FILL_PROBE_NET ?= u_decision_table.same_slot
 
 # the kit's fill scripts on a copy of the layout, and the fill rectangles for the database

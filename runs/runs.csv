@@ -57,3 +57,6 @@ run12_signoff,full_07.rst,whole make signoff --record from a clean clone of e52e
 run13_final,full_08.rst,clean clone of f6b6e7d (release 1.1.1): route + filler cells + extraction,-0.594,-1.304,0.019,0,0,1928975,67787,57.8
 run13_eco,full_08.rst,ECO round (signed GDS with the fill keep-out),0.088,0.000,0.101,0,0,1929844,67787,57.9
 run13_signoff,full_08.rst,whole make signoff --record from a clean clone of f6b6e7d: SIGNOFF PASS (release 1.1.1),0.173,0.0,0.112,0,0,1403077,67787,57.9
+run14_grt,full_09.rst,clean clone of 9fe700d: global route after repair,0.058,0.000,0.100,0,,1938778,68672,57.8
+run14_final,full_09.rst,clean clone of 9fe700d: route + filler cells + extraction,-0.140,-0.513,0.036,0,0,1938838,68672,57.8
+run14_eco,full_09.rst,ECO round continued at f55b17c (four antenna rounds),0.093,0.000,0.098,0,0,1939972,68672,57.8

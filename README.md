@@ -33,6 +33,11 @@ chip's fill must stay away (runs/fill_02.rst).
 
 Each release builds from its commit with `make signoff`. doc/release_notes.rst describes each. The RTL is
 the same in all three (frozen at 7f668c4), and the top-level bench and its cases are the locked ones.
+
+The head of main is not a release. Its RTL adds the lead limit of the lanes and keeps the register port's
+completion data through a configuration reset (commit 9fe700d), and release 1.2 is to be laid out from it.
+That layout is not signed off yet, see Release 1.2 (in progress) below. The specification and the interface
+describe the RTL of main; the layout of release 1.1.1 has neither mend.
 Release 1.1.1 has the placement, wiring and timing views of release 1.1; its GDS adds the keep-out's
 markers, its bundle two fill reports, and its netlist differs only in the names of two ECO buffers.
 
@@ -55,7 +60,7 @@ views.
 | Hold | slow, typical and fast corners, 0.05 ns uncertainty | +0.112 ns fast, +0.196 ns typical, +0.325 ns slow | +0.100 ns fast | met |
 | Shift mode | 50 ns | setup +0.498 ns slow, hold +0.112 ns fast | +0.316 ns, +0.100 ns | met |
 | Decision-table loop | one cycle, no exception | +0.366 ns worst (same-slot bypass from an update select), compare +0.436 ns, region count +0.642 ns, close read +1.787 ns; no exception in either mode | +0.064 ns worst | met |
-| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle on mixed slot lengths (bench run `workload`); `hit_ready` high through the alternating 101- and 11-word case | the same | met on RTL |
+| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle only within the rate condition of the specification's Throughput section (bench run `workload`, and the throughput test at the condition's bounds: 5 queued points per long slot of alternating 101- and 11-word slots, 2 per slot in runs of 11-word slots); beyond it the map lane and then the other lanes hold, 3.987 and 3.861 hits per cycle one queued point past those bounds (throughput test, RTL of 9fe700d) | 4.000 hits per cycle on the `workload` run | met only within the rate condition, missed beyond it |
 | Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | the same | met on RTL |
 | Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells by the project's count, 67,762 by sign-off's, at `WINDOW_DEPTH` 6 | the same | under the ceiling, far above the estimate |
 | Die area | at most 3,400,000 um2 | 3,392,028 um2, 2,096.64 x 1,617.84 um | the same | met |
@@ -89,11 +94,73 @@ radix-4 divider), the four lanes about 16,000, and synthesis for delay adds abou
 map. The planned size is corrected to 65,000 logic cells, and the map point buffers of DR-16 add about
 3,000 more.
 
-Throughput holds on slots of unequal length since each map lane has a buffer of ten points ahead of its
-memory write (design-review finding DR-16). The specification's Throughput section states the exact
-condition and a simpler sufficient one, and the model's `rate_check` computes it. The bench's `workload`
-run draws slot lengths at random between 11 and 101 words and reads 4.000 hits per cycle, and its
-`backpressure` run sends the review's alternating 101- and 11-word slots at full rate on all four lanes.
+Each map lane has a buffer of ten items ahead of its memory write (design-review finding DR-16), so slots
+of unequal length keep four hits per cycle within a rate condition. The specification's Throughput section
+states the exact condition and a simpler sufficient one, and the model's `rate_check` computes it. The
+bench's `workload` run draws slot lengths at random between 11 and 101 words and reads 4.000 hits per
+cycle, and its `backpressure` run sends the review's alternating 101- and 11-word slots at full rate on all
+four lanes. Requirement 1 asks for four hits per cycle with no condition, and the block misses it beyond
+the condition: with 6 queued points per long slot of alternating 101- and 11-word slots the map lane holds
+for 21 cycles in 60 slots (3.987 hits per cycle), and with 3 queued points, each forming a downstream arm,
+per slot of a run of 11-word slots the lanes read 3.861 (`make -f tests/throughput/throughput.mk`, which
+asserts both the bounds and the holds one step beyond them). No word is lost.
+
+## Release 1.2 (in progress)
+
+Release 1.2 carries two RTL mends and is not signed off. Its layout run, run14, is recorded in
+runs/full_09.rst.
+
+**Lead limit.** The block's own back-pressure could move the links apart without bound: a map lane ran on
+into its map buffer while its queue lane was held, and the downstream lanes ran on until the arm queue was
+full. A data-path reset taken then found first trailers eight or more slots apart, which the start-up rule
+cannot resolve, and every later primitive combined different events. Each lane now reports its stream
+position, and `lane_lead` holds `hit_ready` of a lane whose next word could take it more than six slots
+past the slowest lane (specification, Lead limit). Within the rate condition the limit never acts (0 cycles
+on every lane in every case of the throughput test).
+
+**Register port.** `complete_data` has no reset, so a read whose completion is already in the `cfg_clk`
+synchroniser when `cfg_rst_n` clears the `clk` side is acknowledged with the register's value instead of 0.
+
+**Tests.** `make -f tests/restart/restart.mk` is a further top-level bench beside the locked one. Its four
+skew runs drive the block into a lead of nine slots (across the arms, and within the upstream arm) and take
+a data-path reset by `rst_n` or by CONTROL.run, and every primitive after the restart must equal the
+model's primitive of the aligned event. Its `read_reset` run sweeps the fall of `cfg_rst_n` across reads of
+PAIR_SUM, ID and a road-table word in 0.5 ns steps. All five runs fail on the RTL of release 1.1.1 and pass
+on 9fe700d. `make -f tests/throughput/throughput.mk` holds the corrected rate condition on the RTL and the
+model. Both run in `make unit`. The locked top-level bench passes all eleven runs on 9fe700d.
+
+**Mutants.** On 9fe700d sign-off's draw catches 29 of 30 mutants over all modules and 17 of 20 in control
+logic, within its bars. Two survivors are new. Control mutant 108 (`!lead[5]` stuck at 0 in `lane_lead`,
+which turns the limit off) survives the locked bench, which never builds a lead of six slots. The restart
+bench catches it: with the mutant applied by hand, its four skew runs fail. Mutant 28 (bit 1 of
+`slots_closed` of lane 1 stuck at 0 while the lane is in its hold phase) is argued equivalent, since
+`slots_closed` is cleared by the reset and changes only in the run phase, which a lane leaves only through
+a reset. It is not proved.
+
+**Layout.** run14 built the RTL of 9fe700d in a clean clone. The finished block reads -0.140 ns of setup
+(TNS -0.513 ns over 7 endpoints, against -0.594 ns in run11), and after the ECO round +0.093 ns setup and
++0.098 ns hold with no routing or antenna violation. Two flow faults stopped it on the way, each mended in
+a commit of its own and the same build continued from the stage concerned: the ECO round left two antenna
+nets after its two antenna rounds (f55b17c allows four, and the third round cleared them), and the probe
+of the fill timing named a net of the earlier netlist (7fda81b). The hand-off views and the whole sign-off
+of this layout were still to run when this README was written, so no sign-off figure of release 1.2
+exists yet, and the figures of the targets table above are those of releases 1.1 and 1.1.1.
+
+Open in release 1.2:
+
+- Sign-off of run14's layout, the hand-off comparison and `signoff run --release` have not been run. After
+  that, a single `make signoff` from a clean checkout of the final commit is still to be made.
+- Throughput beyond the rate condition is missed (above).
+- The restart bench's map runs reach a lead of exactly eight first-trailer slots, at the edge of what
+  reproduces the fault, and their mismatched primitives lie in a minority of track slots. The
+  `read_reset` run models a master that drops its request at the first edge during the reset, not one
+  that holds it through the reset.
+- At the second `cfg_clk` edge after `cfg_rst_n` falls, `register_port` can set `reg_ack` in the same edge
+  at which its synchronised reset clears it. Simulation shows a zero-width pulse, 150 times in
+  `read_reset` (on both RTL versions), which no edge samples. In gates this can be a runt pulse on
+  `reg_ack` against the interface's rule that it is held low from that edge. It is not mended.
+- The sufficient form's skew terms were kept from the earlier derivation and probed only with the queue
+  chambers 1 to 2 words late, not at their bound.
 
 ## Release 1.1.1
 
@@ -185,18 +252,21 @@ Release 1.0 is the layout of run10, built from commit 36583b4, and stays buildab
 
 The RTL is frozen at commit 7f668c4. It differs from the earlier freeze (be65e35, run4 and run5) by the
 map point buffers of DR-16. From there on every RTL change names its reason in its commit message: a
-sign-off report, a design-review finding or a failing test. No RTL has changed since.
+sign-off report, a design-review finding or a failing test. Releases 1.0 to 1.1.1 use that RTL. Commit
+9fe700d changes it for release 1.2: the lead limit of the lanes (rtl/lane.sv, rtl/lane_lead.sv, named in
+design.json) and the completion data of rtl/config_regs.sv without reset, each with the restart bench's
+runs that fail before it.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (11 minutes from a clean clone of commit c049608 with an
-empty HOME; it installs pytest, and Icarus Verilog where `iverilog`
+The test command, which CI runs through `.ci/run` (26 minutes from a clean clone of commit f55b17c with an
+empty HOME, beside a twelve-thread layout run; it installs pytest, and Icarus Verilog where `iverilog`
 or `vvp` is missing, and checks the other tools):
 
     make ci
 
 It runs the model's unit tests and the hand-off comparison's own test, the unit benches (the
-decision-table loop case among them), the four-state simulation, `signoff run signoff/straw_trigger.toml --only
+decision-table loop case among them), the four-state simulation, the restart bench, the throughput test, `signoff run signoff/straw_trigger.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement, the floorplan
 check with its planted faults, `signoff run --early` on the placed database, and the scan-shift
 simulation of the stitched block.
