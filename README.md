@@ -135,21 +135,25 @@ which turns the limit off) survives the locked bench, which never builds a lead 
 bench catches it: with the mutant applied by hand, its four skew runs fail. Mutant 28 (bit 1 of
 `slots_closed` of lane 1 stuck at 0 while the lane is in its hold phase) is argued equivalent, since
 `slots_closed` is cleared by the reset and changes only in the run phase, which a lane leaves only through
-a reset. It is not proved.
+a reset. In run14's sign-off it was set aside rather than counted a survivor, and it is not proved.
 
 **Layout.** run14 built the RTL of 9fe700d in a clean clone. The finished block reads -0.140 ns of setup
 (TNS -0.513 ns over 7 endpoints, against -0.594 ns in run11), and after the ECO round +0.093 ns setup and
 +0.098 ns hold with no routing or antenna violation. Two flow faults stopped it on the way, each mended in
 a commit of its own and the same build continued from the stage concerned: the ECO round left two antenna
 nets after its two antenna rounds (f55b17c allows four, and the third round cleared them), and the probe
-of the fill timing named a net of the earlier netlist (7fda81b). The hand-off views and the whole sign-off
-of this layout were still to run when this README was written, so no sign-off figure of release 1.2
-exists yet, and the figures of the targets table above are those of releases 1.1 and 1.1.1.
+of the fill timing named a net of the earlier netlist (7fda81b). The continued build then wrote the
+hand-off bundle: under the kit's fill taken as ground, with the keep-out (3,494 nets, 23.5% of the die),
+worst setup goes from +0.093 to +0.030 ns (runs/fill_timing_run14.txt), and the decision-table loop keeps
++0.184 ns (runs/decision_loop_run14.txt). `make handoff-compare` rebuilt all 30 bundle files equal to the
+manifest (runs/handoff_compare_run14.txt, runs/handoff_manifest_run14.csv). Its sign-off passed every
+check but DRC, which was still running when this README was written, so release 1.2 is not signed off
+and the targets table above gives the figures of releases 1.1 and 1.1.1.
 
 Open in release 1.2:
 
-- Sign-off of run14's layout, the hand-off comparison and `signoff run --release` have not been run. After
-  that, a single `make signoff` from a clean checkout of the final commit is still to be made.
+- Sign-off's DRC of run14's layout had not finished, and `signoff run --release` has not been run. A single
+  `make signoff` from a clean checkout of the final commit is still to be made.
 - Throughput beyond the rate condition is missed (above).
 - The restart bench's map runs reach a lead of exactly eight first-trailer slots, at the edge of what
   reproduces the fault, and their mismatched primitives lie in a minority of track slots. The
