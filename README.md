@@ -146,14 +146,20 @@ of the fill timing named a net of the earlier netlist (7fda81b). The continued b
 hand-off bundle: under the kit's fill taken as ground, with the keep-out (3,494 nets, 23.5% of the die),
 worst setup goes from +0.093 to +0.030 ns (runs/fill_timing_run14.txt), and the decision-table loop keeps
 +0.184 ns (runs/decision_loop_run14.txt). `make handoff-compare` rebuilt all 30 bundle files equal to the
-manifest (runs/handoff_compare_run14.txt, runs/handoff_manifest_run14.csv). Its sign-off passed every
-check but DRC, which was still running when this README was written, so release 1.2 is not signed off
-and the targets table above gives the figures of releases 1.1 and 1.1.1.
+manifest (runs/handoff_compare_run14.txt, runs/handoff_manifest_run14.csv). Its sign-off ends
+`SIGNOFF FAIL straw_trigger (not signed off): 28 passed; failed: goals`. The failed goal is the die area:
+3,410,851 um2 (2,103.36 x 1,621.62 um) against at most 3,400,000 um2. The floorplan sizes the die from the
+synthesised netlist at 52% utilization, and the 885 cells of the lead limit grew it by 0.55%. Every other
+check passed, DRC with the extra rules and LVS among them (setup +0.200 ns slow, hold +0.106 ns fast).
+Release 1.2 is therefore not signed off, and the targets table above gives the figures of releases 1.1
+and 1.1.1.
 
 Open in release 1.2:
 
-- Sign-off's DRC of run14's layout had not finished, and `signoff run --release` has not been run. A single
-  `make signoff` from a clean checkout of the final commit is still to be made.
+- Die area. run14's die is 3,410,851 um2, over the 3,400,000 um2 limit, so its sign-off fails. The
+  floorplan must hold the die within the limit for the larger netlist (its utilization entering placement
+  or a fixed outline), followed by a new layout run, `signoff run --release` and a single `make signoff`
+  from a clean checkout of the final commit.
 - Throughput beyond the rate condition is missed (above).
 - The restart bench's map runs reach a lead of exactly eight first-trailer slots, at the edge of what
   reproduces the fault, and their mismatched primitives lie in a minority of track slots. The
