@@ -43,9 +43,10 @@ set core_width [expr {$core_height * $::env(ASPECT)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
-# two rows and sixteen sites keep the edge pins clear of the outermost cells
+# sixteen sites and one row keep the 1 um edge pins clear of the outermost cells; at 52% the die is
+# then 3.395 mm2, within its bound of 3.40 mm2 (two rows gave 3.411)
 set margin_x [expr {16 * $site_width}]
-set margin_y [expr {2 * $row_height}]
+set margin_y [expr {1 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
