@@ -57,9 +57,28 @@ synthesis number, ``_087891_``, which the new netlist does not have::
 Commit 7fda81b names ``u_decision_table.same_slot`` instead, a register output that keeps its name through
 synthesis. The build was continued from there at 11:49.
 
-Not done
---------
+Bundle and sign-off
+-------------------
 
-The hand-off comparison, the simulations, the whole sign-off and ``signoff run --release`` of this layout
-had not run when the record was written, so release 1.2 is not signed off. A single ``make signoff`` from
-a clean checkout of the final commit is still to be made as well.
+The continued build (from 11:49, at 7fda81b) wrote the hand-off bundle and ran the simulations and the
+whole sign-off, which ended at 13:47 with::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 3.4109e+06 (at most 3.4e+06)
+    SIGNOFF FAIL straw_trigger (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: DRC with the extra rules (6,548 s), LVS, setup +0.200 ns at the slow corner and
+hold +0.106 ns at the fast corner, power 105.7 mW, static drop within its limit. Under the kit's fill taken
+as ground the signed layout keeps +0.030 ns of setup and +0.184 ns on the decision-table loop
+(runs/fill_timing_run14.txt, runs/decision_loop_run14.txt), and ``make handoff-compare`` found the 30
+bundle files equal to the manifest (runs/handoff_compare_run14.txt). ``signoff run --release`` was not run.
+
+Diagnosis. flow/floorplan.tcl sizes the core from the netlist entering placement at 52% utilization and
+1.3:1 (2,088.00 x 1,606.50 um, 52.0%), and adds a margin of sixteen sites east and west and two rows north
+and south. The lead limit's 885 cells grew the core by 0.55%, and the die came to 2,103.36 x 1,621.62 um,
+3,410,851 um2 against the bound of 3,400,000 um2.
+
+Fix. The edge pins are 1 um deep, so one row of margin north and south keeps them clear of the outermost
+cells. Commit 14d53d0 takes the margin north and south to one row, which gives 2,103.36 x 1,614.06 um
+(3,394,930 um2) at the same core and utilization. run15 lays the block out again from a clean clone of
+that commit (runs/full_10.rst).

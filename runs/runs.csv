@@ -60,3 +60,4 @@ run13_signoff,full_08.rst,whole make signoff --record from a clean clone of f6b6
 run14_grt,full_09.rst,clean clone of 9fe700d: global route after repair,0.058,0.000,0.100,0,,1938778,68672,57.8
 run14_final,full_09.rst,clean clone of 9fe700d: route + filler cells + extraction,-0.140,-0.513,0.036,0,0,1938838,68672,57.8
 run14_eco,full_09.rst,ECO round continued at f55b17c (four antenna rounds),0.093,0.000,0.098,0,0,1939972,68672,57.8
+run14_signoff,full_09.rst,make signoff --record continued at 7fda81b: SIGNOFF FAIL on one goal (die 3410851 um2 over 3400000),0.200,0.0,0.106,0,0,1413210,68672,57.8
