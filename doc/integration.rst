@@ -8,18 +8,14 @@ is left to the chip, which brings the supplies to the block on TopMetal2 and may
 TopMetal2 only. A 130-bit readout bus of the front-end receiver, the west neighbour, passes through the
 block to the east neighbour with exactly two register stages.
 
-Every figure in these notes names the run that produced it. run13 is the signed layout of release 1.1.1:
-one ``make signoff`` from a clean checkout of commit f6b6e7d that built the block from synthesis through
-the ECO round to GDS, drew the fill keep-out into the GDS (see Fill), wrote the hand-off bundle described
-under Hand-off views and ran the whole sign-off. Its stages up to the ECO round are those of release 1.1
-(run11, commit 0e8ffaa). Of the bundle files that run11 also wrote, the LEF, the timing views, the SDC
-files and the pin lists are byte for byte run11's, the timing reports differ only in the title line that
-names the run, and the netlist and parasitics only in the names of two ECO pin buffers, which the two runs
-gave in the opposite order (the same cells in the same places with the same wires, runs/full_08.rst). The
-GDS adds the keep-out's markers to that layout. Figures below that name run11 are therefore run13's as
-well. The outline, the pins and the supply straps are set by the floorplan and power-grid stages, and no
-later stage moves them. They are the same as in release 1.0 (run10, commit 36583b4), whose clock tree,
-wiring and timing views differ.
+Every figure in these notes names the run that produced it. run15 is the layout of release 1.2: one
+``make signoff`` from a clean clone of commit 14d53d0 that built the block from synthesis through the ECO
+round to GDS, drew the fill keep-out into the GDS (see Fill) and wrote the hand-off bundle described under
+Hand-off views. Its RTL is that of commit 9fe700d. The outline, the pins and the supply straps are set by
+the floorplan and power-grid stages, and no later stage moves them. The floorplan sizes the outline from
+the synthesised netlist and leaves one row of margin on the north and south sides where release 1.1.1 left
+two, so the outline differs from that of release 1.1.1 (2,096.64 x 1,617.84 um in run13) and the pins and
+supply straps lie at new positions.
 
 run13 meets setup (+0.173 ns at the slow corner) and hold (+0.112 ns at the fast corner) at sign-off, with
 no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean
@@ -30,8 +26,8 @@ Outline
 -------
 
 The block is a rectangle with its origin at the lower left corner. The core, where cells and SRAMs are
-placed, leaves 16 sites and two rows on every side for the edge pins. It holds 89,959 instances besides
-filler cells, six of them SRAMs (run11).
+placed, leaves 16 sites on the west and east sides and one row on the north and south sides for the edge
+pins. It holds 90,869 instances besides filler cells, six of them SRAMs (run15).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -40,11 +36,11 @@ filler cells, six of them SRAMs (run11).
    * - Item
      - Value
    * - macro size (LEF ``SIZE``)
-     - 2,096.64 x 1,617.84 um (3,392,028 um2)
+     - 2,103.36 x 1,614.06 um (3,394,949 um2)
    * - core
-     - 2,081.28 x 1,602.72 um, from 7.68 um to 2,088.96 um in x and from 7.56 um to 1,610.28 um in y
+     - 2,088.00 x 1,606.50 um, from 7.68 um to 2,095.68 um in x and from 3.78 um to 1,610.28 um in y
    * - core utilization after routing
-     - 57.9% (run11)
+     - 57.9% (run15)
    * - class and orientation
      - ``BLOCK``, placed unrotated (R0), since each pin side faces the unit it connects to
    * - layers used
@@ -57,7 +53,7 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide along the edge and 1.0 um deep, touching the die edge. Pins on
 the north and south edges are on Metal4, pins on the west and east edges on Metal3. Positions are pin
-centres from the pin lists of run11.
+centres from the pin lists of run15.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -70,13 +66,13 @@ centres from the pin lists of run11.
    * - north
      - ``hit_data``, ``hit_valid``, ``hit_ready``
      - 136
-     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 236.16 to 299.52 um, lane 1 756.48 to
-       819.84 um, lane 2 1,276.80 to 1,340.16 um and lane 3 1,797.12 to 1,860.48 um. Each lane's
+     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 237.12 to 300.48 um, lane 1 758.88 to
+       822.24 um, lane 2 1,281.12 to 1,344.48 um and lane 3 1,802.88 to 1,866.24 um. Each lane's
        ``hit_valid`` and ``hit_ready`` follow its 32 data bits.
    * - west
      - ``readout_in``
      - 130
-     - 0.84 um pitch, bit 0 at the bottom (y = 847.98 um), bit 129 at y = 956.34 um
+     - 0.84 um pitch, bit 0 at the bottom (y = 842.10 um), bit 129 at y = 950.46 um
    * - east
      - ``readout_out``
      - 130
@@ -84,9 +80,9 @@ centres from the pin lists of run11.
    * - south
      - scan ports, ``trig_*``, ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, register port
      - 138
-     - 1.92 um pitch. ``clk`` at the centre (x = 1,048.32 um), the trigger primitive just west of it and
-       ``rst_n`` just east. The scan ports lie at x = 510.72 to 543.36 um and the register port with
-       ``cfg_clk`` and ``cfg_rst_n`` at x = 1,487.04 to 1,648.32 um.
+     - 1.92 um pitch. ``clk`` at the centre (x = 1,051.68 um), the trigger primitive just west of it and
+       ``rst_n`` just east. The scan ports lie at x = 512.64 to 545.28 um and the register port with
+       ``cfg_clk`` and ``cfg_rst_n`` at x = 1,492.32 to 1,653.60 um.
 
 The exact position of every pin is in the pin lists of the bundle (see Hand-off views).
 
@@ -96,9 +92,9 @@ Power
 The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are vertical TopMetal1 straps,
 4.0 um wide, 27 for VDD and 28 for VSS. Each net repeats at a 75.6 um pitch. The first VSS strap runs from
 x = 23.68 to 27.68 um, each VDD strap lies 37.8 um east of a VSS strap, and the last strap, a VSS strap,
-runs from x = 2,064.88 to 2,068.88 um. The straps run from y = 6.93 um to 1,610.91 um (VSS) and from
-7.34 um to 1,610.50 um (VDD). Inside the block the Metal1 followpins reach the straps through via stacks, and each
-SRAM is fed by Metal5 stripes joined to the straps.
+runs from x = 2,064.88 to 2,068.88 um. The straps run from y = 3.15 um to 1,610.50 um (VSS) and from
+3.56 um to 1,610.91 um (VDD) in run15. Inside the block the Metal1 followpins reach the straps through via
+stacks, and each SRAM is fed by Metal5 stripes joined to the straps.
 
 The chip is assumed to feed the block from horizontal TopMetal2 straps, one set for VDD and one for VSS,
 each at a 75.6 um pitch over the whole block. The block's static IR drop is limited to 3% of the supply
@@ -138,13 +134,13 @@ through two-flop synchronisers, and no path runs from a port of one clock to a p
 chip declares them asynchronous.
 
 The insertion delay below is the rising clock's arrival at the block's clock pins after its edge at the
-block's pin, on the extracted layout of run11 at each corner, from the bundle's clock reports. The mean is
+block's pin, on the extracted layout of run15 at each corner, from the bundle's clock reports. The mean is
 taken over every register of the clock, as sign-off places its port budgets, and equals sign-off's own
 measure on the same parasitics. The spread from the earliest to the latest register bounds the skew between
 any two registers. The tree reaches the SRAM clock pins ahead of the flops on purpose, which helps their
 read and hold paths, so they are listed apart.
 
-.. list-table:: Clock insertion delay and skew (run11)
+.. list-table:: Clock insertion delay and skew (run15)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -153,33 +149,33 @@ read and hold paths, so they are listed apart.
      - typical
      - fast
    * - ``clk``, mean over the registers
-     - 1.435 ns
-     - 0.936 ns
-     - 0.651 ns
+     - 1.521 ns
+     - 0.994 ns
+     - 0.690 ns
    * - ``clk``, earliest to latest register
-     - 1.150 to 1.749 ns
-     - 0.725 to 1.168 ns
-     - 0.488 to 0.832 ns
+     - 1.209 to 1.879 ns
+     - 0.762 to 1.243 ns
+     - 0.512 to 0.882 ns
    * - ``clk``, spread over the registers
-     - 0.599 ns
-     - 0.443 ns
-     - 0.344 ns
+     - 0.670 ns
+     - 0.481 ns
+     - 0.370 ns
    * - ``clk``, SRAM clock pins
-     - 0.714 to 1.021 ns
-     - 0.456 to 0.701 ns
-     - 0.312 to 0.513 ns
+     - 0.776 to 1.163 ns
+     - 0.500 to 0.792 ns
+     - 0.342 to 0.577 ns
    * - ``cfg_clk``, mean over the registers
-     - 0.606 ns
-     - 0.379 ns
-     - 0.255 ns
+     - 0.576 ns
+     - 0.362 ns
+     - 0.245 ns
    * - ``cfg_clk``, earliest to latest register
-     - 0.532 to 0.667 ns
-     - 0.332 to 0.417 ns
-     - 0.223 to 0.280 ns
+     - 0.516 to 0.634 ns
+     - 0.322 to 0.398 ns
+     - 0.217 to 0.269 ns
 
-Release 1.0's ``clk`` mean was 2.217, 1.398 and 0.943 ns at the three corners, with the registers spread
-over 1.105, 0.716 and 0.517 ns (run10), so a chip tree balanced to release 1.0 must reach the block's
-``clk`` pin about 0.78 ns later at the slow corner for release 1.1.
+Release 1.1.1's ``clk`` mean was 1.435, 0.936 and 0.651 ns at the three corners, with the registers spread
+over 0.599, 0.443 and 0.344 ns (run13), so a chip tree balanced to release 1.1.1 must reach the block's
+``clk`` pin about 0.09 ns earlier at the slow corner for release 1.2 (0.06 ns typical, 0.04 ns fast).
 
 The timing views include this insertion delay in every arc, so the chip's tree reaches the block's
 ``clk`` pin ahead of the chip's own registers by about the mean insertion at each corner. Both clocks must
@@ -195,7 +191,7 @@ The external delays are not counted from the block's clock pin but from the cloc
 the block's registers. The internal share is what remains of the period after the external delay and the
 0.2 ns setup uncertainty.
 
-.. list-table:: Port budgets and the bundle's slack on them (run11)
+.. list-table:: Port budgets and the bundle's slack on them (run15)
    :header-rows: 1
    :widths: 28 12 10 10 20 20
 
@@ -209,50 +205,50 @@ the block's registers. The internal share is what remains of the period after th
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +2.591 ns
-     - +0.209 ns
+     - +2.538 ns
+     - +0.236 ns
    * - ``hit_ready`` out
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +3.219 ns
-     - +0.187 ns
+     - +2.658 ns
+     - +0.247 ns
    * - ``readout_in`` in
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +1.521 ns
-     - +0.118 ns
+     - +1.586 ns
+     - +0.102 ns
    * - ``readout_out`` out
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +1.480 ns
-     - +0.307 ns
+     - +1.485 ns
+     - +0.356 ns
    * - ``trig_valid``, ``trig_data`` out
      - ``clk``
      - 3.6 ns
      - 3.34 ns
-     - +2.051 ns
-     - +0.112 ns
+     - +2.153 ns
+     - +0.100 ns
    * - ``reg_*`` in
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.379 ns
-     - +0.108 ns
+     - +13.502 ns
+     - +0.100 ns
    * - ``reg_ack``, ``reg_rdata`` out
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.773 ns
-     - +0.197 ns
+     - +13.791 ns
+     - +0.205 ns
    * - ``scan_in`` and ``scan_out`` bits 0 to 6
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +2.351 ns in, +1.852 ns out
-     - +0.122 ns in, +0.238 ns out
+     - +2.241 ns in, +2.422 ns out
+     - +0.109 ns in, +0.204 ns out
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
      - 2.9 ns
@@ -286,7 +282,7 @@ at most 2.9 ns after the clock edge reaches that register, and an output delay o
 that corner's own mean, which can be a different register at each corner. The hand-off reference lies
 within 3 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
 
-.. list-table:: Reference registers of the budgets (run11)
+.. list-table:: Reference registers of the budgets (run15)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -294,18 +290,18 @@ within 3 ps of the mean at every corner, so the two conventions place the budget
      - slow
      - typical
      - fast
-   * - ``clk`` reference, ``g_lane[3].u_lane.u_window.window[6]``
-     - 1.435 ns
-     - 0.937 ns
-     - 0.650 ns
+   * - ``clk`` reference, ``u_drift_table.g_entry[20].stored_entry[5]``
+     - 1.520 ns
+     - 0.996 ns
+     - 0.693 ns
    * - ``clk`` reference less the mean
-     - 0.000 ns
-     - +0.001 ns
      - -0.001 ns
-   * - ``cfg_clk`` reference, ``request_data[11]``
-     - 0.606 ns
-     - 0.379 ns
-     - 0.255 ns
+     - +0.002 ns
+     - +0.003 ns
+   * - ``cfg_clk`` reference, register ``reg_rdata[29]``
+     - 0.576 ns
+     - 0.362 ns
+     - 0.245 ns
    * - ``cfg_clk`` reference less the mean
      - 0.000 ns
      - 0.000 ns
@@ -531,7 +527,7 @@ is gone, and the next adds about 5% of what the first did. Metal1, TopMetal1 and
 markers: the kit's fill brings Metal1 only 0.8% above its density minimum and it adds little capacitance
 there, and the top metals hold the supply straps. ``fill/keepout.txt`` in the bundle gives the figures.
 
-.. list-table:: Fill keep-out (run13)
+.. list-table:: Fill keep-out (run15)
    :header-rows: 1
    :widths: 20 16 22 22 20
 
@@ -542,31 +538,31 @@ there, and the top metals hold the supply straps. ``fill/keepout.txt`` in the bu
      - Share of the die
    * - Metal2
      - 10/23
-     - 63.8 mm
-     - 519,028 um2
-     - 15.30%
+     - 57.1 mm
+     - 457,067 um2
+     - 13.46%
    * - Metal3
      - 30/23
-     - 125.9 mm
-     - 704,451 um2
-     - 20.77%
+     - 112.5 mm
+     - 609,530 um2
+     - 17.95%
    * - Metal4
      - 50/23
-     - 107.8 mm
-     - 773,717 um2
-     - 22.81%
+     - 93.1 mm
+     - 669,185 um2
+     - 19.71%
    * - Metal5
      - 67/23
-     - 94.6 mm
-     - 560,747 um2
-     - 16.53%
+     - 75.3 mm
+     - 472,159 um2
+     - 13.91%
    * - any of them
      -
      -
-     - 824,151 um2
-     - 24.30%
+     - 718,522 um2
+     - 21.16%
 
-The markers cover 3,951 nets: 2,396 below the threshold and 1,555 more of the loop's paths, 225 of them
+The markers cover 3,643 nets: 2,087 below the threshold and 1,556 more of the loop's paths, 214 of them
 clock nets. The chip's fill follows these rules:
 
 * Fill over the block only with the block's GDS in place, and without removing or flattening its markers.
