@@ -524,7 +524,7 @@ under that fill, and every net on the worst path to each endpoint of the decisio
 slack. The routed wires of those nets, enlarged by 2 um on every side, are marked on their own layer and
 on the metal layers directly above and below it. At 2 um the first column of fill squares beside a wire
 is gone, and the next adds about 5% of what the first did. Metal1, TopMetal1 and TopMetal2 carry no
-markers: the kit's fill brings Metal1 only 0.8% above its density minimum and it adds little capacitance
+markers: the kit's fill brings Metal1 only 0.6% above its density minimum and it adds little capacitance
 there, and the top metals hold the supply straps. ``fill/keepout.txt`` in the bundle gives the figures.
 
 .. list-table:: Fill keep-out (run15)
@@ -574,10 +574,10 @@ clock nets. The chip's fill follows these rules:
 
 The block's timing under that fill was measured on the signed GDS with the kit's own fill scripts at 0.42
 um, and with the fill taken as grounded metal in the extraction, which bounds from above what floating
-fill adds (``fill/fill_timing.txt`` in the bundle, run13, written by ``make signoff`` through the
-stage's ``fill-signed`` measurement). The same measurement of run11's GDS without the keep-out (``make
-fill`` at commit fae4bbc) shows what the markers recover. The figures are the flow's extraction at the slow
-corner unless named, scaled as sign-off scales it.
+fill adds (``fill/fill_timing.txt`` in the bundle, run15, written by ``make signoff`` through the
+stage's ``fill-signed`` measurement). The ECO stage's own measurement of its layout without the markers,
+from which it chooses the keep-out's nets, shows what the markers recover. The figures are the flow's
+extraction at the slow corner unless named, scaled as sign-off scales it.
 
 .. list-table:: Slack under the chip's fill
    :header-rows: 1
@@ -585,53 +585,54 @@ corner unless named, scaled as sign-off scales it.
 
    * - Path class
      - without fill
-     - fill, no keep-out (run11)
-     - fill with the keep-out (run13)
+     - fill, no keep-out (run15)
+     - fill with the keep-out (run15)
    * - all paths, setup
-     - +0.088 ns
-     - -0.303 ns
      - +0.014 ns
+     - -0.738 ns
+     - -0.186 ns
    * - all paths, hold at the fast corner
-     - +0.101 ns
-     - +0.094 ns
-     - +0.099 ns
+     - +0.100 ns
+     - +0.098 ns
+     - +0.098 ns
    * - decision-table loop, same-slot bypass
-     - +0.366 ns
-     - +0.229 ns
-     - +0.341 ns
+     - +0.232 ns
+     - -0.017 ns
+     - +0.160 ns
    * - decision-table loop, best-candidate compare
-     - +0.436 ns
-     - +0.278 ns
-     - +0.399 ns
+     - +0.347 ns
+     - +0.195 ns
+     - +0.298 ns
    * - decision-table loop, region count
-     - +0.642 ns
-     - +0.489 ns
-     - +0.594 ns
+     - +0.359 ns
+     - +0.152 ns
+     - +0.296 ns
    * - memory read from ``DOUT``
+     - +0.463 ns
+     - +0.463 ns
      - +0.443 ns
-     - +0.454 ns
-     - +0.439 ns
    * - register to output
-     - +1.480 ns
-     - +1.471 ns
-     - +1.464 ns
+     - +1.485 ns
+     - +1.479 ns
+     - +1.465 ns
    * - input to register, scan held low
-     - +1.521 ns
-     - +1.472 ns
-     - +1.494 ns
+     - +1.586 ns
+     - +1.541 ns
+     - +1.557 ns
 
-Under the bound the block keeps +0.014 ns of setup at the slow corner with the keep-out honoured, on a
-road-search path (``u_search_up.second_point[20]`` to ``hit``) whose nets are marked but still see fill
-beyond 2 um and on Metal1. The decision-table loop keeps +0.341 ns, and hold changes by less than 5 ps.
-Sign-off, with its own extraction, reads +0.173 ns without fill where the flow reads +0.088 ns. A chip that
-ignores the markers loses 0.39 ns on that path (-0.303 ns).
+Under the bound the block misses setup at the slow corner even with the keep-out honoured. The worst path
+reads -0.186 ns, 0.200 ns below its slack without fill. It is a road-search path
+(``u_search_down.second_point[31]`` to ``u_search_down.hit``) whose nets are all marked but still see fill
+beyond 2 um and on Metal1. The decision-table loop keeps +0.160 ns, and hold changes by less than 5 ps. A
+chip that ignores the markers takes the worst setup slack to -0.738 ns on the same path and the loop to
+-0.017 ns. Release 1.2 therefore has no setup margin under the kit's fill at 0.42 um.
 
-The keep-out costs density. With it, the kit's fill at 0.42 um brings Metal1 (35.8%), Metal4 (39.6%),
-Metal5 (40.7%) and both top metals within their rules over the block, while Metal2 (28.0%) and Metal3
-(30.0%) stay under their 35% minimum (29.5% and 31.7% without the keep-out), since the routing in the
-middle of the block leaves no room for fill squares there. The chip team must agree how that area is
-judged. A chip that fills at the kit's batch spacing (1.5 um on Metal1 and Metal2, 2.0 um above) adds less
-capacitance, but leaves every metal layer over the block under its density minimum.
+The keep-out costs density. With it, the kit's fill at 0.42 um brings Metal1 (35.60%), Metal4 (41.07%),
+Metal5 (41.51%) and both top metals within their rules over the block (run15), while Metal2 (27.87%) and
+Metal3 (29.95%) stay under their 35% minimum (29.5% and 31.7% without the keep-out on run11's layout),
+since the routing in the middle of the block leaves no room for fill squares there. The chip team must
+agree how that area is judged. A chip that fills at the kit's batch spacing (1.5 um on Metal1 and Metal2,
+2.0 um above) adds less capacitance, but leaves every metal layer over the block under its density minimum.
 
 Estimates
 ---------
