@@ -10,17 +10,18 @@ block to the east neighbour with exactly two register stages.
 
 Every figure in these notes names the run that produced it. run15 is the layout of release 1.2: one
 ``make signoff`` from a clean clone of commit 14d53d0 that built the block from synthesis through the ECO
-round to GDS, drew the fill keep-out into the GDS (see Fill) and wrote the hand-off bundle described under
-Hand-off views. Its RTL is that of commit 9fe700d. The outline, the pins and the supply straps are set by
-the floorplan and power-grid stages, and no later stage moves them. The floorplan sizes the outline from
-the synthesised netlist and leaves one row of margin on the north and south sides where release 1.1.1 left
-two, so the outline differs from that of release 1.1.1 (2,096.64 x 1,617.84 um in run13) and the pins and
-supply straps lie at new positions.
+round to GDS, drew the fill keep-out into the GDS (see Fill), wrote the hand-off bundle described under
+Hand-off views and ran the whole sign-off. Its RTL is that of commit 9fe700d. The outline, the pins and the
+supply straps are set by the floorplan and power-grid stages, and no later stage moves them. The floorplan
+sizes the outline from the synthesised netlist and leaves one row of margin on the north and south sides
+where release 1.1.1 left two, so the outline differs from that of release 1.1.1 (2,096.64 x 1,617.84 um in
+run13) and the pins and supply straps lie at new positions.
 
-run13 meets setup (+0.173 ns at the slow corner) and hold (+0.112 ns at the fast corner) at sign-off, with
-no slew, capacitance or clock-pin slew miss, and is LVS clean. Sign-off ends with SIGNOFF PASS, DRC clean
-with the kit's deck and its extra rules on the GDS with the keep-out. Density is not part of that DRC; the
-block carries no fill, and its keep-out tells the chip's fill where to stay away (see Fill).
+run15 meets setup (+0.114 ns at the slow corner) and hold (+0.102 ns at the fast corner) at sign-off, with
+no slew, capacitance or clock-pin slew miss, and is LVS clean. Its die of 3,394,949 um2 lies within the
+limit of 3,400,000 um2. Sign-off ends with SIGNOFF PASS, DRC clean with the kit's deck and its extra rules
+on the GDS with the keep-out. Density is not part of that DRC; the block carries no fill, and its keep-out
+tells the chip's fill where to stay away (see Fill).
 
 Outline
 -------
@@ -99,7 +100,7 @@ stacks, and each SRAM is fed by Metal5 stripes joined to the straps.
 The chip is assumed to feed the block from horizontal TopMetal2 straps, one set for VDD and one for VSS,
 each at a 75.6 um pitch over the whole block. The block's static IR drop is limited to 3% of the supply
 on each rail, and sign-off analyses it with current fed only where those TopMetal2 straps cross the
-block's straps: 567 crossings on VDD and 588 on VSS (run11).
+block's straps: 567 crossings on VDD and 588 on VSS (run15).
 
 .. list-table:: Static drop with the assumed TopMetal2 straps
    :header-rows: 1
@@ -108,9 +109,9 @@ block's straps: 567 crossings on VDD and 588 on VSS (run11).
    * - Item
      - VDD
      - VSS
-   * - worst drop inside the block (run11)
-     - 1.64 mV (0.14%)
-     - 0.77 mV (0.06%)
+   * - worst drop inside the block (run15)
+     - 1.69 mV (0.14%)
+     - 0.74 mV (0.06%)
    * - chip's own drop down to the crossings (est.)
      - about 0.7%
      - about 0.7%
@@ -119,7 +120,7 @@ block's straps: 567 crossings on VDD and 588 on VSS (run11).
      - about 0.8%
 
 Sign-off analysed the drop at the power of its workload run (typical corner, switching activity from
-simulation), which was 105.7 mW in run11, 23.8 mW of it in the clock tree (run10: 120.2 and 37.6 mW).
+simulation), which was 105.9 mW in run15, 24.0 mW of it in the clock tree (run13: 105.7 and 23.8 mW).
 A sparser TopMetal2 grid than the assumed one raises the block's share and must be agreed.
 
 Clocks
@@ -259,7 +260,7 @@ the block's registers. The internal share is what remains of the period after th
 The slack figures come from the bundle's own timing reports, which time the routed database with the
 bundle's parasitics and constraints, one corner at a time. Sign-off extracts afresh and reads the flow's
 constraints, so its figures differ a little: the worst functional setup slack at the slow corner is
-+0.088 ns in the bundle's report and +0.173 ns at sign-off (run11).
++0.014 ns in the bundle's report and +0.114 ns at sign-off (run15).
 
 The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
 10 fF. The resets carry no budget of their own, and their spread across the block is bounded to 7.0 ns.
@@ -620,12 +621,13 @@ extraction at the slow corner unless named, scaled as sign-off scales it.
      - +1.541 ns
      - +1.557 ns
 
-Under the bound the block misses setup at the slow corner even with the keep-out honoured. The worst path
-reads -0.186 ns, 0.200 ns below its slack without fill. It is a road-search path
-(``u_search_down.second_point[31]`` to ``u_search_down.hit``) whose nets are all marked but still see fill
-beyond 2 um and on Metal1. The decision-table loop keeps +0.160 ns, and hold changes by less than 5 ps. A
-chip that ignores the markers takes the worst setup slack to -0.738 ns on the same path and the loop to
--0.017 ns. Release 1.2 therefore has no setup margin under the kit's fill at 0.42 um.
+Under the bound the block misses setup at the slow corner even with the keep-out honoured, so release 1.2
+has no setup margin under the kit's fill at 0.42 um. The worst path reads -0.186 ns, 0.200 ns below its
+slack without fill. It is a road-search path (``u_search_down.second_point[31]`` to
+``u_search_down.hit``) whose nets are all marked but still see fill beyond 2 um and on Metal1. The
+decision-table loop keeps +0.160 ns, and hold changes by less than 5 ps. Sign-off, with its own
+extraction, reads +0.114 ns without fill where the flow reads +0.014 ns. A chip that ignores the markers
+takes the worst setup slack to -0.738 ns on the same path and the loop to -0.017 ns.
 
 The keep-out costs density. With it, the kit's fill at 0.42 um brings Metal1 (35.60%), Metal4 (41.07%),
 Metal5 (41.51%) and both top metals within their rules over the block (run15), while Metal2 (27.87%) and
