@@ -80,5 +80,5 @@ and south. The lead limit's 885 cells grew the core by 0.55%, and the die came t
 
 Fix. The edge pins are 1 um deep, so one row of margin north and south keeps them clear of the outermost
 cells. Commit 14d53d0 takes the margin north and south to one row, which gives 2,103.36 x 1,614.06 um
-(3,394,930 um2) at the same core and utilization. run15 lays the block out again from a clean clone of
+(3,394,949 um2) at the same core and utilization. run15 lays the block out again from a clean clone of
 that commit (runs/full_10.rst).

@@ -61,3 +61,7 @@ run14_grt,full_09.rst,clean clone of 9fe700d: global route after repair,0.058,0.
 run14_final,full_09.rst,clean clone of 9fe700d: route + filler cells + extraction,-0.140,-0.513,0.036,0,0,1938838,68672,57.8
 run14_eco,full_09.rst,ECO round continued at f55b17c (four antenna rounds),0.093,0.000,0.098,0,0,1939972,68672,57.8
 run14_signoff,full_09.rst,make signoff --record continued at 7fda81b: SIGNOFF FAIL on one goal (die 3410851 um2 over 3400000),0.200,0.0,0.106,0,0,1413210,68672,57.8
+run15_grt,full_10.rst,clean clone of 14d53d0 (one row of margin north and south): global route after repair,-0.110,-0.176,0.096,0,,1939748,68672,57.8
+run15_final,full_10.rst,clean clone of 14d53d0: route + filler cells + extraction,-0.359,-0.460,0.018,0,0,1939961,68672,57.8
+run15_eco,full_10.rst,ECO round (signed GDS with the fill keep-out),0.014,0.000,0.100,0,0,1941218,68672,57.9
+run15_signoff,full_10.rst,whole make signoff --record from a clean clone of 14d53d0: SIGNOFF PASS (release 1.2),0.114,0.0,0.102,0,0,1414450,68672,57.9

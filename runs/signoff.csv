@@ -14,16 +14,16 @@ straw_trigger,bench_p3_ready_low_lane3,66
 straw_trigger,bench_p3_window_cycles,445
 straw_trigger,bench_window_end_ns,65202.9
 straw_trigger,bench_window_start_ns,50576.1
-straw_trigger,cell_area_um2,1.40308e+06
-straw_trigger,core_area_um2,3.33571e+06
-straw_trigger,die_area_um2,3.39203e+06
-straw_trigger,excepted_endpoints,5670
+straw_trigger,cell_area_um2,1.41445e+06
+straw_trigger,core_area_um2,3.35437e+06
+straw_trigger,die_area_um2,3.39495e+06
+straw_trigger,excepted_endpoints,5724
 straw_trigger,exceptions,16
-straw_trigger,hold_slack_ns,0.111969
+straw_trigger,hold_slack_ns,0.101927
 straw_trigger,max_delays_ns,7
 straw_trigger,period_ns,7.142
-straw_trigger,power_mw,105.68
-straw_trigger,setup_slack_ns,0.173438
-straw_trigger,synth_cells,141279
-straw_trigger,timed_endpoints,49262
-straw_trigger,wire_length_um,4.33463e+06
+straw_trigger,power_mw,105.904
+straw_trigger,setup_slack_ns,0.113515
+straw_trigger,synth_cells,143040
+straw_trigger,timed_endpoints,49557
+straw_trigger,wire_length_um,4.30947e+06
