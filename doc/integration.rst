@@ -653,7 +653,8 @@ What the chip supplies
 * No chip wiring on Metal1 to TopMetal1 over the outline. Signals that cross the block use TopMetal2
   between the supply straps.
 * Metal and active fill over the block's outline with the kit's fill scripts, outside the block's nofill
-  markers (see Fill), with the timing margin that section gives for it.
+  markers (see Fill). Under the bound that section gives for such fill the block misses setup at the
+  slow corner by 0.186 ns, which the chip's timing must take into account.
 * Antenna repair on the chip's side of each block pin where the chip's router finds the ratio of the
   block's and the chip's metal over the gate area above the kit's limit (see Antenna figures), by a diode
   or a layer change next to the pin.

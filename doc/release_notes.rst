@@ -1,12 +1,17 @@
 straw_trigger release notes
 ===========================
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not signed off. Its RTL (commit 9fe700d) mends two faults of the frozen RTL, and its layout
-run, run14, had reached the end of the ECO round (setup +0.093 ns, hold +0.098 ns) without sign-off
-(runs/full_09.rst).
+Release 1.2 mends two faults of the frozen RTL and lays the block out again. The top-level bench and its
+cases are the locked ones of release 1.1, and all eleven runs pass.
+
+The release is built by run15, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+14d53d0, which ran every stage from synthesis through the ECO round, the fill keep-out, the hand-off views
+and the whole sign-off, and ends with SIGNOFF PASS. ``signoff run --release`` on the same build passes
+as well, and ``make handoff-compare`` rebuilt all 30 bundle files equal to the manifest
+(runs/full_10.rst).
 
 Changes
 ~~~~~~~
@@ -17,8 +22,44 @@ Changes
   left every later primitive combining different events.
 * Register port. The completion data has no reset, so a read whose completion is already on its way when
   ``cfg_rst_n`` falls is acknowledged with the register's value instead of 0.
+* Floorplan. The margin between core and die is one row north and south, so the die stays within
+  3,400,000 um2 with the larger netlist at 52% utilization.
 * The Throughput section of the specification is corrected to what the block does, and the start-up,
   handshake, latency and arm-match texts give the figures that were missing.
+* The outline changed with the core and the margin, and with it the pin and strap positions, which the
+  integration notes give.
+
+.. list-table:: Results of run15 against release 1.1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1.1 (run13)
+     - 1.2 (run15)
+   * - logic cells (project's count)
+     - 67,787
+     - 68,672
+   * - die
+     - 2,096.64 x 1,617.84 um, 3,392,028 um2
+     - 2,103.36 x 1,614.06 um, 3,394,949 um2
+   * - setup and hold at sign-off, slow and fast
+     - +0.173 ns, +0.112 ns
+     - +0.114 ns, +0.102 ns
+   * - decision-table loop, slow (bundle)
+     - +0.366 ns
+     - +0.232 ns
+   * - finished block before the ECO round
+     - -0.594 ns
+     - -0.359 ns
+   * - power, typical corner, workload run
+     - 105.7 mW
+     - 105.9 mW
+   * - worst setup under the kit's fill taken as ground, with the keep-out, slow
+     - +0.014 ns
+     - -0.186 ns
+   * - DRC with the extra rules, LVS
+     - clean, with the markers
+     - clean, with the markers
 
 Known limits
 ~~~~~~~~~~~~
@@ -31,6 +72,15 @@ Known limits
   so the block takes fewer than four hits per cycle (3.987 with 6 queued points per long slot over 60
   slots, 3.861 with 3 queued points and arms per 11-word slot over 400 slots, throughput test on the RTL).
   No word is lost.
+* Under the kit's fill at its closest spacing, taken as ground, and with the keep-out honoured, the worst
+  setup path at the slow corner reads -0.186 ns (a ``u_search_down`` hit path whose single-strength gates
+  drive long nets), where release 1.1.1 kept +0.014 ns. The decision-table loop keeps +0.296 ns. The bound
+  is grounded fill at the closest spacing; floating fill at the chip's own spacing costs less, by an
+  amount not measured.
+* The limits of release 1.1.1 (the register spread, Metal2 and Metal3 density under the keep-out, DR-17,
+  control mutants 91 and 106 argued but not proved equivalent, compare points left to random simulation)
+  stand. Control mutant 108 (the lead limit turned off) survives the locked bench and is caught by the
+  restart bench.
 
 Release 1.1.1
 -------------

@@ -10,16 +10,16 @@ six SRAM macros (four RM_IHPSG13_2P_256x32 pairing memories and two RM_IHPSG13_1
 
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run13 (release 1.1.1) after its ECO round, the layout that sign-off judged (drawn by
-flow/routed_picture.py, as `make doc-routed-picture` does, from the signed GDS; the picture is byte for
-byte run11's): Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in
-pale yellow, the six memories in grey. The pairing memories fill the upper two macro rows and the road
-tables the lowest, with the lanes in the north band, the searches in the memory channel between the first
-two rows, and the arm match, kick unit and decision table in the south band.
+The routed block of run15 (release 1.2) after its ECO round, the layout that sign-off judged (drawn by
+flow/routed_picture.py, as `make doc-routed-picture` does, from the signed GDS): Metal2 blue, Metal3
+green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories in grey.
+The pairing memories fill the upper two macro rows and the road tables the lowest, with the lanes in the
+north band, the searches in the memory channel between the first two rows, and the arm match, kick unit
+and decision table in the south band.
 
 ![Fill keep-out](doc/keepout.png)
 
-The fill keep-out of run13's signed GDS (`make doc-keepout-picture`): the nofill markers of Metal2 to
+The fill keep-out of run15's signed GDS (`make doc-keepout-picture`): the nofill markers of Metal2 to
 Metal5 in red over the cell rows, around the slowest nets and the decision-table loop's paths, where the
 chip's fill must stay away (runs/fill_02.rst).
 
@@ -27,72 +27,66 @@ chip's fill must stay away (runs/fill_02.rst).
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
+| 1.2 | 14d53d0 | run15 (runs/full_10.rst) | SIGNOFF PASS | the lead limit of the lanes and the completion data kept through a configuration reset, laid out again |
 | 1.1.1 | f6b6e7d | run13 (runs/full_08.rst) | SIGNOFF PASS | release 1.1 with the fill keep-out in the signed GDS and the margin under fill in the bundle |
 | 1.1 | 0e8ffaa | run11 (runs/full_07.rst) | SIGNOFF PASS | the designed clock tree, antenna figures in the LEF, timing under the chip's fill measured |
 | 1.0 | 36583b4 | run10 (runs/full_06.rst) | SIGNOFF PASS | the first signed layout |
 
-Each release builds from its commit with `make signoff`. doc/release_notes.rst describes each. The RTL is
-the same in all three (frozen at 7f668c4), and the top-level bench and its cases are the locked ones.
-
-The head of main is not a release. Its RTL adds the lead limit of the lanes and keeps the register port's
-completion data through a configuration reset (commit 9fe700d), and release 1.2 is to be laid out from it.
-That layout is not signed off yet, see Release 1.2 (in progress) below. The specification and the interface
-describe the RTL of main; the layout of release 1.1.1 has neither mend.
-Release 1.1.1 has the placement, wiring and timing views of release 1.1; its GDS adds the keep-out's
-markers, its bundle two fill reports, and its netlist differs only in the names of two ECO buffers.
+Each release builds from its commit with `make signoff`. doc/release_notes.rst describes each. Releases
+1.0 to 1.1.1 share the RTL frozen at 7f668c4. Release 1.2 has the RTL of 9fe700d, which adds the lead
+limit of the lanes and keeps the register port's completion data through a configuration reset, and its
+own layout. The top-level bench and its cases are the locked ones in every release. Later commits of main
+change only documents and run records.
 
 ## Targets and results
 
-Release 1.1.1 is signed off. run13, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean
-checkout of commit f6b6e7d, built the block from synthesis through the ECO round and the fill keep-out to
+Release 1.2 is signed off. run15, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean
+checkout of commit 14d53d0, built the block from synthesis through the ECO round and the fill keep-out to
 GDS, wrote the hand-off bundle and ran the whole sign-off, which ends with SIGNOFF PASS. `signoff run
---release` on the same build passes as well (30 checks, the figures of runs/signoff.csv among them), and
-`make handoff-compare` finds all 30 bundle files equal to the manifest (runs/handoff_compare_run13.txt).
-run13's layout up to the keep-out is run11's: its stage summaries, timing views and timing reports are
-equal to run11's, and its netlist and parasitics differ only in the names of two ECO pin buffers, which
-trade names (runs/full_08.rst). The figures below that name run11 therefore hold for run13, and run10
-stands beside them for comparison. Figures that rest on the kit's SRAM Liberty views are as good as those
-views.
+--release` on the same build passes as well (30 checks, the figures of runs/signoff.csv
+among them), and `make handoff-compare` finds all 30 bundle files equal to the manifest
+(runs/handoff_compare_run15.txt). The figures of release 1.1.1 (run13, whose layout is run11's) stand
+beside them. Figures that rest on the kit's SRAM Liberty views are as good as those views.
 
-| Target | Required | run11 (1.1) and run13 (1.1.1) | run10 (1.0) | Status |
+| Target | Required | run15 (1.2) | run13 (1.1.1) | Status |
 |---|---|---|---|---|
-| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | +0.173 ns slow, +2.387 ns typical, +2.905 ns fast | +0.178 ns slow | met |
-| Hold | slow, typical and fast corners, 0.05 ns uncertainty | +0.112 ns fast, +0.196 ns typical, +0.325 ns slow | +0.100 ns fast | met |
-| Shift mode | 50 ns | setup +0.498 ns slow, hold +0.112 ns fast | +0.316 ns, +0.100 ns | met |
-| Decision-table loop | one cycle, no exception | +0.366 ns worst (same-slot bypass from an update select), compare +0.436 ns, region count +0.642 ns, close read +1.787 ns; no exception in either mode | +0.064 ns worst | met |
-| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle only within the rate condition of the specification's Throughput section (bench run `workload`, and the throughput test at the condition's bounds: 5 queued points per long slot of alternating 101- and 11-word slots, 2 per slot in runs of 11-word slots); beyond it the map lane and then the other lanes hold, 3.987 and 3.861 hits per cycle one queued point past those bounds (throughput test, RTL of 9fe700d) | 4.000 hits per cycle on the `workload` run | met only within the rate condition, missed beyond it |
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | +0.114 ns slow, +2.400 ns typical, +2.903 ns fast | +0.173 ns slow | met |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | +0.102 ns fast, +0.185 ns typical, +0.328 ns slow | +0.112 ns fast | met |
+| Shift mode | 50 ns | setup +0.468 ns slow, hold +0.102 ns fast | +0.498 ns, +0.112 ns | met |
+| Decision-table loop | one cycle, no exception | +0.232 ns worst (same-slot bypass from an update select), compare +0.347 ns, region count +0.359 ns, close read +0.645 ns; no exception in either mode | +0.366 ns worst | met |
+| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle only within the rate condition of the specification's Throughput section (bench run `workload`, and the throughput test at the condition's bounds: 5 queued points per long slot of alternating 101- and 11-word slots, 2 per slot in runs of 11-word slots); beyond it the map lane and then the other lanes hold, 3.987 and 3.861 hits per cycle one queued point past those bounds (throughput test) | 4.000 hits per cycle on the `workload` run | met only within the rate condition, missed beyond it |
 | Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | the same | met on RTL |
-| Standard cells (estimate) | about 31,000; ceiling 130,000 | 67,787 logic cells by the project's count, 67,762 by sign-off's, at `WINDOW_DEPTH` 6 | the same | under the ceiling, far above the estimate |
-| Die area | at most 3,400,000 um2 | 3,392,028 um2, 2,096.64 x 1,617.84 um | the same | met |
-| Utilization and outline | 52% entering placement, 1.3:1 | 51.9% entering placement, 57.9% routed | 59.0% routed | met |
-| Static IR drop | 3% per rail | 0.14% (1.64 mV) | 0.13% | met |
+| Standard cells (estimate) | about 31,000; ceiling 130,000 | 68,672 logic cells by the project's count, 68,639 by sign-off's, at `WINDOW_DEPTH` 6 | 67,787 and 67,762 | under the ceiling, far above the estimate |
+| Die area | at most 3,400,000 um2 | 3,394,949 um2, 2,103.36 x 1,614.06 um | 3,392,028 um2 | met |
+| Utilization and outline | 52% entering placement, 1.3:1 | 52.0% entering placement (core 2,088.00 x 1,606.50 um), 57.9% routed | 51.9%, 57.9% | met |
+| Static IR drop | 3% per rail | 0.14% (1.69 mV) | 0.14% (1.64 mV) | met |
 | Electrical limits | slew, capacitance and fanout of the Liberty views and the SDC | no pin over (19 of 19 items) | the same | met |
-| Clock tree | clock-pin slew at most 150 ps at typical | at most 80 ps | at most 110 ps | met |
-| Clock insertion, slow corner | lower than run10's mean | mean 1.435 ns | 2.217 ns | met |
-| Register spread, slow corner | at most half of run10's (0.55 ns) | 0.599 ns, earliest early arrival to latest late (bundle's clock report); 0.419 ns between the registers' mid arrivals (sign-off's `clock_skew_ns`) | 1.105 ns and 0.826 ns | missed, see Release 1.1 |
-| Finished block before the ECO round | setup nearer to zero than run10's | -0.594 ns on one net, -0.090 ns on the rest, TNS -1.304 ns over 14 endpoints | -0.493 ns, TNS -2.715 ns | missed in run11, met by trial 6 (run12, not released), see Release 1.1 |
-| Hold buffers | no more than run10's | 614 in the final netlist | 1,488 | met |
-| Power, typical corner, workload run | none | 105.7 mW, clock tree 23.8 mW | 120.2 mW, 37.6 mW | |
+| Clock tree | clock-pin slew at most 150 ps at typical | at most 74 ps | at most 80 ps | met |
+| Clock insertion, slow corner | lower than run10's mean (2.217 ns) | mean 1.522 ns | 1.435 ns | met |
+| Register spread, slow corner | at most half of run10's (0.55 ns) | 0.670 ns, earliest early arrival to latest late (bundle's clock report); 0.482 ns between the registers' mid arrivals (sign-off's `clock_skew_ns`) | 0.599 ns and 0.419 ns | missed |
+| Finished block before the ECO round | setup nearer to zero than run10's (-0.493 ns) | -0.359 ns, TNS -0.460 ns over 2 endpoints | -0.594 ns, TNS -1.304 ns | met |
+| Hold buffers | no more than run10's (1,488) | 574 (405 at the tree, 98 at global route, 71 in the ECO round) | 614 | met |
+| Power, typical corner, workload run | none | 105.9 mW, clock tree 24.0 mW | 105.7 mW, 23.8 mW | |
 | Routing, antennas | clean | sign-off routing and antenna checks pass | the same | met |
-| Antenna figures in the LEF | every signal pin | 534 pins, 3,935 figures, held to the layout by `check-abstract-antenna` | none | met |
-| Timing under the chip's fill | measured, margin recovered at its cause | with the kit's fill at its closest spacing, taken as ground: run13's signed layout with its fill keep-out worst setup +0.088 to +0.014 ns, loop +0.366 to +0.341 ns, hold +0.101 to +0.099 ns (bundle's `fill/fill_timing.txt`, runs/fill_02.rst); run11 without the keep-out -0.303 ns, loop +0.229 ns (runs/fill_01.rst) | worst -0.177 ns, loop -0.079 ns | met in 1.1.1 |
-| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 30 of 30 in the full draw and 18 of 20 in the control draw | the same | met |
+| Antenna figures in the LEF | every signal pin | 534 pins, 3,875 figures, held to the layout by `check-abstract-antenna` | 534 pins, 3,935 figures | met |
+| Timing under the chip's fill | measured, margin recovered at its cause | with the kit's fill at its closest spacing, taken as ground, and the keep-out: worst setup +0.062 to -0.186 ns, loop +0.347 to +0.296 ns, hold +0.100 to +0.098 ns (bundle's `fill/fill_timing.txt`); without the keep-out -0.738 ns | worst +0.088 to +0.014 ns, loop +0.366 to +0.341 ns | missed in 1.2, see Release 1.2 |
+| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 29 of 30 in the full draw and 17 of 20 in the control draw | pass; 100%, 99.5%; 30 of 30, 18 of 20 | met |
 | LVS | clean | clean (11 of 11 items) | clean | met |
-| DRC | clean, the kit's deck with its extra rules | clean, no violation (run13 with the nofill markers) | clean | met |
-| Density | no target; the kit's density rules | left to the chip's fill, which the kit's scripts cannot bring to the Metal2 and Metal3 minimums over this block (28.0% and 30.0% with the keep-out, 29.5% and 31.7% without) | | open, see Release 1.1.1 |
+| DRC | clean, the kit's deck with its extra rules | clean, no violation (with the nofill markers) | clean | met |
+| Density | no target; the kit's density rules | left to the chip's fill, which the kit's scripts cannot bring to the Metal2 and Metal3 minimums over this block (27.9% and 30.0% with the keep-out) | 28.0% and 30.0% | open, see Release 1.1.1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
 
-The two cell counts differ by the 25 delay cells (`sg13g2_dlygate4sd1_1` and `sg13g2_dlygate4sd2_1`) that
+The two cell counts differ by the delay cells (`sg13g2_dlygate4sd1_1` and `sg13g2_dlygate4sd2_1`) that
 synthesis places. flow/count_cells.py, which writes `build/synth/cell_count.txt`, leaves out only the
 `sg13g2_buf_N` buffers, the ties and the memories, and counts the delay cells as logic. Sign-off's
 `logic_cells` figure leaves out every cell whose Liberty function is a buffer, the delay cells among
-them. Both count the same synthesised netlist, and neither count changed from release 1.0.
+them. Both count the same synthesised netlist.
 
 The cell count is far above the 31,000-cell estimate even at `WINDOW_DEPTH` 6, the end of its allowed
 range nearest the estimate. The kick unit alone holds about 12,000 cells (five 16-bit multipliers and a
 radix-4 divider), the four lanes about 16,000, and synthesis for delay adds about 30% over the default
-map. The planned size is corrected to 65,000 logic cells, and the map point buffers of DR-16 add about
-3,000 more.
+map. The planned size is corrected to 65,000 logic cells, the map point buffers of DR-16 add about
+3,000 more, and the lead limit about 900.
 
 Each map lane has a buffer of ten items ahead of its memory write (design-review finding DR-16), so slots
 of unequal length keep four hits per cycle within a rate condition. The specification's Throughput section
@@ -105,10 +99,9 @@ for 21 cycles in 60 slots (3.987 hits per cycle), and with 3 queued points, each
 per slot of a run of 11-word slots the lanes read 3.861 (`make -f tests/throughput/throughput.mk`, which
 asserts both the bounds and the holds one step beyond them). No word is lost.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 carries two RTL mends and is not signed off. Its layout run, run14, is recorded in
-runs/full_09.rst.
+Release 1.2 carries two RTL mends, laid out again in run15 (runs/full_10.rst).
 
 **Lead limit.** The block's own back-pressure could move the links apart without bound: a map lane ran on
 into its map buffer while its queue lane was held, and the downstream lanes ran on until the arm queue was
@@ -121,6 +114,11 @@ on every lane in every case of the throughput test).
 **Register port.** `complete_data` has no reset, so a read whose completion is already in the `cfg_clk`
 synchroniser when `cfg_rst_n` clears the `clk` side is acknowledged with the register's value instead of 0.
 
+**Floorplan.** The lead limit's 885 cells grew the core by 0.55%. The core is still sized at 52% of the
+netlist entering placement, and the margin between core and die is one row north and south (sixteen sites
+east and west), which keeps the die at 3,394,949 um2, within its bound. run14, with two rows of margin,
+passed every sign-off check but the die area (3,410,851 um2, runs/full_09.rst).
+
 **Tests.** `make -f tests/restart/restart.mk` is a further top-level bench beside the locked one. Its four
 skew runs drive the block into a lead of nine slots (across the arms, and within the upstream arm) and take
 a data-path reset by `rst_n` or by CONTROL.run, and every primitive after the restart must equal the
@@ -129,37 +127,31 @@ PAIR_SUM, ID and a road-table word in 0.5 ns steps. All five runs fail on the RT
 on 9fe700d. `make -f tests/throughput/throughput.mk` holds the corrected rate condition on the RTL and the
 model. Both run in `make unit`. The locked top-level bench passes all eleven runs on 9fe700d.
 
-**Mutants.** On 9fe700d sign-off's draw catches 29 of 30 mutants over all modules and 17 of 20 in control
-logic, within its bars. Two survivors are new. Control mutant 108 (`!lead[5]` stuck at 0 in `lane_lead`,
-which turns the limit off) survives the locked bench, which never builds a lead of six slots. The restart
-bench catches it: with the mutant applied by hand, its four skew runs fail. Mutant 28 (bit 1 of
-`slots_closed` of lane 1 stuck at 0 while the lane is in its hold phase) is argued equivalent, since
-`slots_closed` is cleared by the reset and changes only in the run phase, which a lane leaves only through
-a reset. In run14's sign-off it was set aside rather than counted a survivor, and it is not proved.
+**Mutants.** In run15's sign-off the draw catches 29 of 30 mutants over all modules and 17 of 20 in control
+logic, within its bars. The survivors are control mutants 91 and 106, as in release 1.1, control mutant
+108 and mutant 28. Control mutant 108 (`!lead[5]` stuck at 0 in `lane_lead`, which turns the limit
+off) survives the locked bench, which never builds a lead of six slots. The restart bench catches it: with
+the mutant applied by hand, its four skew runs fail. Mutant 28 (bit 1 of `slots_closed` of lane 1 stuck at
+0 while the lane is in its hold phase) is argued equivalent, since `slots_closed` is cleared by the reset
+and changes only in the run phase, which a lane leaves only through a reset. It is not proved.
 
-**Layout.** run14 built the RTL of 9fe700d in a clean clone. The finished block reads -0.140 ns of setup
-(TNS -0.513 ns over 7 endpoints, against -0.594 ns in run11), and after the ECO round +0.093 ns setup and
-+0.098 ns hold with no routing or antenna violation. Two flow faults stopped it on the way, each mended in
-a commit of its own and the same build continued from the stage concerned: the ECO round left two antenna
-nets after its two antenna rounds (f55b17c allows four, and the third round cleared them), and the probe
-of the fill timing named a net of the earlier netlist (7fda81b). The continued build then wrote the
-hand-off bundle: under the kit's fill taken as ground, with the keep-out (3,494 nets, 23.5% of the die),
-worst setup goes from +0.093 to +0.030 ns (runs/fill_timing_run14.txt), and the decision-table loop keeps
-+0.184 ns (runs/decision_loop_run14.txt). `make handoff-compare` rebuilt all 30 bundle files equal to the
-manifest (runs/handoff_compare_run14.txt, runs/handoff_manifest_run14.csv). Its sign-off ends
-`SIGNOFF FAIL straw_trigger (not signed off): 28 passed; failed: goals`. The failed goal is the die area:
-3,410,851 um2 (2,103.36 x 1,621.62 um) against at most 3,400,000 um2. The floorplan sizes the die from the
-synthesised netlist at 52% utilization, and the 885 cells of the lead limit grew it by 0.55%. Every other
-check passed, DRC with the extra rules and LVS among them (setup +0.200 ns slow, hold +0.106 ns fast).
-Release 1.2 is therefore not signed off, and the targets table above gives the figures of releases 1.1
-and 1.1.1.
+**Layout.** The finished block reads -0.359 ns of setup (TNS -0.460 ns over 2 endpoints), on a
+drift-table lookup path where an `sg13g2_o21ai_1` drives 100 fF, and the ECO round takes it to +0.014 ns
+and hold to +0.100 ns with no routing or antenna violation. Sign-off reads +0.114 ns of setup at the slow
+corner and +0.102 ns of hold at the fast corner. The keep-out marks 3,643 nets, 21.2% of the die.
+Both mends went into this new layout, so no metal-only ECO script or patch was written for them.
 
-Open in release 1.2:
+Open or missed in release 1.2:
 
-- Die area. run14's die is 3,410,851 um2, over the 3,400,000 um2 limit, so its sign-off fails. The
-  floorplan must hold the die within the limit for the larger netlist (its utilization entering placement
-  or a fixed outline), followed by a new layout run, `signoff run --release` and a single `make signoff`
-  from a clean checkout of the final commit.
+- Setup under fill. With the kit's fill at its closest spacing taken as ground and the keep-out honoured,
+  worst setup at the slow corner falls from +0.062 to -0.186 ns (-0.738 ns without the keep-out), on
+  `u_search_down.second_point[31]` to `u_search_down.hit`, where single-strength NAND4, NOR4 and NOR3
+  gates drive 38 to 74 fF at slews of 0.8 to 1.8 ns. The loop keeps +0.296 ns. Release 1.1.1 kept
+  +0.014 ns. The ECO round's setup margin does not allow for the fill. Sizing such drivers for the fill in
+  the ECO round would be the mend, and needs a layout run of its own.
+- Register spread. 0.670 ns on the bundle's measure against the target of 0.55 ns, and 0.482 ns between
+  mid arrivals, wider than release 1.1's 0.599 and 0.419 ns with the same tree design on the new
+  placement.
 - Throughput beyond the rate condition is missed (above).
 - The restart bench's map runs reach a lead of exactly eight first-trailer slots, at the edge of what
   reproduces the fault, and their mismatched primitives lie in a minority of track slots. The
@@ -171,6 +163,12 @@ Open in release 1.2:
   `reg_ack` against the interface's rule that it is held low from that edge. It is not mended.
 - The sufficient form's skew terms were kept from the earlier derivation and probed only with the queue
   chambers 1 to 2 words late, not at their bound.
+- Sign-off's comparison of the final netlist with the RTL leaves 67 of 34,629 compare points (products of
+  constant multiplications in the point builders) to random runs instead of a proof.
+- The ECO round numbers the pin buffers it inserts in the order of OpenDB's pin handles (see Release
+  1.1.1), so a rebuilt netlist can differ from the released one in those names.
+- DR-17 (two tracks in one slot can lose a true point) and the control mutants 91 and 106, as in
+  release 1.1.
 
 ## Release 1.1.1
 
@@ -255,7 +253,7 @@ Release 1.0 is the layout of run10, built from commit 36583b4, and stays buildab
 | directed decision-table test | `make unit`, case `decision_table_loop` | 16 back-to-back candidates for one slot, then alternating slots, against the model's table on every cycle |
 | one-cycle slot update | the same case | each candidate's update is visible in the slot entry at the next edge |
 | two-cycle pass-through | every top-level bench run | `readout_out` equals `readout_in` of exactly two `clk` edges earlier, every cycle |
-| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run11.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
+| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run15.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
 | no exception on the loop | `make handoff`, `timing/loop_exceptions_*.rpt`, and `check-loop-exceptions-fault` | every exception of both modes against the loop registers; a planted multicycle must fail |
 
 ## RTL freeze
@@ -269,7 +267,7 @@ runs that fail before it.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (26 minutes from a clean clone of commit f55b17c with an
+The test command, which CI runs through `.ci/run` (21 minutes from a clean clone of commit 14d53d0 with an
 empty HOME, beside a twelve-thread layout run; it installs pytest, and Icarus Verilog where `iverilog`
 or `vvp` is missing, and checks the other tools):
 
@@ -285,9 +283,10 @@ simulation of the stitched block.
 swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, filler cells and
 extraction, the ECO round, the fill keep-out, GDS), writes the hand-off bundle and the clock tree table at
 three corners, renews the supply feed points, and runs the scan-shift simulation, the four-state simulation
-and the whole sign-off. run13 took 2 hours 8 minutes on 12 threads: 55 minutes to the signed GDS (8 of them for
-the keep-out), 27 minutes for the bundle (the signed layout's timing under fill among it) and simulations,
-and 48 minutes of sign-off, most of it in the kit's DRC deck with its extra rules.
+and the whole sign-off. run15 took 4 hours 8 minutes on 12 threads, beside CI and the bundle comparison:
+2 hours 2 minutes to the signed GDS (39 minutes of detailed routing, 21 for the fill measurement and the keep-out), 45 minutes for
+the bundle (the signed layout's timing under fill among it) and simulations, and 81 minutes of sign-off,
+most of it in the kit's DRC deck with its extra rules (4,843 s).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The clock tree stage (flow/cts.tcl with flow/clock_tree.tcl) builds the tree by script, and each stage from
