@@ -11,7 +11,9 @@ The release is built by run15, one ``make signoff SIGNOFF_FLAGS=--record`` from 
 14d53d0, which ran every stage from synthesis through the ECO round, the fill keep-out, the hand-off views
 and the whole sign-off, and ends with SIGNOFF PASS. ``signoff run --release`` on the same build passes
 as well, and ``make handoff-compare`` rebuilt all 30 bundle files equal to the manifest
-(runs/full_10.rst).
+(runs/full_10.rst). run16 built the same release again on a replacement machine, from a clean checkout of
+efc7c2c, whose RTL, flow and configuration are 14d53d0's: its figures equal run15's and its sign-off ends
+with SIGNOFF PASS (runs/full_11.rst).
 
 Changes
 ~~~~~~~

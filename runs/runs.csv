@@ -65,3 +65,7 @@ run15_grt,full_10.rst,clean clone of 14d53d0 (one row of margin north and south)
 run15_final,full_10.rst,clean clone of 14d53d0: route + filler cells + extraction,-0.359,-0.460,0.018,0,0,1939961,68672,57.8
 run15_eco,full_10.rst,ECO round (signed GDS with the fill keep-out),0.014,0.000,0.100,0,0,1941218,68672,57.9
 run15_signoff,full_10.rst,whole make signoff --record from a clean clone of 14d53d0: SIGNOFF PASS (release 1.2),0.114,0.0,0.102,0,0,1414450,68672,57.9
+run16_grt,full_11.rst,clean clone of efc7c2c on a replacement machine: global route after repair,-0.110,-0.176,0.096,0,,1939748,68672,57.8
+run16_final,full_11.rst,clean clone of efc7c2c: route + filler cells + extraction,-0.359,-0.460,0.018,0,0,1939961,68672,57.8
+run16_eco,full_11.rst,ECO round (signed GDS with the fill keep-out),0.014,0.000,0.100,0,0,1941218,68672,57.9
+run16_signoff,full_11.rst,whole make signoff from a clean clone of efc7c2c: SIGNOFF PASS with the record check (release 1.2 rebuilt),0.114,0.0,0.102,0,0,1414452,68672,57.9

@@ -36,7 +36,10 @@ Each release builds from its commit with `make signoff`. doc/release_notes.rst d
 1.0 to 1.1.1 share the RTL frozen at 7f668c4. Release 1.2 has the RTL of 9fe700d, which adds the lead
 limit of the lanes and keeps the register port's completion data through a configuration reset, and its
 own layout. The top-level bench and its cases are the locked ones in every release. Later commits of main
-change only documents and run records.
+change only documents and run records. run16 (runs/full_11.rst) rebuilt release 1.2 on a replacement
+machine from a clean clone of efc7c2c, which has 14d53d0's RTL, flow and configuration: every stage's
+figures equal run15's, and its sign-off ends with SIGNOFF PASS, its record check holding all figures
+of runs/signoff.csv.
 
 ## Targets and results
 
@@ -267,8 +270,8 @@ runs that fail before it.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (21 minutes from a clean clone of commit 14d53d0 with an
-empty HOME, beside a twelve-thread layout run; it installs pytest, and Icarus Verilog where `iverilog`
+The test command, which CI runs through `.ci/run` (16 minutes from a clean clone of commit efc7c2c with an
+empty HOME on the replacement machine, beside a twelve-thread layout run; it installs pytest, and Icarus Verilog where `iverilog`
 or `vvp` is missing, and checks the other tools):
 
     make ci
@@ -286,7 +289,8 @@ three corners, renews the supply feed points, and runs the scan-shift simulation
 and the whole sign-off. run15 took 4 hours 8 minutes on 12 threads, beside CI and the bundle comparison:
 2 hours 2 minutes to the signed GDS (39 minutes of detailed routing, 21 for the fill measurement and the keep-out), 45 minutes for
 the bundle (the signed layout's timing under fill among it) and simulations, and 81 minutes of sign-off,
-most of it in the kit's DRC deck with its extra rules (4,843 s).
+most of it in the kit's DRC deck with its extra rules (4,843 s). run16 rebuilt it on the replacement
+machine in 2 hours 34 minutes (DRC 3,063 s).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The clock tree stage (flow/cts.tcl with flow/clock_tree.tcl) builds the tree by script, and each stage from
