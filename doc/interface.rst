@@ -208,6 +208,10 @@ at a time.
 4. The block drops ``reg_ack`` at the first edge at which it samples ``reg_req`` low. The master raises the
    next request at the earliest in the cycle after it samples ``reg_ack`` low.
 
+After power-up the master holds ``reg_req`` low at one ``cfg_clk`` edge at least before its first request,
+as a master in reset does: the port's note that an acknowledge was taken (under Reset during a register
+access) has no reset, and that edge clears it.
+
 The request crosses into ``clk`` through a two-flop synchroniser and the completion returns through a
 two-flop synchroniser into ``cfg_clk``. ``reg_ack`` rises 4 to 7 ``cfg_clk`` cycles after ``reg_req`` is
 first sampled high (est.). A road-table access can wait a few ``clk`` cycles more for its SRAM cycle. The
@@ -423,7 +427,9 @@ late, and the rest of the data path is cleared one edge later. Words transferred
 primitive that was due when ``trig_valid`` is cleared is lost. The write of CONTROL.run = 0 acts in the same
 way from the edge at which it lands in the ``clk`` domain, so ``hit_ready`` is low before ``reg_ack`` of that
 write rises. ``reg_ack`` is held low from the second rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, or the third
-when the synchroniser resolves late.
+when the synchroniser resolves late. The cut registers, the drift table and CONTROL are cleared at the
+second or third rising ``clk`` edge after that ``cfg_clk`` edge, and leave reset the same number of ``clk`` edges
+after the register port does.
 
 Release and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,14 +490,21 @@ Road-table holding registers
 Reset during a register access
   ``rst_n`` and CONTROL.run do not affect the register port, and an access during them completes as usual.
   ``cfg_rst_n`` during an access holds ``reg_ack`` low from the edge given under Assertion. A completion
-  that is already on its way can raise ``reg_ack`` before that edge, and the read data is then the register
-  as the access found it, so the master can take it. If the master keeps ``reg_req`` high through the
-  reset, the access is performed after the release and acknowledged once. A write to a cut register, the
+  that is already on its way can raise ``reg_ack`` before that edge, at the first ``cfg_clk`` edge after
+  ``cfg_rst_n`` falls at the latest, and the read data is then the register as the access found it, so the
+  master can take it. The registers behind the port are still out of reset then, since they enter reset
+  after the port. An access whose acknowledge the master has sampled is complete: if the master keeps
+  ``reg_req`` high through the reset, the port does not serve it again, and it takes the next request only
+  after it has sampled ``reg_req`` low, which the master may drop at any edge before or after the release.
+  If the master keeps ``reg_req`` high through the reset without having sampled an acknowledge, the access
+  is performed after the release and acknowledged once. ``reg_ack`` rises only while ``reg_req`` is high, so
+  it never answers a request other than its own. A write to a cut register, the
   drift table or CONTROL then takes effect after the reset has cleared them. The reset also clears the
   road-table holding registers, so a high-word write performed after the release stores 0 in bits 31:0 of
   the entry, and a road-table write may also have been performed before the reset. Software therefore
   reloads the configuration after ``cfg_rst_n``, as it must anyway for the cleared registers. If the master
-  drops ``reg_req`` during the reset, the access may or may not have been performed.
+  drops ``reg_req`` during the reset without an acknowledge, the access may or may not have been performed,
+  and it is not acknowledged.
 
 Reset during traffic
   Every word, point, arm and candidate in flight and every open slot is lost. No primitive leaves for a slot

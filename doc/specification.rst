@@ -769,7 +769,10 @@ Resets
 
 There are two reset inputs, both active low and asynchronous. ``rst_n`` resets the compute data path and
 ``cfg_rst_n`` resets the register port and the configuration. Each passes a two-flop ``reset_sync`` in every
-clock domain that uses it, so assertion and release both act at a clock edge.
+clock domain that uses it, so assertion and release both act at a clock edge. The cut registers, the drift
+table and CONTROL, which lie behind the register port, take the port's synchronised reset through one more
+two-flop ``reset_sync`` into ``clk``, so they enter and leave reset after the port and the port acknowledges
+nothing while they are in reset.
 
 The data-path reset is active while the synchronised ``rst_n`` is low, or the synchronised ``cfg_rst_n`` is
 low, or CONTROL.run is 0. In ``clk`` the AND of the three is registered as the port reset, and the core
@@ -808,8 +811,14 @@ completion returns as a level the same way, with the read data held stable until
 side returns its level to zero before the next request starts, so zero on both sides means that nothing is
 pending. Either side can therefore be reset at any time without a stale acknowledge or a repeated access,
 which a toggle scheme cannot offer, since the two sides leave reset up to two ``cfg_clk`` cycles apart.
-The read data has no reset. A completion that is already in the ``cfg_clk`` synchroniser when
-``cfg_rst_n`` clears the ``clk`` side is still acknowledged, and it carries the word that the access left.
+The read data has no reset. The ``clk`` side enters reset only after the port, so a completion that is
+already in the ``cfg_clk`` synchroniser when ``cfg_rst_n`` falls is acknowledged at the first ``cfg_clk`` edge
+after the fall at the latest, while the ``clk`` side is still out of reset, and it carries the word that the
+access left. The port notes, in a flop without reset, that the master has sampled ``reg_ack`` high for the
+request that it still holds, sampling it at the master's own edges. The note survives ``cfg_rst_n`` and
+clears at the first edge that samples ``reg_req`` low, so a held request whose acknowledge was taken is not
+served again after the release. The port raises ``reg_ack`` for a completion only while ``reg_req`` is high,
+so no acknowledge answers a request other than its own.
 The crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with
 ``set_false_path -hold``.
 

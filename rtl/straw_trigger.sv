@@ -32,6 +32,7 @@ module straw_trigger
   logic                   data_rst_sync_n;
   logic                   cfg_rst_sync_n;
   logic                   cfg_port_rst_n;
+  logic                   cfg_regs_rst_n;
   logic                   port_reset;
   logic                   core_reset;
   logic                   port_rst_n;
@@ -121,6 +122,15 @@ module straw_trigger
     .rst_sync_n (cfg_port_rst_n)
   );
 
+  // the registers behind the register port enter and leave reset after the port, as it is seen in clk, so
+  // that reg_ack never rises while they are in reset
+  reset_sync u_cfg_regs_reset_sync (
+    .clk        (clk),
+    .rst_raw_n  (cfg_port_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (cfg_regs_rst_n)
+  );
+
   // the port handshake outputs enter reset one cycle before the logic behind them
   always_ff @(posedge clk) begin
     port_reset <= !(data_rst_sync_n && cfg_rst_sync_n && run);
@@ -157,7 +167,7 @@ module straw_trigger
 
   config_regs u_config_regs (
     .clk                (clk),
-    .rst_n              (cfg_rst_sync_n),
+    .rst_n              (cfg_regs_rst_n),
     .scan_en            (scan_en),
     .request            (request),
     .request_write      (request_write),
@@ -187,7 +197,7 @@ module straw_trigger
 
   drift_table u_drift_table (
     .clk                 (clk),
-    .rst_n               (cfg_rst_sync_n),
+    .rst_n               (cfg_regs_rst_n),
     .scan_en             (scan_en),
     .write_enable        (drift_write_enable),
     .write_index         (drift_write_index),

@@ -80,6 +80,14 @@ to = ["u_cfg_port_reset_sync.stage1", "u_cfg_reset_sync.stage1"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronised on assertion and release into cfg_clk and into clk"
 
+# the register port's reset, taken into clk so that the registers behind the port enter and leave reset
+# after it
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port_reset_sync.stage2"]
+to = ["u_cfg_regs_reset_sync.stage1"]
+reason = "reset level of the register port in cfg_clk, synchronised into clk for the configuration registers and the drift table"
+
 # register port handshake: request and completion levels through two-flop synchronisers
 [[crossing]]
 scheme = "synchroniser"
