@@ -1,4 +1,5 @@
-# ECO round on the extracted final database: resizing, hold buffers, incremental routing, fill and extraction
+# ECO round on the extracted final database: resizing (the slow corner under the chip's fill), hold buffers,
+# incremental routing, fill and extraction
 .PHONY: eco
 
 export ECO_HOLD_MARGIN := 0.1
@@ -11,7 +12,21 @@ export ECO_CLOCK_PIN_SLEW := 0.18
 
 $(BACKEND)/final/$(DESIGN).spef $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef: $(BACKEND)/final/$(DESIGN).odb ;
 
-$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef flow/eco.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl flow/parasitics.tcl flow/clock_table.tcl flow/summary.tcl \
+# The finished layout under the chip's fill, for the round's slow corner: its stream, the kit's fill at the
+# closest spacing, the keep-out by the signed layout's own rule, and the fill again on the marked copy,
+# extracted with the fill as ground (flow/fill.mk, in a folder of its own). The inner makes decide what is
+# out of date.
+ECO_FILL := $(BACKEND)/eco_fill
+export ECO_FILL_PARASITICS := $(ECO_FILL)/keepout/fill/with
+
+$(ECO_FILL_PARASITICS)/$(DESIGN)_slow.spef: $(BACKEND)/final/$(DESIGN).gds FORCE
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) FILL_FROM=$(BACKEND)/final FILL_GDS=$< FILL=$(ECO_FILL) \
+		$(ECO_FILL)/keepout/$(DESIGN)_keepout.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) FILL_FROM=$(BACKEND)/final FILL_GDS=$(ECO_FILL)/keepout/$(DESIGN)_keepout.gds \
+		FILL=$(ECO_FILL)/keepout/fill $(ECO_FILL_PARASITICS)/classes.txt
+
+$(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef \
+		$(ECO_FILL_PARASITICS)/$(DESIGN)_slow.spef flow/eco.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl flow/parasitics.tcl flow/clock_table.tcl flow/summary.tcl \
 		flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_CLOCK_PIN_SLEW) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
 		$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))

@@ -21,6 +21,20 @@ write_summary $stage
 file rename -force $stage/summary.txt $stage/summary_before.txt
 file rename -force $stage/electrical.rpt $stage/electrical_before.rpt
 
+# The repair then times the slow corner, where setup is decided, as the chip's fill leaves it: the
+# finished layout extracted with the kit's metal fill at its closest spacing as ground, around the
+# keep-out that the signed layout takes by the same rule (flow/eco.mk). Fill beside a long wire adds
+# most to a weak driver's delay, so drivers are sized for the wire that the chip will carry. The fast
+# corner, where hold is decided, keeps the extraction without fill, which sign-off times.
+set fill_parasitics $::env(ECO_FILL_PARASITICS)/straw_trigger_slow.spef
+if {![file exists $fill_parasitics]} {
+  error "eco: no slow-corner extraction under fill at $fill_parasitics"
+}
+read_spef -corner slow $fill_parasitics
+write_summary $stage
+file rename -force $stage/summary.txt $stage/summary_before_fill.txt
+file rename -force $stage/electrical.rpt $stage/electrical_before_fill.rpt
+
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 
