@@ -26,14 +26,17 @@ $(ECO_FILL_PARASITICS)/$(DESIGN)_slow.spef: $(BACKEND)/final/$(DESIGN).gds FORCE
 		FILL=$(ECO_FILL)/keepout/fill $(ECO_FILL_PARASITICS)/classes.txt
 
 $(BACKEND)/eco/inputs: $(BACKEND)/final/$(DESIGN).odb $(BACKEND)/final/$(DESIGN)_slow.spef $(BACKEND)/final/$(DESIGN)_fast.spef \
-		$(ECO_FILL_PARASITICS)/$(DESIGN)_slow.spef flow/eco.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl flow/parasitics.tcl flow/clock_table.tcl flow/summary.tcl \
+		$(ECO_FILL_PARASITICS)/$(DESIGN)_slow.spef flow/eco.tcl flow/eco_route.tcl flow/eco_late.tcl flow/eco_long_nets.tcl flow/eco_electrical.tcl \
+		flow/parasitics.tcl flow/clock_table.tcl flow/summary.tcl \
 		flow/libraries.tcl $(LAYER_RC) $(SDC) FORCE
 	$(call hash_inputs,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_CLOCK_PIN_SLEW) $(SETUP_REPAIR_TNS) $(SETUP_REPAIR_ITERATIONS) $(HOLD_REPAIR_ITERATIONS) \
 		$(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) $(RCX_RULES) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC))
 
-# repair, legalisation of the changed cells, incremental routing, fill, extracted timing
+# repair, legalisation of the changed cells, incremental routing, fill, extracted timing; then the pass
+# that repairs a slew or capacitance violation of a net that the routing lengthened
 $(BACKEND)/eco/$(DESIGN).odb: $(BACKEND)/eco/inputs
-	$(OPENROAD) -log $(BACKEND)/eco/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+	$(OPENROAD) -log $(BACKEND)/eco/eco.log flow/eco.tcl && $(OPENROAD) -log $(BACKEND)/eco/eco_late.log flow/eco_late.tcl \
+		|| { rm -f $@; exit 1; }
 
 $(BACKEND)/eco/$(DESIGN)_streamed.gds: $(BACKEND)/eco/$(DESIGN).odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd design=$(BACKEND)/eco/$(DESIGN).def -rd top_name=$(DESIGN) \
