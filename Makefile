@@ -16,6 +16,7 @@ unit:
 	$(MAKE) -f tests/unit/backend.mk
 	$(MAKE) -f tests/xcheck/xcheck.mk
 	$(MAKE) -f tests/restart/restart.mk
+	$(MAKE) -f tests/register_reset/register_reset.mk
 	$(MAKE) -f tests/throughput/throughput.mk
 
 # sign-off of sources, bench and mutants
