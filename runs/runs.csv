@@ -69,3 +69,8 @@ run16_grt,full_11.rst,clean clone of efc7c2c on a replacement machine: global ro
 run16_final,full_11.rst,clean clone of efc7c2c: route + filler cells + extraction,-0.359,-0.460,0.018,0,0,1939961,68672,57.8
 run16_eco,full_11.rst,ECO round (signed GDS with the fill keep-out),0.014,0.000,0.100,0,0,1941218,68672,57.9
 run16_signoff,full_11.rst,whole make signoff from a clean clone of efc7c2c: SIGNOFF PASS with the record check (release 1.2 rebuilt),0.114,0.0,0.102,0,0,1414452,68672,57.9
+run16_eco_fill_trial,full_12.rst,trial: fill-aware ECO round on run16's finished layout (one capacitance violation after routing; the pass after it repaired it),0.126,0.000,0.097,0,0,1941311,68672,57.9
+run17_grt,full_12.rst,clean clone of c02e086: global route after repair,-0.255,-0.570,0.100,0,,1939520,68783,57.8
+run17_final,full_12.rst,clean clone of c02e086: route + filler cells + extraction,-0.403,-0.718,0.059,0,0,1939650,68783,57.8
+run17_eco,full_12.rst,ECO round under fill continued at 7bf214b (pass after routing: nothing to repair),0.114,0.000,0.100,0,0,1940393,68783,57.8
+run17_signoff,full_12.rst,whole make signoff --record (c02e086 then 7bf214b): SIGNOFF PASS (release 1.3),0.238,0.0,0.114,0,0,1413626,68783,57.8
