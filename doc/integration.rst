@@ -8,17 +8,20 @@ is left to the chip, which brings the supplies to the block on TopMetal2 and may
 TopMetal2 only. A 130-bit readout bus of the front-end receiver, the west neighbour, passes through the
 block to the east neighbour with exactly two register stages.
 
-Every figure in these notes names the run that produced it. run15 is the layout of release 1.2: one
-``make signoff`` from a clean clone of commit 14d53d0 that built the block from synthesis through the ECO
-round to GDS, drew the fill keep-out into the GDS (see Fill), wrote the hand-off bundle described under
-Hand-off views and ran the whole sign-off. Its RTL is that of commit 9fe700d. The outline, the pins and the
-supply straps are set by the floorplan and power-grid stages, and no later stage moves them. The floorplan
-sizes the outline from the synthesised netlist and leaves one row of margin on the north and south sides
-where release 1.1.1 left two, so the outline differs from that of release 1.1.1 (2,096.64 x 1,617.84 um in
-run13) and the pins and supply straps lie at new positions.
+Every figure in these notes names the run that produced it. run17 is the layout of release 1.3: one
+``make signoff`` that built the block at commit c02e086 from synthesis to the finish stage and went on at
+commit 7bf214b, whose stages up to the finish stage have the same inputs, through the ECO round to GDS. It
+drew the fill keep-out into the GDS (see Fill), wrote the hand-off bundle described under Hand-off views
+and ran the whole sign-off. Its RTL is that of commit eacb7c4. The outline, the pins and the supply straps
+are set by the floorplan and power-grid stages, and no later stage moves them. The floorplan sizes the
+outline from the synthesised netlist, and release 1.3's outline is one site (0.48 um) wider than that of
+release 1.2 (2,103.36 x 1,614.06 um in run15). Against release 1.2 the readout bus pins lie one row
+(3.78 um) lower, and ``readout_out``, the north pins of lanes 1 and 3 and the south pins from
+``trig_data[0]`` to ``rst_n`` lie 0.48 um further east. The other pins and the supply straps are where they
+were.
 
-run15 meets setup (+0.114 ns at the slow corner) and hold (+0.102 ns at the fast corner) at sign-off, with
-no slew, capacitance or clock-pin slew miss, and is LVS clean. Its die of 3,394,949 um2 lies within the
+run17 meets setup (+0.238 ns at the slow corner) and hold (+0.114 ns at the fast corner) at sign-off, with
+no slew, capacitance or clock-pin slew miss, and is LVS clean. Its die of 3,395,724 um2 lies within the
 limit of 3,400,000 um2. Sign-off ends with SIGNOFF PASS, DRC clean with the kit's deck and its extra rules
 on the GDS with the keep-out. Density is not part of that DRC; the block carries no fill, and its keep-out
 tells the chip's fill where to stay away (see Fill).
@@ -28,7 +31,7 @@ Outline
 
 The block is a rectangle with its origin at the lower left corner. The core, where cells and SRAMs are
 placed, leaves 16 sites on the west and east sides and one row on the north and south sides for the edge
-pins. It holds 90,869 instances besides filler cells, six of them SRAMs (run15).
+pins. It holds 90,768 instances besides filler cells, six of them SRAMs (run17).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -37,11 +40,11 @@ pins. It holds 90,869 instances besides filler cells, six of them SRAMs (run15).
    * - Item
      - Value
    * - macro size (LEF ``SIZE``)
-     - 2,103.36 x 1,614.06 um (3,394,949 um2)
+     - 2,103.84 x 1,614.06 um (3,395,724 um2)
    * - core
-     - 2,088.00 x 1,606.50 um, from 7.68 um to 2,095.68 um in x and from 3.78 um to 1,610.28 um in y
+     - 2,088.48 x 1,606.50 um, from 7.68 um to 2,096.16 um in x and from 3.78 um to 1,610.28 um in y
    * - core utilization after routing
-     - 57.9% (run15)
+     - 57.8% (run17)
    * - class and orientation
      - ``BLOCK``, placed unrotated (R0), since each pin side faces the unit it connects to
    * - layers used
@@ -54,7 +57,7 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide along the edge and 1.0 um deep, touching the die edge. Pins on
 the north and south edges are on Metal4, pins on the west and east edges on Metal3. Positions are pin
-centres from the pin lists of run15.
+centres from the pin lists of run17.
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -67,13 +70,13 @@ centres from the pin lists of run15.
    * - north
      - ``hit_data``, ``hit_valid``, ``hit_ready``
      - 136
-     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 237.12 to 300.48 um, lane 1 758.88 to
-       822.24 um, lane 2 1,281.12 to 1,344.48 um and lane 3 1,802.88 to 1,866.24 um. Each lane's
+     - 1.92 um pitch, lane n west of lane n + 1. Lane 0 spans x = 237.12 to 300.48 um, lane 1 759.36 to
+       822.72 um, lane 2 1,281.12 to 1,344.48 um and lane 3 1,803.36 to 1,866.72 um. Each lane's
        ``hit_valid`` and ``hit_ready`` follow its 32 data bits.
    * - west
      - ``readout_in``
      - 130
-     - 0.84 um pitch, bit 0 at the bottom (y = 842.10 um), bit 129 at y = 950.46 um
+     - 0.84 um pitch, bit 0 at the bottom (y = 838.32 um), bit 129 at y = 946.68 um
    * - east
      - ``readout_out``
      - 130
@@ -81,7 +84,7 @@ centres from the pin lists of run15.
    * - south
      - scan ports, ``trig_*``, ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, register port
      - 138
-     - 1.92 um pitch. ``clk`` at the centre (x = 1,051.68 um), the trigger primitive just west of it and
+     - 1.92 um pitch. ``clk`` at the centre (x = 1,052.16 um), the trigger primitive just west of it and
        ``rst_n`` just east. The scan ports lie at x = 512.64 to 545.28 um and the register port with
        ``cfg_clk`` and ``cfg_rst_n`` at x = 1,492.32 to 1,653.60 um.
 
@@ -94,13 +97,13 @@ The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are vert
 4.0 um wide, 27 for VDD and 28 for VSS. Each net repeats at a 75.6 um pitch. The first VSS strap runs from
 x = 23.68 to 27.68 um, each VDD strap lies 37.8 um east of a VSS strap, and the last strap, a VSS strap,
 runs from x = 2,064.88 to 2,068.88 um. The straps run from y = 3.15 um to 1,610.50 um (VSS) and from
-3.56 um to 1,610.91 um (VDD) in run15. Inside the block the Metal1 followpins reach the straps through via
+3.56 um to 1,610.91 um (VDD) in run17. Inside the block the Metal1 followpins reach the straps through via
 stacks, and each SRAM is fed by Metal5 stripes joined to the straps.
 
 The chip is assumed to feed the block from horizontal TopMetal2 straps, one set for VDD and one for VSS,
 each at a 75.6 um pitch over the whole block. The block's static IR drop is limited to 3% of the supply
 on each rail, and sign-off analyses it with current fed only where those TopMetal2 straps cross the
-block's straps: 567 crossings on VDD and 588 on VSS (run15).
+block's straps: 567 crossings on VDD and 588 on VSS (run17).
 
 .. list-table:: Static drop with the assumed TopMetal2 straps
    :header-rows: 1
@@ -109,8 +112,8 @@ block's straps: 567 crossings on VDD and 588 on VSS (run15).
    * - Item
      - VDD
      - VSS
-   * - worst drop inside the block (run15)
-     - 1.69 mV (0.14%)
+   * - worst drop inside the block (run17)
+     - 1.48 mV (0.12%)
      - 0.74 mV (0.06%)
    * - chip's own drop down to the crossings (est.)
      - about 0.7%
@@ -120,7 +123,7 @@ block's straps: 567 crossings on VDD and 588 on VSS (run15).
      - about 0.8%
 
 Sign-off analysed the drop at the power of its workload run (typical corner, switching activity from
-simulation), which was 105.9 mW in run15, 24.0 mW of it in the clock tree (run13: 105.7 and 23.8 mW).
+simulation), which was 105.9 mW in run17, 23.9 mW of it in the clock tree (run15: 105.9 and 24.0 mW).
 A sparser TopMetal2 grid than the assumed one raises the block's share and must be agreed.
 
 Clocks
@@ -135,13 +138,13 @@ through two-flop synchronisers, and no path runs from a port of one clock to a p
 chip declares them asynchronous.
 
 The insertion delay below is the rising clock's arrival at the block's clock pins after its edge at the
-block's pin, on the extracted layout of run15 at each corner, from the bundle's clock reports. The mean is
-taken over every register of the clock, as sign-off places its port budgets, and equals sign-off's own
-measure on the same parasitics. The spread from the earliest to the latest register bounds the skew between
+block's pin, on the extracted layout of run17 at each corner, from the bundle's clock reports. The mean is
+taken over every register of the clock, as sign-off places its port budgets, and agrees with sign-off's
+own measure within 1 ps. The spread from the earliest to the latest register bounds the skew between
 any two registers. The tree reaches the SRAM clock pins ahead of the flops on purpose, which helps their
 read and hold paths, so they are listed apart.
 
-.. list-table:: Clock insertion delay and skew (run15)
+.. list-table:: Clock insertion delay and skew (run17)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -150,33 +153,33 @@ read and hold paths, so they are listed apart.
      - typical
      - fast
    * - ``clk``, mean over the registers
-     - 1.521 ns
-     - 0.994 ns
-     - 0.690 ns
+     - 1.407 ns
+     - 0.911 ns
+     - 0.627 ns
    * - ``clk``, earliest to latest register
-     - 1.209 to 1.879 ns
-     - 0.762 to 1.243 ns
-     - 0.512 to 0.882 ns
+     - 1.159 to 1.700 ns
+     - 0.728 to 1.124 ns
+     - 0.485 to 0.795 ns
    * - ``clk``, spread over the registers
-     - 0.670 ns
-     - 0.481 ns
-     - 0.370 ns
+     - 0.541 ns
+     - 0.397 ns
+     - 0.311 ns
    * - ``clk``, SRAM clock pins
-     - 0.776 to 1.163 ns
-     - 0.500 to 0.792 ns
-     - 0.342 to 0.577 ns
+     - 0.713 to 0.995 ns
+     - 0.453 to 0.680 ns
+     - 0.306 to 0.494 ns
    * - ``cfg_clk``, mean over the registers
-     - 0.576 ns
-     - 0.362 ns
-     - 0.245 ns
+     - 0.612 ns
+     - 0.382 ns
+     - 0.257 ns
    * - ``cfg_clk``, earliest to latest register
-     - 0.516 to 0.634 ns
-     - 0.322 to 0.398 ns
-     - 0.217 to 0.269 ns
+     - 0.541 to 0.670 ns
+     - 0.337 to 0.420 ns
+     - 0.225 to 0.283 ns
 
-Release 1.1.1's ``clk`` mean was 1.435, 0.936 and 0.651 ns at the three corners, with the registers spread
-over 0.599, 0.443 and 0.344 ns (run13), so a chip tree balanced to release 1.1.1 must reach the block's
-``clk`` pin about 0.09 ns earlier at the slow corner for release 1.2 (0.06 ns typical, 0.04 ns fast).
+Release 1.2's ``clk`` mean was 1.521, 0.994 and 0.690 ns at the three corners, with the registers spread
+over 0.670, 0.481 and 0.370 ns (run15), so a chip tree balanced to release 1.2 must reach the block's
+``clk`` pin about 0.11 ns later at the slow corner for release 1.3 (0.08 ns typical, 0.06 ns fast).
 
 The timing views include this insertion delay in every arc, so the chip's tree reaches the block's
 ``clk`` pin ahead of the chip's own registers by about the mean insertion at each corner. Both clocks must
@@ -192,7 +195,7 @@ The external delays are not counted from the block's clock pin but from the cloc
 the block's registers. The internal share is what remains of the period after the external delay and the
 0.2 ns setup uncertainty.
 
-.. list-table:: Port budgets and the bundle's slack on them (run15)
+.. list-table:: Port budgets and the bundle's slack on them (run17)
    :header-rows: 1
    :widths: 28 12 10 10 20 20
 
@@ -206,50 +209,50 @@ the block's registers. The internal share is what remains of the period after th
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +2.538 ns
-     - +0.236 ns
+     - +2.594 ns
+     - +0.189 ns
    * - ``hit_ready`` out
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +2.658 ns
-     - +0.247 ns
+     - +2.636 ns
+     - +0.285 ns
    * - ``readout_in`` in
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +1.586 ns
-     - +0.102 ns
+     - +1.506 ns
+     - +0.129 ns
    * - ``readout_out`` out
      - ``clk``
      - 3.2 ns
      - 3.74 ns
-     - +1.485 ns
-     - +0.356 ns
+     - +1.724 ns
+     - +0.281 ns
    * - ``trig_valid``, ``trig_data`` out
      - ``clk``
      - 3.6 ns
      - 3.34 ns
-     - +2.153 ns
-     - +0.100 ns
+     - +2.166 ns
+     - +0.114 ns
    * - ``reg_*`` in
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.502 ns
-     - +0.100 ns
+     - +13.433 ns
+     - +0.103 ns
    * - ``reg_ack``, ``reg_rdata`` out
      - ``cfg_clk``
      - 10 ns
      - 14.8 ns
-     - +13.791 ns
-     - +0.205 ns
+     - +13.802 ns
+     - +0.182 ns
    * - ``scan_in`` and ``scan_out`` bits 0 to 6
      - ``clk``
      - 2.9 ns
      - 4.04 ns
-     - +2.241 ns in, +2.422 ns out
-     - +0.109 ns in, +0.204 ns out
+     - +2.292 ns in, +2.280 ns out
+     - +0.156 ns in, +0.211 ns out
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
      - 2.9 ns
@@ -260,7 +263,7 @@ the block's registers. The internal share is what remains of the period after th
 The slack figures come from the bundle's own timing reports, which time the routed database with the
 bundle's parasitics and constraints, one corner at a time. Sign-off extracts afresh and reads the flow's
 constraints, so its figures differ a little: the worst functional setup slack at the slow corner is
-+0.014 ns in the bundle's report and +0.114 ns at sign-off (run15).
++0.114 ns in the bundle's report and +0.238 ns at sign-off (run17).
 
 The constraints assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives
 10 fF. The resets carry no budget of their own, and their spread across the block is bounded to 7.0 ns.
@@ -281,9 +284,9 @@ slow and the fast corner together. An input delay of 2.9 ns therefore means that
 at most 2.9 ns after the clock edge reaches that register, and an output delay of 3.6 ns leaves the chip
 3.6 ns from that edge to the next capture. Sign-off instead chooses, at each corner, the register nearest
 that corner's own mean, which can be a different register at each corner. The hand-off reference lies
-within 3 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
+within 2 ps of the mean at every corner, so the two conventions place the budgets alike on this layout.
 
-.. list-table:: Reference registers of the budgets (run15)
+.. list-table:: Reference registers of the budgets (run17)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -291,22 +294,22 @@ within 3 ps of the mean at every corner, so the two conventions place the budget
      - slow
      - typical
      - fast
-   * - ``clk`` reference, ``u_drift_table.g_entry[20].stored_entry[5]``
-     - 1.520 ns
-     - 0.996 ns
-     - 0.693 ns
+   * - ``clk`` reference, ``u_drift_table.g_entry[19].stored_entry[5]``
+     - 1.408 ns
+     - 0.912 ns
+     - 0.629 ns
    * - ``clk`` reference less the mean
-     - -0.001 ns
+     - +0.001 ns
+     - +0.001 ns
      - +0.002 ns
-     - +0.003 ns
-   * - ``cfg_clk`` reference, register ``reg_rdata[29]``
-     - 0.576 ns
-     - 0.362 ns
-     - 0.245 ns
+   * - ``cfg_clk`` reference, register ``reg_rdata[20]``
+     - 0.610 ns
+     - 0.383 ns
+     - 0.258 ns
    * - ``cfg_clk`` reference less the mean
-     - 0.000 ns
-     - 0.000 ns
-     - 0.000 ns
+     - -0.002 ns
+     - +0.001 ns
+     - +0.001 ns
 
 An integrator who checks the chip's paths against the budgets adds the reference register's arrival at
 the corner to the external delay: the chip must deliver an input by the reference arrival plus the input
@@ -337,6 +340,14 @@ Resets at the ports.
      - the register port, the cut registers, the drift table and CONTROL, and with them the data path.
        ``reg_ack`` is held low.
      - road-table contents
+
+The cut registers, the drift table and CONTROL take the register port's synchronised reset through one more
+two-flop synchroniser into ``clk``, so they enter and leave reset after the port, as the interface document
+gives under Assertion. The port notes, in a flop without reset, that the master has sampled ``reg_ack`` high
+for the request that it still holds. A request held through ``cfg_rst_n`` after its acknowledge was taken is
+therefore not served again, and ``reg_ack`` rises only while ``reg_req`` is high (interface document, Reset
+during a register access). Because the note has no reset, the master holds ``reg_req`` low at one
+``cfg_clk`` edge at least after power-up, before its first request.
 
 The pass-through runs on through either reset. In functional operation ``scan_en`` and ``test_mode`` must
 be held low, since ``test_mode`` bypasses the reset synchronisers.
@@ -528,7 +539,7 @@ is gone, and the next adds about 5% of what the first did. Metal1, TopMetal1 and
 markers: the kit's fill brings Metal1 only 0.6% above its density minimum and it adds little capacitance
 there, and the top metals hold the supply straps. ``fill/keepout.txt`` in the bundle gives the figures.
 
-.. list-table:: Fill keep-out (run15)
+.. list-table:: Fill keep-out (run17)
    :header-rows: 1
    :widths: 20 16 22 22 20
 
@@ -539,31 +550,31 @@ there, and the top metals hold the supply straps. ``fill/keepout.txt`` in the bu
      - Share of the die
    * - Metal2
      - 10/23
-     - 57.1 mm
-     - 457,067 um2
-     - 13.46%
+     - 49.2 mm
+     - 410,206 um2
+     - 12.08%
    * - Metal3
      - 30/23
-     - 112.5 mm
-     - 609,530 um2
-     - 17.95%
+     - 103.2 mm
+     - 557,756 um2
+     - 16.43%
    * - Metal4
      - 50/23
-     - 93.1 mm
-     - 669,185 um2
-     - 19.71%
+     - 86.2 mm
+     - 620,868 um2
+     - 18.28%
    * - Metal5
      - 67/23
-     - 75.3 mm
-     - 472,159 um2
-     - 13.91%
+     - 75.1 mm
+     - 443,715 um2
+     - 13.07%
    * - any of them
      -
      -
-     - 718,522 um2
-     - 21.16%
+     - 662,658 um2
+     - 19.51%
 
-The markers cover 3,643 nets: 2,087 below the threshold and 1,556 more of the loop's paths, 214 of them
+The markers cover 3,094 nets: 1,810 below the threshold and 1,284 more of the loop's paths, 179 of them
 clock nets. The chip's fill follows these rules:
 
 * Fill over the block only with the block's GDS in place, and without removing or flattening its markers.
@@ -573,65 +584,70 @@ clock nets. The chip's fill follows these rules:
   rule MnFil.b). The timing below bounds that fill.
 * Fill Metal1, TopMetal1 and TopMetal2 over the block as the chip's own rules ask.
 
+The ECO round repairs the slow corner under that fill. It streams the finished layout, fills it with the
+kit's fill at 0.42 um, draws a keep-out on it by the rule above, fills it again, extracts it with the fill
+as ground and sizes drivers against that extraction at the slow corner. A pass after the round repairs any
+slew or capacitance violation of a net that the routing lengthened (none in run17).
+
 The block's timing under that fill was measured on the signed GDS with the kit's own fill scripts at 0.42
 um, and with the fill taken as grounded metal in the extraction, which bounds from above what floating
-fill adds (``fill/fill_timing.txt`` in the bundle, run15, written by ``make signoff`` through the
+fill adds (``fill/fill_timing.txt`` in the bundle, run17, written by ``make signoff`` through the
 stage's ``fill-signed`` measurement). The ECO stage's own measurement of its layout without the markers,
 from which it chooses the keep-out's nets, shows what the markers recover. The figures are the flow's
 extraction at the slow corner unless named, scaled as sign-off scales it.
 
-.. list-table:: Slack under the chip's fill
+.. list-table:: Slack under the chip's fill (run17)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Path class
      - without fill
-     - fill, no keep-out (run15)
-     - fill with the keep-out (run15)
+     - fill, no keep-out
+     - fill with the keep-out
    * - all paths, setup
-     - +0.014 ns
-     - -0.738 ns
-     - -0.186 ns
+     - +0.114 ns
+     - -0.104 ns
+     - +0.067 ns
    * - all paths, hold at the fast corner
      - +0.100 ns
-     - +0.098 ns
+     - +0.097 ns
      - +0.098 ns
    * - decision-table loop, same-slot bypass
-     - +0.232 ns
-     - -0.017 ns
-     - +0.160 ns
+     - +0.126 ns
+     - -0.073 ns
+     - +0.068 ns
    * - decision-table loop, best-candidate compare
-     - +0.347 ns
-     - +0.195 ns
-     - +0.298 ns
+     - +0.198 ns
+     - +0.080 ns
+     - +0.154 ns
    * - decision-table loop, region count
-     - +0.359 ns
-     - +0.152 ns
-     - +0.296 ns
+     - +0.146 ns
+     - -0.104 ns
+     - +0.070 ns
    * - memory read from ``DOUT``
-     - +0.463 ns
-     - +0.463 ns
-     - +0.443 ns
+     - +0.487 ns
+     - +0.513 ns
+     - +0.482 ns
    * - register to output
-     - +1.485 ns
-     - +1.479 ns
-     - +1.465 ns
+     - +1.724 ns
+     - +1.717 ns
+     - +1.712 ns
    * - input to register, scan held low
-     - +1.586 ns
-     - +1.541 ns
-     - +1.557 ns
+     - +1.506 ns
+     - +1.440 ns
+     - +1.455 ns
 
-Under the bound the block misses setup at the slow corner even with the keep-out honoured, so release 1.2
-has no setup margin under the kit's fill at 0.42 um. The worst path reads -0.186 ns, 0.200 ns below its
-slack without fill. It is a road-search path (``u_search_down.second_point[31]`` to
-``u_search_down.hit``) whose nets are all marked but still see fill beyond 2 um and on Metal1. The
-decision-table loop keeps +0.160 ns, and hold changes by less than 5 ps. Sign-off, with its own
-extraction, reads +0.114 ns without fill where the flow reads +0.014 ns. A chip that ignores the markers
-takes the worst setup slack to -0.738 ns on the same path and the loop to -0.017 ns.
+Under the bound the block meets setup at the slow corner with the keep-out honoured. The worst path reads
++0.067 ns, 0.047 ns below its slack without fill, on a drift-table read (``u_drift_table.register_index[0]``
+to ``drift_read_entry[18]``). The decision-table loop keeps +0.068 ns, and the worst hold slack changes
+by 2 ps. Sign-off, with its own extraction, reads +0.238 ns without fill where the flow reads +0.114 ns.
+A chip that ignores the markers takes the worst setup slack to -0.104 ns on the loop's region count
+(``u_decision_table.update_select[2]`` to ``u_decision_table.entry[358]``) and the same-slot bypass to
+-0.073 ns, so release 1.3 meets setup under the kit's fill at 0.42 um only with the markers in place.
 
-The keep-out costs density. With it, the kit's fill at 0.42 um brings Metal1 (35.60%), Metal4 (41.07%),
-Metal5 (41.51%) and both top metals within their rules over the block (run15), while Metal2 (27.87%) and
-Metal3 (29.95%) stay under their 35% minimum (29.5% and 31.7% without the keep-out on run11's layout),
+The keep-out costs density. With it, the kit's fill at 0.42 um brings Metal1 (35.63%), Metal4 (41.18%),
+Metal5 (42.07%) and both top metals within their rules over the block (run17), while Metal2 (28.05%) and
+Metal3 (30.10%) stay under their 35% minimum (29.5% and 31.7% without the keep-out on run11's layout),
 since the routing in the middle of the block leaves no room for fill squares there. The chip team must
 agree how that area is judged. A chip that fills at the kit's batch spacing (1.5 um on Metal1 and Metal2,
 2.0 um above) adds less capacitance, but leaves every metal layer over the block under its density minimum.
@@ -653,8 +669,8 @@ What the chip supplies
 * No chip wiring on Metal1 to TopMetal1 over the outline. Signals that cross the block use TopMetal2
   between the supply straps.
 * Metal and active fill over the block's outline with the kit's fill scripts, outside the block's nofill
-  markers (see Fill). Under the bound that section gives for such fill the block misses setup at the
-  slow corner by 0.186 ns, which the chip's timing must take into account.
+  markers (see Fill). Under the bound that section gives for such fill the block keeps +0.067 ns of setup
+  slack at the slow corner (run17), and it misses setup where the markers are ignored.
 * Antenna repair on the chip's side of each block pin where the chip's router finds the ratio of the
   block's and the chip's metal over the gate area above the kit's limit (see Antenna figures), by a diode
   or a layer change next to the pin.
@@ -662,6 +678,8 @@ What the chip supplies
   is asserted, with the chip's ``clk`` tree balanced to the insertion delay of the timing views.
   ``cfg_clk`` may stop while no register access is pending and neither reset is asserted.
 * ``rst_n`` and ``cfg_rst_n`` from the chip's reset control, asynchronous, active low.
+* A register port master that holds ``reg_req`` low at one ``cfg_clk`` edge at least after power-up and
+  follows the handshake of the interface document.
 * ``scan_en`` and ``test_mode`` held low in functional operation, and the eight scan chains connected to
   the chip's test access.
 * Drivers and loads on every port within the budgets above, and the readout bus joined bit for bit in the

@@ -1,6 +1,93 @@
 straw_trigger release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends the register port's handshake around ``cfg_rst_n`` and lays the block out again with an
+ECO round that sizes drivers for the chip's fill. The top-level bench and its cases are the locked ones of
+release 1.1, and all eleven runs pass.
+
+The release is built by run17, one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+c02e086, continued after the finish stage at commit 7bf214b, whose changes to the ECO round are the only
+ones between the two (runs/full_12.rst). It ran every stage from synthesis through the ECO round, the fill
+keep-out, the hand-off views and the whole sign-off, and ends with SIGNOFF PASS. ``signoff run --release``
+on the same build passes as well (30 checks, its record check holding the run's figures to runs/signoff.csv), and ``make handoff-compare`` rebuilt all 30 bundle files equal to the manifest.
+
+Changes
+~~~~~~~
+
+* Register port. The port notes, in a flop without reset that samples at the master's edges, that the
+  master has seen ``reg_ack`` high for the request that it still holds. A request whose acknowledge was
+  taken before ``cfg_rst_n`` is therefore not served again after the release, and the master's next request
+  gets its own acknowledge; before, the port took the held request as a new one and its acknowledge
+  completed the master's next request, which was never performed. A completion raises ``reg_ack`` only
+  while ``reg_req`` is high. The master holds ``reg_req`` low at one ``cfg_clk`` edge at least after
+  power-up, which sets the note.
+* Reset of the registers behind the port. The cut registers, the drift table and CONTROL take the port's
+  synchronised reset through one more two-flop synchroniser into ``clk``, so they enter and leave reset after
+  the port, and an acknowledge that a completion on its way raises at the first ``cfg_clk`` edge after
+  ``cfg_rst_n`` falls never answers an access whose registers are already in reset. They are cleared two or
+  three ``clk`` edges after ``reg_ack`` is held low (interface, Assertion).
+* ECO round under fill. The round times the slow corner on the finished layout extracted under the kit's
+  fill at its closest spacing, taken as ground, around a keep-out drawn by the signed layout's own rule, so
+  it sizes drivers for the wire that the chip will carry. A pass after its routing repairs a slew or
+  capacitance violation of a net that the router lengthened (none in run17).
+* The interface's Handshake, Assertion and Reset during a register access, and the specification's Resets
+  and Clocks and crossings, state the outcome.
+
+.. list-table:: Results of run17 against release 1.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.2 (run15)
+     - 1.3 (run17)
+   * - logic cells (project's count)
+     - 68,672
+     - 68,783
+   * - die
+     - 2,103.36 x 1,614.06 um, 3,394,949 um2
+     - 2,103.84 x 1,614.06 um, 3,395,724 um2
+   * - setup and hold at sign-off, slow and fast
+     - +0.114 ns, +0.102 ns
+     - +0.238 ns, +0.114 ns
+   * - decision-table loop, slow (bundle)
+     - +0.232 ns
+     - +0.126 ns
+   * - finished block before the ECO round
+     - -0.359 ns
+     - -0.403 ns
+   * - power, typical corner, workload run
+     - 105.9 mW
+     - 105.9 mW
+   * - worst setup under the kit's fill taken as ground, with the keep-out, slow
+     - -0.186 ns
+     - +0.067 ns
+   * - the same without the keep-out
+     - -0.738 ns
+     - -0.104 ns
+   * - DRC with the extra rules, LVS
+     - clean, with the markers
+     - clean, with the markers
+
+Known limits
+~~~~~~~~~~~~
+
+* The limits of release 1.2 stand but the setup under fill and the register spread (0.541 ns on the
+  bundle's measure in run17, within its 0.55 ns target, with the tree design unchanged): four hits per cycle
+  only within the rate condition, Metal2 and Metal3 density under the keep-out (28.1% and 30.1%), DR-17, control
+  mutants 91 and 106 argued but not proved equivalent, mutant 28, compare points left to random simulation,
+  the zero-width ``reg_ack`` pulse at the edge where the port's reset takes effect, and the ECO pin buffers
+  named in the order of OpenDB's handles.
+* The note of a taken acknowledge has no reset. A master that holds ``reg_req`` high from power-up without
+  a low edge can find its first request not served until it drops ``reg_req``. The four-state simulation
+  starts with ``reg_req`` low, and no bench starts with it high.
+* The register bench drops a held request 0 to 7 edges after the release; a request dropped during the
+  reset is not tested.
+* The loop's margin at the slow corner is lower than in release 1.2 (+0.126 ns against +0.232 ns without
+  fill, +0.068 ns under the fill with the keep-out), on a placement of its own.
+
 Release 1.2
 -----------
 

@@ -10,7 +10,7 @@ six SRAM macros (four RM_IHPSG13_2P_256x32 pairing memories and two RM_IHPSG13_1
 
 ![Routed block](doc/layout_routed.png)
 
-The routed block of run15 (release 1.2) after its ECO round, the layout that sign-off judged (drawn by
+The routed block of run17 (release 1.3) after its ECO round, the layout that sign-off judged (drawn by
 flow/routed_picture.py, as `make doc-routed-picture` does, from the signed GDS): Metal2 blue, Metal3
 green, Metal4 orange, Metal5 purple, the TopMetal1 supply straps in pale yellow, the six memories in grey.
 The pairing memories fill the upper two macro rows and the road tables the lowest, with the lanes in the
@@ -19,7 +19,7 @@ and decision table in the south band.
 
 ![Fill keep-out](doc/keepout.png)
 
-The fill keep-out of run15's signed GDS (`make doc-keepout-picture`): the nofill markers of Metal2 to
+The fill keep-out of run17's signed GDS (`make doc-keepout-picture`): the nofill markers of Metal2 to
 Metal5 in red over the cell rows, around the slowest nets and the decision-table loop's paths, where the
 chip's fill must stay away (runs/fill_02.rst).
 
@@ -27,57 +27,66 @@ chip's fill must stay away (runs/fill_02.rst).
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
+| 1.3 | 7bf214b | run17 (runs/full_12.rst) | SIGNOFF PASS | a held register request is not served again after `cfg_rst_n`, and the ECO round sizes drivers for the chip's fill, laid out again |
 | 1.2 | 14d53d0 | run15 (runs/full_10.rst) | SIGNOFF PASS | the lead limit of the lanes and the completion data kept through a configuration reset, laid out again |
 | 1.1.1 | f6b6e7d | run13 (runs/full_08.rst) | SIGNOFF PASS | release 1.1 with the fill keep-out in the signed GDS and the margin under fill in the bundle |
 | 1.1 | 0e8ffaa | run11 (runs/full_07.rst) | SIGNOFF PASS | the designed clock tree, antenna figures in the LEF, timing under the chip's fill measured |
 | 1.0 | 36583b4 | run10 (runs/full_06.rst) | SIGNOFF PASS | the first signed layout |
 
-Each release builds from its commit with `make signoff`. doc/release_notes.rst describes each. Releases
+Each release builds from its commit with `make signoff SIGNOFF_FLAGS=--record` (at a release commit
+runs/signoff.csv still holds the figures of the release before, which the record check would compare
+with). doc/release_notes.rst describes each. Releases
 1.0 to 1.1.1 share the RTL frozen at 7f668c4. Release 1.2 has the RTL of 9fe700d, which adds the lead
 limit of the lanes and keeps the register port's completion data through a configuration reset, and its
-own layout. The top-level bench and its cases are the locked ones in every release. Later commits of main
-change only documents and run records. run16 (runs/full_11.rst) rebuilt release 1.2 on a replacement
-machine from a clean clone of efc7c2c, which has 14d53d0's RTL, flow and configuration: every stage's
-figures equal run15's, and its sign-off ends with SIGNOFF PASS, its record check holding all figures
-of runs/signoff.csv.
+own layout. Release 1.3 has the RTL of eacb7c4, which mends the register handshake around `cfg_rst_n`, and
+the ECO round of 7bf214b, and its own layout. The top-level bench and its cases are the locked ones in
+every release. Commit b44a8b2 adds the register bench (`tests/register_reset`) to `make unit`; it changes
+nothing that the layout is built from, and later commits of main change only documents and run records.
+run16 (runs/full_11.rst) rebuilt release 1.2 on the replacement machine from a clean clone of efc7c2c,
+which has 14d53d0's RTL, flow and configuration: every stage's figures equal run15's, and its sign-off
+ends with SIGNOFF PASS. No metal-only ECO script or patch exists for any release: each mend went into a
+new layout.
 
 ## Targets and results
 
-Release 1.2 is signed off. run15, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a clean
-checkout of commit 14d53d0, built the block from synthesis through the ECO round and the fill keep-out to
-GDS, wrote the hand-off bundle and ran the whole sign-off, which ends with SIGNOFF PASS. `signoff run
---release` on the same build passes as well (30 checks, the figures of runs/signoff.csv
-among them), and `make handoff-compare` finds all 30 bundle files equal to the manifest
-(runs/handoff_compare_run15.txt). The figures of release 1.1.1 (run13, whose layout is run11's) stand
-beside them. Figures that rest on the kit's SRAM Liberty views are as good as those views.
+Release 1.3 is signed off. run17, one `make signoff SIGNOFF_FLAGS=--record THREADS=12` in a clean checkout
+of commit c02e086, continued after the finish stage at 7bf214b (runs/full_12.rst), built the block from
+synthesis through the ECO round and the fill keep-out to GDS, wrote the hand-off bundle and ran the whole
+sign-off, which ends with SIGNOFF PASS. `signoff run --release` on the same build passes as well (30 checks, its record check holding the run's figures to runs/signoff.csv), and `make
+handoff-compare` finds all 30 bundle files equal to the manifest (runs/handoff_compare_run17.txt). The
+figures of release 1.2 (run15) stand beside them. Figures that rest on the kit's SRAM Liberty views are as
+good as those views.
 
-| Target | Required | run15 (1.2) | run13 (1.1.1) | Status |
+| Target | Required | run17 (1.3) | run15 (1.2) | Status |
 |---|---|---|---|---|
-| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | +0.114 ns slow, +2.400 ns typical, +2.903 ns fast | +0.173 ns slow | met |
-| Hold | slow, typical and fast corners, 0.05 ns uncertainty | +0.102 ns fast, +0.185 ns typical, +0.328 ns slow | +0.112 ns fast | met |
-| Shift mode | 50 ns | setup +0.468 ns slow, hold +0.102 ns fast | +0.498 ns, +0.112 ns | met |
-| Decision-table loop | one cycle, no exception | +0.232 ns worst (same-slot bypass from an update select), compare +0.347 ns, region count +0.359 ns, close read +0.645 ns; no exception in either mode | +0.366 ns worst | met |
-| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle only within the rate condition of the specification's Throughput section (bench run `workload`, and the throughput test at the condition's bounds: 5 queued points per long slot of alternating 101- and 11-word slots, 2 per slot in runs of 11-word slots); beyond it the map lane and then the other lanes hold, 3.987 and 3.861 hits per cycle one queued point past those bounds (throughput test) | 4.000 hits per cycle on the `workload` run | met only within the rate condition, missed beyond it |
+| Setup, functional mode | 7.142 ns at the slow corner, 5% derates, 0.2 ns uncertainty | +0.238 ns slow, +2.454 ns typical, +2.911 ns fast | +0.114 ns slow | met |
+| Hold | slow, typical and fast corners, 0.05 ns uncertainty | +0.114 ns fast, +0.190 ns typical, +0.330 ns slow | +0.102 ns fast | met |
+| Shift mode | 50 ns | setup +0.439 ns slow, hold +0.114 ns fast | +0.468 ns, +0.102 ns | met |
+| Decision-table loop | one cycle, no exception | +0.126 ns worst (same-slot bypass from an update select), compare +0.198 ns, region count +0.146 ns, close read +0.968 ns; no exception in either mode | +0.232 ns worst | met |
+| Throughput | 4 hits per cycle in, 1 candidate per cycle into the decision table | 4.000 hits per cycle only within the rate condition of the specification's Throughput section (bench run `workload`, and the throughput test at the condition's bounds: 5 queued points per long slot of alternating 101- and 11-word slots, 2 per slot in runs of 11-word slots); beyond it the map lane and then the other lanes hold, 3.987 and 3.861 hits per cycle one queued point past those bounds (throughput test) | the same | met only within the rate condition, missed beyond it |
 | Pass-through latency | exactly two stages | two `clk` edges, checked in every bench run | the same | met on RTL |
-| Standard cells (estimate) | about 31,000; ceiling 130,000 | 68,672 logic cells by the project's count, 68,639 by sign-off's, at `WINDOW_DEPTH` 6 | 67,787 and 67,762 | under the ceiling, far above the estimate |
-| Die area | at most 3,400,000 um2 | 3,394,949 um2, 2,103.36 x 1,614.06 um | 3,392,028 um2 | met |
-| Utilization and outline | 52% entering placement, 1.3:1 | 52.0% entering placement (core 2,088.00 x 1,606.50 um), 57.9% routed | 51.9%, 57.9% | met |
-| Static IR drop | 3% per rail | 0.14% (1.69 mV) | 0.14% (1.64 mV) | met |
+| Standard cells (estimate) | about 31,000; ceiling 130,000 | 68,783 logic cells by the project's count, 68,692 by sign-off's, at `WINDOW_DEPTH` 6 | 68,672 and 68,639 | under the ceiling, far above the estimate |
+| Die area | at most 3,400,000 um2 | 3,395,724 um2, 2,103.84 x 1,614.06 um | 3,394,949 um2 | met |
+| Utilization and outline | 52% entering placement, 1.3:1 | 52.0% entering placement (core 2,088.48 x 1,606.50 um), 57.8% routed | 52.0%, 57.9% | met |
+| Static IR drop | 3% per rail | 0.12% (1.48 mV) | 0.14% (1.69 mV) | met |
 | Electrical limits | slew, capacitance and fanout of the Liberty views and the SDC | no pin over (19 of 19 items) | the same | met |
-| Clock tree | clock-pin slew at most 150 ps at typical | at most 74 ps | at most 80 ps | met |
-| Clock insertion, slow corner | lower than run10's mean (2.217 ns) | mean 1.522 ns | 1.435 ns | met |
-| Register spread, slow corner | at most half of run10's (0.55 ns) | 0.670 ns, earliest early arrival to latest late (bundle's clock report); 0.482 ns between the registers' mid arrivals (sign-off's `clock_skew_ns`) | 0.599 ns and 0.419 ns | missed |
-| Finished block before the ECO round | setup nearer to zero than run10's (-0.493 ns) | -0.359 ns, TNS -0.460 ns over 2 endpoints | -0.594 ns, TNS -1.304 ns | met |
-| Hold buffers | no more than run10's (1,488) | 574 (405 at the tree, 98 at global route, 71 in the ECO round) | 614 | met |
-| Power, typical corner, workload run | none | 105.9 mW, clock tree 24.0 mW | 105.7 mW, 23.8 mW | |
+| Clock tree | clock-pin slew at most 150 ps at typical | at most 76 ps | at most 74 ps | met |
+| Clock insertion, slow corner | lower than run10's mean (2.217 ns) | mean 1.407 ns | 1.522 ns | met |
+| Register spread, slow corner | at most half of run10's (0.55 ns) | 0.541 ns, earliest early arrival to latest late (bundle's clock report); 0.364 ns between the registers' mid arrivals (sign-off's `clock_skew_ns`) | 0.670 ns and 0.482 ns | met in run17, on its placement with the tree design of release 1.1 |
+| Finished block before the ECO round | setup nearer to zero than run10's (-0.493 ns) | -0.403 ns, TNS -0.718 ns | -0.359 ns, TNS -0.460 ns | met |
+| Hold buffers | no more than run10's (1,488) | 512 (440 at the tree, 43 at global route, 29 in the ECO round) | 574 | met |
+| Power, typical corner, workload run | none | 105.9 mW, clock tree 23.9 mW | 105.9 mW, 24.0 mW | |
 | Routing, antennas | clean | sign-off routing and antenna checks pass | the same | met |
-| Antenna figures in the LEF | every signal pin | 534 pins, 3,875 figures, held to the layout by `check-abstract-antenna` | 534 pins, 3,935 figures | met |
-| Timing under the chip's fill | measured, margin recovered at its cause | with the kit's fill at its closest spacing, taken as ground, and the keep-out: worst setup +0.062 to -0.186 ns, loop +0.347 to +0.296 ns, hold +0.100 to +0.098 ns (bundle's `fill/fill_timing.txt`); without the keep-out -0.738 ns | worst +0.088 to +0.014 ns, loop +0.366 to +0.341 ns | missed in 1.2, see Release 1.2 |
-| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 29 of 30 in the full draw and 17 of 20 in the control draw | pass; 100%, 99.5%; 30 of 30, 18 of 20 | met |
+| Antenna figures in the LEF | every signal pin | 534 pins, 3,899 figures, held to the layout by `check-abstract-antenna` | 534 pins, 3,875 figures | met |
+| Timing under the chip's fill | measured, margin recovered at its cause | with the kit's fill at its closest spacing, taken as ground, and the keep-out: worst setup +0.114 to +0.067 ns, loop +0.126 to +0.068 ns, hold +0.100 to +0.098 ns (bundle's `fill/fill_timing.txt`); without the keep-out -0.104 ns | worst +0.062 to -0.186 ns, loop +0.232 to +0.160 ns | met |
+| Equivalence, crossings, gate simulation, structure, coverage, mutants, constraints | pass | pass; coverage 100% lines and 99.5% branches; mutants 29 of 30 in the full draw and 17 of 20 in the control draw | pass; the same | met |
 | LVS | clean | clean (11 of 11 items) | clean | met |
 | DRC | clean, the kit's deck with its extra rules | clean, no violation (with the nofill markers) | clean | met |
-| Density | no target; the kit's density rules | left to the chip's fill, which the kit's scripts cannot bring to the Metal2 and Metal3 minimums over this block (27.9% and 30.0% with the keep-out) | 28.0% and 30.0% | open, see Release 1.1.1 |
+| Density | no target; the kit's density rules | left to the chip's fill, which the kit's scripts cannot bring to the Metal2 and Metal3 minimums over this block (28.1% and 30.1% with the keep-out) | 27.9% and 30.0% | open, see Release 1.1.1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
+
+Sign-off's setup figure (+0.238 ns) rests on its own extraction; the flow's extraction, which the ECO round,
+the bundle and the fill comparison use, reads +0.114 ns on the same layout.
 
 The two cell counts differ by the delay cells (`sg13g2_dlygate4sd1_1` and `sg13g2_dlygate4sd2_1`) that
 synthesis places. flow/count_cells.py, which writes `build/synth/cell_count.txt`, leaves out only the
@@ -101,6 +110,74 @@ the condition: with 6 queued points per long slot of alternating 101- and 11-wor
 for 21 cycles in 60 slots (3.987 hits per cycle), and with 3 queued points, each forming a downstream arm,
 per slot of a run of 11-word slots the lanes read 3.861 (`make -f tests/throughput/throughput.mk`, which
 asserts both the bounds and the holds one step beyond them). No word is lost.
+
+## Release 1.3
+
+Release 1.3 carries one RTL mend and a fill-aware ECO round, laid out again in run17 (runs/full_12.rst).
+
+**Register port.** `cfg_rst_n` cleared the port's request and `reg_ack`, so the port forgot that the master
+had taken the acknowledge of the request it still held: after the release it served that request again, and
+its acknowledge completed the master's next request, which was never performed. The port now notes, in a
+flop without reset that samples `reg_ack` at the master's own edges, that the held request was
+acknowledged; the note clears at the first edge that samples `reg_req` low, and the port takes no request
+while it is set. A completion raises `reg_ack` only while `reg_req` is high. The cut registers, the drift
+table and CONTROL take the port's synchronised reset through one more two-flop synchroniser
+(`u_cfg_regs_reset_sync`) into `clk`, so they enter and leave reset after the port: the acknowledge that a
+completion on its way raises at the first `cfg_clk` edge after `cfg_rst_n` falls no longer answers an access
+whose registers are already in reset. A request held through the reset without an acknowledge is still
+performed after the release and acknowledged once. The interface (Handshake, Assertion, Reset during a
+register access) and the specification (Resets, Clocks and crossings) state it, including that the master
+holds `reg_req` low at one `cfg_clk` edge after power-up.
+
+**ECO round under fill.** Release 1.2 lost 0.25 ns under the chip's fill on a path whose single-strength
+NAND4 and NOR4 gates drive 64 to 72 fF, which the round had left at +0.062 ns without fill. The round now
+times the slow corner on the finished layout extracted under the kit's fill at its closest spacing, taken
+as ground, around a keep-out drawn by the signed layout's own rule (`build/eco_fill`), and sizes drivers
+against that; the fast corner, where hold is repaired, keeps the extraction without fill. A pass on the
+routed round (flow/eco_late.tcl) repairs any slew or capacitance violation of a net that the router
+lengthened around the changed ones; it found none in run17. In a trial on run16's layout it found one
+(`road_write_data[19]`, 0.31 pF against 0.30 pF) and repaired it.
+
+**Tests.** `make -f tests/register_reset/register_reset.mk` is a further top-level bench beside the locked
+one. It holds a request through `cfg_rst_n` after an acknowledge sampled before the fall, or raised at the
+first `cfg_clk` edge after it (found by a 0.5 ns sweep of the fall, which fails if that form never occurs),
+drops it 0 to 7 edges after the release, and raises a write of PAIR_SUM, its read-back and a read of ID as
+early as the handshake allows, with monitors for an acknowledge without a held request, a second
+acknowledge, write data on an acknowledge and the 16-cycle bound: 14,640 cases in four runs. All four runs
+pass on eacb7c4 and fail on the port before it (eacb7c4^), in every case that holds the request two or more
+edges past the release. It runs in `make unit`. The locked top-level bench passes all eleven runs, and the
+restart bench all five.
+
+**Layout.** The netlist has 68,783 logic cells (111 more than release 1.2, from synthesis) and the core is
+sized at 52% as before, so the die is 3,395,724 um2 (2,103.84 x 1,614.06 um), within its bound. The finished block reads -0.403 ns of setup (TNS
+-0.718 ns), and -0.453 ns under its own keep-out fill; the ECO round resizes 10 cells on failing paths and 22
+drivers for slew and capacitance, adds 3 pin buffers and 29 hold buffers, and ends at +0.114 ns of setup and
++0.100 ns of hold without fill. The signed layout keeps +0.067 ns under the kit's fill with its keep-out
+(3,094 nets, 19.5% of the die), and -0.104 ns without the keep-out (release 1.2: -0.186 and -0.738 ns).
+
+Open or missed in release 1.3:
+
+- Throughput beyond the rate condition is missed (above).
+- The note of a taken acknowledge has no reset: a master that holds `reg_req` high from power-up, with no
+  low edge, can find its first request not served until it drops `reg_req`. The interface asks for the low
+  edge; no bench starts with `reg_req` high.
+- The register bench drops a held request only after the release, 0 to 7 edges; a request dropped during
+  the reset, which the interface allows, is not tested.
+- At the second `cfg_clk` edge after `cfg_rst_n` falls, `register_port` can set `reg_ack` in the same edge at
+  which its synchronised reset clears it. Simulation shows a zero-width pulse (800 times in each sweep of
+  the register bench, on this RTL and on the port before the mend), which no edge samples.
+  In gates this can be a runt pulse on `reg_ack` against the interface's rule that it is held low from that
+  edge. It is not mended.
+- The restart bench's map runs reach a lead of exactly eight first-trailer slots, at the edge of what
+  reproduces the fault.
+- The sufficient form's skew terms were kept from the earlier derivation and probed only with the queue
+  chambers 1 to 2 words late, not at their bound.
+- The ECO round numbers the pin buffers it inserts in the order of OpenDB's pin handles (see Release
+  1.1.1), so a rebuilt netlist can differ from the released one in those names.
+- Metal2 and Metal3 density under the keep-out (28.1% and 30.1%) is left to the chip (Release 1.1.1).
+- DR-17 (two tracks in one slot can lose a true point), control mutants 91 and 106 (argued, not proved
+  equivalent), mutant 28 (Release 1.2), and the compare points of sign-off's RTL comparison left to random
+  runs.
 
 ## Release 1.2
 
@@ -144,34 +221,10 @@ and hold to +0.100 ns with no routing or antenna violation. Sign-off reads +0.11
 corner and +0.102 ns of hold at the fast corner. The keep-out marks 3,643 nets, 21.2% of the die.
 Both mends went into this new layout, so no metal-only ECO script or patch was written for them.
 
-Open or missed in release 1.2:
-
-- Setup under fill. With the kit's fill at its closest spacing taken as ground and the keep-out honoured,
-  worst setup at the slow corner falls from +0.062 to -0.186 ns (-0.738 ns without the keep-out), on
-  `u_search_down.second_point[31]` to `u_search_down.hit`, where single-strength NAND4, NOR4 and NOR3
-  gates drive 38 to 74 fF at slews of 0.8 to 1.8 ns. The loop keeps +0.296 ns. Release 1.1.1 kept
-  +0.014 ns. The ECO round's setup margin does not allow for the fill. Sizing such drivers for the fill in
-  the ECO round would be the mend, and needs a layout run of its own.
-- Register spread. 0.670 ns on the bundle's measure against the target of 0.55 ns, and 0.482 ns between
-  mid arrivals, wider than release 1.1's 0.599 and 0.419 ns with the same tree design on the new
-  placement.
-- Throughput beyond the rate condition is missed (above).
-- The restart bench's map runs reach a lead of exactly eight first-trailer slots, at the edge of what
-  reproduces the fault, and their mismatched primitives lie in a minority of track slots. The
-  `read_reset` run models a master that drops its request at the first edge during the reset, not one
-  that holds it through the reset.
-- At the second `cfg_clk` edge after `cfg_rst_n` falls, `register_port` can set `reg_ack` in the same edge
-  at which its synchronised reset clears it. Simulation shows a zero-width pulse, 150 times in
-  `read_reset` (on both RTL versions), which no edge samples. In gates this can be a runt pulse on
-  `reg_ack` against the interface's rule that it is held low from that edge. It is not mended.
-- The sufficient form's skew terms were kept from the earlier derivation and probed only with the queue
-  chambers 1 to 2 words late, not at their bound.
-- Sign-off's comparison of the final netlist with the RTL leaves 67 of 34,629 compare points (products of
-  constant multiplications in the point builders) to random runs instead of a proof.
-- The ECO round numbers the pin buffers it inserts in the order of OpenDB's pin handles (see Release
-  1.1.1), so a rebuilt netlist can differ from the released one in those names.
-- DR-17 (two tracks in one slot can lose a true point) and the control mutants 91 and 106, as in
-  release 1.1.
+Release 1.2 missed setup under the chip's fill: with the kit's fill at its closest spacing taken as ground
+and the keep-out honoured, worst setup at the slow corner fell from +0.062 to -0.186 ns (-0.738 ns without
+the keep-out), on `u_search_down.second_point[31]` to `u_search_down.hit`. Release 1.3 mends it. Its other
+open items carry over to release 1.3 and are listed there.
 
 ## Release 1.1.1
 
@@ -256,7 +309,7 @@ Release 1.0 is the layout of run10, built from commit 36583b4, and stays buildab
 | directed decision-table test | `make unit`, case `decision_table_loop` | 16 back-to-back candidates for one slot, then alternating slots, against the model's table on every cycle |
 | one-cycle slot update | the same case | each candidate's update is visible in the slot entry at the next edge |
 | two-cycle pass-through | every top-level bench run | `readout_out` equals `readout_in` of exactly two `clk` edges earlier, every cycle |
-| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run15.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
+| routed loop timing | `make handoff`, `timing/decision_loop_slow.rpt`; excerpt runs/decision_loop_run17.txt | slack of the best-candidate compare, region count, same-slot bypass and close read at the slow corner, extracted, with the slot entries, update selects and candidate registers as startpoints |
 | no exception on the loop | `make handoff`, `timing/loop_exceptions_*.rpt`, and `check-loop-exceptions-fault` | every exception of both modes against the loop registers; a planted multicycle must fail |
 
 ## RTL freeze
@@ -266,31 +319,36 @@ map point buffers of DR-16. From there on every RTL change names its reason in i
 sign-off report, a design-review finding or a failing test. Releases 1.0 to 1.1.1 use that RTL. Commit
 9fe700d changes it for release 1.2: the lead limit of the lanes (rtl/lane.sv, rtl/lane_lead.sv, named in
 design.json) and the completion data of rtl/config_regs.sv without reset, each with the restart bench's
-runs that fail before it.
+runs that fail before it. Commit eacb7c4 changes it for release 1.3: the register port's note of a taken
+acknowledge and the registers' reset behind the port (rtl/register_port.sv, rtl/straw_trigger.sv), with the
+register bench's runs that fail before it.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (16 minutes from a clean clone of commit efc7c2c with an
-empty HOME on the replacement machine, beside a twelve-thread layout run; it installs pytest, and Icarus Verilog where `iverilog`
-or `vvp` is missing, and checks the other tools):
+The test command, which CI runs through `.ci/run` (21 minutes from a clean clone of commit b44a8b2 with an
+empty HOME on the replacement machine, beside a twelve-thread layout run; it installs pytest, and Icarus
+Verilog where `iverilog` or `vvp` is missing, and checks the other tools):
 
     make ci
 
 It runs the model's unit tests and the hand-off comparison's own test, the unit benches (the
-decision-table loop case among them), the four-state simulation, the restart bench, the throughput test, `signoff run signoff/straw_trigger.toml --only
+decision-table loop case among them), the four-state simulation, the restart bench, the register bench, the
+throughput test, `signoff run signoff/straw_trigger.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through detailed placement, the floorplan
 check with its planted faults, `signoff run --early` on the placed database, and the scan-shift
 simulation of the stitched block.
 
 `make signoff` rebuilds the block from a clean checkout through every stage (synthesis, floorplan, pins, scan
 swap, grid, placement, setup repair, scan stitch, clock tree, global route, detailed route, filler cells and
-extraction, the ECO round, the fill keep-out, GDS), writes the hand-off bundle and the clock tree table at
+extraction, the finished layout's timing under fill, the ECO round and its pass on the routed round, the fill
+keep-out, GDS), writes the hand-off bundle and the clock tree table at
 three corners, renews the supply feed points, and runs the scan-shift simulation, the four-state simulation
-and the whole sign-off. run15 took 4 hours 8 minutes on 12 threads, beside CI and the bundle comparison:
-2 hours 2 minutes to the signed GDS (39 minutes of detailed routing, 21 for the fill measurement and the keep-out), 45 minutes for
-the bundle (the signed layout's timing under fill among it) and simulations, and 81 minutes of sign-off,
-most of it in the kit's DRC deck with its extra rules (4,843 s). run16 rebuilt it on the replacement
-machine in 2 hours 34 minutes (DRC 3,063 s).
+and the whole sign-off. run17 took 2 hours 54 minutes on 12 threads on the replacement machine, beside CI and the
+bundle comparison: 1 hour 28 minutes to the signed GDS (23 minutes of detailed routing, 22 for the finished
+layout's timing under fill, 3 of them repeated after the run was stopped and continued, and 12 for the fill
+measurement and the keep-out), 33 minutes for the bundle (the signed layout's timing under fill among it)
+and simulations, and 53 minutes of sign-off, most of it in the
+kit's DRC deck with its extra rules (3,203 s).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 The clock tree stage (flow/cts.tcl with flow/clock_tree.tcl) builds the tree by script, and each stage from
@@ -298,11 +356,16 @@ there on writes `tree.txt`, the arrival by register group, by tree level and gat
 (flow/clock_table.tcl). `make tree-table` writes the same table at the slow, typical and fast corners from
 the ECO round's extraction.
 
-The ECO round (flow/eco.tcl) works on the routed and extracted block. It gives register clock pins over
-the slew bound a buffer beside them, resizes the drivers of nets within 10% of a slew or capacitance
-limit (or buffers a load pin whose driver has no stronger size), resizes cells on failing setup paths,
-buffers long nets of failing paths, repairs hold, and reroutes only the nets it touched, then extracts
-again.
+The ECO round (flow/eco.tcl) works on the routed and extracted block. Its slow corner, where setup is
+repaired, is the finished layout extracted under the kit's fill at its closest spacing, taken as ground,
+around a keep-out drawn by the signed layout's rule (`build/eco_fill`, made by flow/eco.mk with the rules of
+flow/fill.mk); its fast corner keeps the extraction without fill. It gives register clock pins over the slew
+bound a buffer beside them, resizes the drivers of nets within 10% of a slew or capacitance limit (or
+buffers a load pin whose driver has no stronger size), resizes cells on failing setup paths, buffers long
+nets of failing paths, repairs hold, and reroutes only the nets it touched, then extracts again without
+fill. A pass on the routed round (flow/eco_late.tcl) reads that extraction and gives any net over a slew or
+capacitance limit the same electrical repair, legalisation and routing, then extracts once more; with no
+such net it changes nothing. Both share flow/eco_route.tcl.
 
 `make handoff` writes the bundle for the chip integrator into `build/handoff/` from the ECO round's
 layout: GDS, LEF with the supply pins on TopMetal1 and the antenna figures of every signal pin, the final
