@@ -20,8 +20,7 @@ Changes
 * Register port. The port notes, in a flop without reset that samples at the master's edges, that the
   master has seen ``reg_ack`` high for the request that it still holds. A request whose acknowledge was
   taken before ``cfg_rst_n`` is therefore not served again after the release, and the master's next request
-  gets its own acknowledge; before, the port took the held request as a new one and its acknowledge
-  completed the master's next request, which was never performed. A completion raises ``reg_ack`` only
+  gets its own acknowledge. A completion raises ``reg_ack`` only
   while ``reg_req`` is high. The master holds ``reg_req`` low at one ``cfg_clk`` edge at least after
   power-up, which sets the note.
 * Reset of the registers behind the port. The cut registers, the drift table and CONTROL take the port's

@@ -115,28 +115,26 @@ asserts both the bounds and the holds one step beyond them). No word is lost.
 
 Release 1.3 carries one RTL mend and a fill-aware ECO round, laid out again in run17 (runs/full_12.rst).
 
-**Register port.** `cfg_rst_n` cleared the port's request and `reg_ack`, so the port forgot that the master
-had taken the acknowledge of the request it still held: after the release it served that request again, and
-its acknowledge completed the master's next request, which was never performed. The port now notes, in a
-flop without reset that samples `reg_ack` at the master's own edges, that the held request was
-acknowledged; the note clears at the first edge that samples `reg_req` low, and the port takes no request
-while it is set. A completion raises `reg_ack` only while `reg_req` is high. The cut registers, the drift
-table and CONTROL take the port's synchronised reset through one more two-flop synchroniser
-(`u_cfg_regs_reset_sync`) into `clk`, so they enter and leave reset after the port: the acknowledge that a
-completion on its way raises at the first `cfg_clk` edge after `cfg_rst_n` falls no longer answers an access
-whose registers are already in reset. A request held through the reset without an acknowledge is still
-performed after the release and acknowledged once. The interface (Handshake, Assertion, Reset during a
-register access) and the specification (Resets, Clocks and crossings) state it, including that the master
-holds `reg_req` low at one `cfg_clk` edge after power-up.
+**Register port.** The port notes, in a flop without reset that samples `reg_ack` at the master's own
+edges, that the master has taken the acknowledge of the request it still holds. The note survives
+`cfg_rst_n` and clears at the first edge that samples `reg_req` low, and the port takes no request while it
+is set, so a held request whose acknowledge was taken is not served again after the release and the
+master's next request gets its own acknowledge. A completion raises `reg_ack` only while `reg_req` is high.
+The cut registers, the drift table and CONTROL take the port's synchronised reset through one more two-flop
+synchroniser (`u_cfg_regs_reset_sync`) into `clk`, so they enter and leave reset after the port, and the
+acknowledge that a completion on its way raises at the first `cfg_clk` edge after `cfg_rst_n` falls never
+answers an access whose registers are already in reset. A request held through the reset without an
+acknowledge is performed after the release and acknowledged once. The interface (Handshake, Assertion,
+Reset during a register access) and the specification (Resets, Clocks and crossings) state it, including
+that the master holds `reg_req` low at one `cfg_clk` edge after power-up.
 
-**ECO round under fill.** Release 1.2 lost 0.25 ns under the chip's fill on a path whose single-strength
-NAND4 and NOR4 gates drive 64 to 72 fF, which the round had left at +0.062 ns without fill. The round now
-times the slow corner on the finished layout extracted under the kit's fill at its closest spacing, taken
-as ground, around a keep-out drawn by the signed layout's own rule (`build/eco_fill`), and sizes drivers
-against that; the fast corner, where hold is repaired, keeps the extraction without fill. A pass on the
-routed round (flow/eco_late.tcl) repairs any slew or capacitance violation of a net that the router
-lengthened around the changed ones; it found none in run17. In a trial on run16's layout it found one
-(`road_write_data[19]`, 0.31 pF against 0.30 pF) and repaired it.
+**ECO round under fill.** The round times the slow corner on the finished layout extracted under the kit's
+fill at its closest spacing, taken as ground, around a keep-out drawn by the signed layout's own rule
+(`build/eco_fill`), so that it sizes weak drivers of long wires for the capacitance that the chip's fill
+adds; the fast corner, where hold is repaired, keeps the extraction without fill. A pass on the routed
+round (flow/eco_late.tcl) repairs any slew or capacitance violation of a net that the router lengthened
+around the changed ones; it found none in run17 (runs/full_12.rst gives the trial on release 1.2's layout,
+where it found and repaired one).
 
 **Tests.** `make -f tests/register_reset/register_reset.mk` is a further top-level bench beside the locked
 one. It holds a request through `cfg_rst_n` after an acknowledge sampled before the fall, or raised at the
@@ -149,14 +147,18 @@ edges past the release. It runs in `make unit`. The locked top-level bench passe
 restart bench all five.
 
 **Layout.** The netlist has 68,783 logic cells (111 more than release 1.2, from synthesis) and the core is
-sized at 52% as before, so the die is 3,395,724 um2 (2,103.84 x 1,614.06 um), within its bound. The finished block reads -0.403 ns of setup (TNS
--0.718 ns), and -0.453 ns under its own keep-out fill; the ECO round resizes 10 cells on failing paths and 22
+sized at 52% as before, so the die is 3,395,724 um2 (2,103.84 x 1,614.06 um), within its bound. The
+finished block reads -0.403 ns of setup (TNS -0.718 ns), and -0.453 ns under its own keep-out fill; the ECO
+round resizes 10 cells on failing paths and 22
 drivers for slew and capacitance, adds 3 pin buffers and 29 hold buffers, and ends at +0.114 ns of setup and
 +0.100 ns of hold without fill. The signed layout keeps +0.067 ns under the kit's fill with its keep-out
 (3,094 nets, 19.5% of the die), and -0.104 ns without the keep-out (release 1.2: -0.186 and -0.738 ns).
 
 Open or missed in release 1.3:
 
+- run17 was stopped after its finish stage and continued at 7bf214b in the same folder (runs/full_12.rst);
+  no single `make signoff` from a clean checkout of 7bf214b has been run. The stages before the ECO round
+  have the same inputs at both commits.
 - Throughput beyond the rate condition is missed (above).
 - The note of a taken acknowledge has no reset: a master that holds `reg_req` high from power-up, with no
   low edge, can find its first request not served until it drops `reg_req`. The interface asks for the low
