@@ -504,7 +504,9 @@ Reset during a register access
   the entry, and a road-table write may also have been performed before the reset. Software therefore
   reloads the configuration after ``cfg_rst_n``, as it must anyway for the cleared registers. If the master
   drops ``reg_req`` during the reset without an acknowledge, the access may or may not have been performed,
-  and it is not acknowledged.
+  and no acknowledge rises for it after the edge at which ``reg_req`` was last sampled high. One that rose
+  at that edge (at the latest the first ``cfg_clk`` edge after ``cfg_rst_n`` falls) is seen high at the next
+  edge, after the drop.
 
 Reset during traffic
   Every word, point, arm and candidate in flight and every open slot is lost. No primitive leaves for a slot

@@ -82,8 +82,9 @@ Known limits
 * The note of a taken acknowledge has no reset. A master that holds ``reg_req`` high from power-up without
   a low edge can find its first request not served until it drops ``reg_req``. The four-state simulation
   starts with ``reg_req`` low, and no bench starts with it high.
-* The register bench drops a held request 0 to 7 edges after the release; a request dropped during the
-  reset is not tested.
+* The register bench drops a held request during the reset from the edge at which the master samples its
+  acknowledge, and 0 to 7 edges after the release; a master that drops its request between the rise of an
+  acknowledge at the first edge after the fall and its sample is not tested.
 * The loop's margin at the slow corner is lower than in release 1.2 (+0.126 ns against +0.232 ns without
   fill, +0.068 ns under the fill with the keep-out), on a placement of its own.
 

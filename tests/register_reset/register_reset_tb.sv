@@ -13,6 +13,7 @@ module register_reset_tb;
   localparam int  ACK_CYCLES = 16;
   localparam int  SYNC_EDGES = 2;
   localparam int  DROP_DELAYS = 8;
+  localparam int  RESET_DROPS = 4;
   localparam int  GAPS = 2;
   localparam int  WAIT_LIMIT = 40;
   localparam int  CASE_EDGES = 400;
@@ -36,7 +37,8 @@ module register_reset_tb;
   localparam int FIRST_EDGE = 2;
   localparam int AFTER_RELEASE = 3;
   localparam int DURING_RESET = 4;
-  localparam int FORMS = 5;
+  localparam int UNACKNOWLEDGED = 5;
+  localparam int FORMS = 6;
 
   // ports
   logic          clk = 1'b0;
@@ -136,7 +138,13 @@ module register_reset_tb;
   // cases by form, failed cases by form and by drop delay
   int cases [FORMS] = '{default: 0};
   int failed [FORMS] = '{default: 0};
-  int failed_by_drop [FORMS][DROP_DELAYS] = '{default: '{default: 0}};
+  int failed_by_drop [FORMS][RESET_DROPS + DROP_DELAYS] = '{default: '{default: 0}};
+  int drops_in_reset = 0;
+  int drops_after_release = 0;
+  int failed_drops_in_reset = 0;
+  int failed_drops_after_release = 0;
+  int dropped_writes_performed = 0;
+  int dropped_writes_not_performed = 0;
   int ack_pulses = 0;
   int ack_levels = 0;
   int acks_without_request = 0;
@@ -155,7 +163,8 @@ module register_reset_tb;
       RAISED_BEFORE: return "acknowledge raised before the fall and sampled after it";
       FIRST_EDGE: return "acknowledge raised at the first edge after the fall";
       AFTER_RELEASE: return "acknowledge after the release";
-      default: return "acknowledge raised during the reset";
+      DURING_RESET: return "acknowledge raised during the reset";
+      default: return "dropped in the reset without an acknowledge";
     endcase
   endfunction
 
@@ -173,10 +182,10 @@ module register_reset_tb;
       if (cases[form] > 0) begin
         string by_drop;
         by_drop = "";
-        for (int drop = 0; drop < DROP_DELAYS; drop++)
+        for (int drop = 0; drop < RESET_DROPS + DROP_DELAYS; drop++)
           by_drop = {by_drop, $sformatf(" %0d", failed_by_drop[form][drop])};
-        $display("%0s: %0d cases, %0d failed (by drop delay 0 to 7:%0s)", form_name(form), cases[form],
-                 failed[form], by_drop);
+        $display("%0s: %0d cases, %0d failed (by drop delay -%0d to %0d:%0s)", form_name(form), cases[form],
+                 failed[form], RESET_DROPS, DROP_DELAYS - 1, by_drop);
       end
     end
     $display("FIGURE cases %0d", total);
@@ -186,6 +195,13 @@ module register_reset_tb;
     $display("FIGURE raised_at_first_edge_after_fall %0d", cases[FIRST_EDGE]);
     $display("FIGURE acknowledged_after_release %0d", cases[AFTER_RELEASE]);
     $display("FIGURE raised_during_reset %0d", cases[DURING_RESET]);
+    $display("FIGURE dropped_without_acknowledge %0d", cases[UNACKNOWLEDGED]);
+    $display("FIGURE drops_during_reset %0d", drops_in_reset);
+    $display("FIGURE drops_during_reset_failed %0d", failed_drops_in_reset);
+    $display("FIGURE drops_after_release %0d", drops_after_release);
+    $display("FIGURE drops_after_release_failed %0d", failed_drops_after_release);
+    $display("FIGURE dropped_writes_performed %0d", dropped_writes_performed);
+    $display("FIGURE dropped_writes_not_performed %0d", dropped_writes_not_performed);
     $display("FIGURE ack_edges_min %0d", fastest_ack);
     $display("FIGURE ack_edges_max %0d", slowest_ack);
     $display("FIGURE reg_ack_pulses_without_level %0d", ack_pulses - ack_levels);
@@ -211,22 +227,34 @@ module register_reset_tb;
   // reset two synchroniser edges later (Resets at the ports)
   int fall_edge = NEVER;
   int release_edge = NEVER;
+  int release_due = NEVER;
   int ready_edge = 0;
   bit reset_pending = 1'b0;
+
+  // cfg_clk edges that sample cfg_rst_n low when it falls this long after an edge
+  function automatic int reset_edges(input real after_edge);
+    real phase;
+    phase = after_edge - CFG_PERIOD_NS * $floor(after_edge / CFG_PERIOD_NS);
+    return $rtoi((phase + RESET_LOW_NS) / CFG_PERIOD_NS);
+  endfunction
 
   task automatic pulse_reset(input realtime fall_at);
     reset_pending = 1'b1;
     fall_edge = NEVER;
     release_edge = NEVER;
+    release_due = NEVER;
     fork
       begin
         #(fall_at - $realtime);
         cfg_rst_n = 1'b0;
         fall_edge = cfg_edges + 1;
+        release_due = fall_edge + reset_edges($realtime - cfg_rise_at);
         ready_edge = NEVER;
         #(RESET_LOW_NS);
         cfg_rst_n = 1'b1;
         release_edge = cfg_edges + 1;
+        if (release_edge != release_due)
+          fail($sformatf("release at edge %0d, expected at edge %0d", release_edge, release_due));
         ready_edge = release_edge + SYNC_EDGES;
         reset_pending = 1'b0;
       end
@@ -406,7 +434,9 @@ module register_reset_tb;
   // an access held through cfg_rst_n, then a write, its read back and a read of ID, each at the earliest.
   // offset places the fall after edge R, the first edge that samples the held request, or with after_ack
   // after the edge at which the master samples the acknowledge. The held request falls after edge
-  // release + drop_delay, and never before its acknowledge is sampled.
+  // release + drop_delay, and never before its acknowledge is sampled. A negative drop_delay drops it in the
+  // reset, not before the first edge that samples cfg_rst_n low, and without an acknowledge only while none
+  // is on its way; the access may then have been performed or not.
   int case_index = 0;
   int shown = 0;
 
@@ -423,8 +453,10 @@ module register_reset_tb;
     int          sample_edge;
     int          rise_edge;
     int          form;
+    int          drop_after;
     bit          acked;
     bit          scheduled;
+    bit          in_reset;
 
     case_index++;
     case_start_edge = cfg_edges;
@@ -432,9 +464,10 @@ module register_reset_tb;
     held_data = 32'h100 + 32'((case_index * 7) % 'h300);
     write_value = 32'h400 + 32'((case_index * 13) % 'h200);
     address = held == HELD_ID ? ADDR_ID : ADDR_PAIR_SUM;
-    case_text = $sformatf("case %0d (held %0s of %04h, fall %0.1f ns after edge %0s, drop after release + %0d, gap %0d)",
+    case_text = $sformatf("case %0d (held %0s of %04h, fall %0.1f ns after edge %0s, drop after release %0s %0d, gap %0d)",
                           case_index, held == HELD_WRITE ? "write" : "read", address, offset,
-                          after_ack ? "of the acknowledge" : "R", drop_delay, gap);
+                          after_ack ? "of the acknowledge" : "R", drop_delay < 0 ? "-" : "+",
+                          drop_delay < 0 ? -drop_delay : drop_delay, gap);
 
     // values of the held access: before the reset, and when performed after the release
     if (held == HELD_PAIR_SUM) begin
@@ -473,7 +506,10 @@ module register_reset_tb;
           scheduled = 1'b1;
         end
       end
-      if (acked && !reset_pending && cfg_edges >= release_edge + drop_delay)
+      if (drop_delay >= 0 && acked && !reset_pending && cfg_edges >= release_edge + drop_delay)
+        break;
+      if (drop_delay < 0 && scheduled && cfg_edges >= fall_edge && cfg_edges >= release_due + drop_delay &&
+          (acked || !ack_driven))
         break;
       if (!acked && ack_late()) begin
         late_acks++;
@@ -482,10 +518,14 @@ module register_reset_tb;
       end
     end
     drop();
+    drop_after = cfg_edges;
+    in_reset = cfg_edges < release_due;
 
     // form of the acknowledge
     rise_edge = sample_edge - 1;
-    if (sample_edge < fall_edge)
+    if (!acked)
+      form = UNACKNOWLEDGED;
+    else if (sample_edge < fall_edge)
       form = SAMPLED_BEFORE;
     else if (rise_edge < fall_edge)
       form = RAISED_BEFORE;
@@ -501,7 +541,7 @@ module register_reset_tb;
       note_latency(request_edge > ready_edge ? request_edge : ready_edge, sample_edge);
     if (form == DURING_RESET)
       fail($sformatf("the held access was acknowledged at edge %0d after the fall", rise_edge - fall_edge + 1));
-    if (form != AFTER_RELEASE && rdata !== before_value) begin
+    if (form != AFTER_RELEASE && form != UNACKNOWLEDGED && rdata !== before_value) begin
       wrong_reads++;
       fail($sformatf("held access acknowledged at edge R + %0d (%0s) with reg_rdata %08h, expected %08h",
                      rise_edge - request_edge, form_name(form), rdata, before_value));
@@ -513,22 +553,45 @@ module register_reset_tb;
     end
     wait_ack_low(gap);
 
-    // a held write takes effect only when it is performed after the release, since the reset clears PAIR_SUM
-    if (held == HELD_WRITE)
+    // a held write takes effect only when it is performed after the release, since the reset clears PAIR_SUM.
+    // Dropped without an acknowledge, it may have been performed or not, and whichever it was must stay so.
+    if (held == HELD_WRITE && form != UNACKNOWLEDGED)
       reg_check(ADDR_PAIR_SUM, form == AFTER_RELEASE ? held_data : PAIR_SUM_RESET, "after the reset");
+    if (held == HELD_WRITE && form == UNACKNOWLEDGED) begin
+      reg_access(1'b0, ADDR_PAIR_SUM, '0, rdata);
+      if (rdata === held_data)
+        dropped_writes_performed++;
+      else if (rdata === PAIR_SUM_RESET)
+        dropped_writes_not_performed++;
+      else begin
+        wrong_reads++;
+        fail($sformatf("read of %04h after the dropped write returned %08h, expected %08h or %08h",
+                       ADDR_PAIR_SUM, rdata, held_data, PAIR_SUM_RESET));
+      end
+      reg_check(ADDR_PAIR_SUM, rdata, "again after the dropped write");
+    end
     reg_write_word(ADDR_PAIR_SUM, write_value);
     reg_check(ADDR_PAIR_SUM, corrupt ? write_value ^ 32'h1 : write_value, "after its write");
     reg_check(ADDR_ID, ID_VALUE, "after the reset");
 
     cases[form]++;
+    if (in_reset)
+      drops_in_reset++;
+    else
+      drops_after_release++;
     if (errors > errors_before) begin
       failed[form]++;
-      failed_by_drop[form][drop_delay]++;
+      failed_by_drop[form][RESET_DROPS + drop_delay]++;
+      if (in_reset)
+        failed_drops_in_reset++;
+      else
+        failed_drops_after_release++;
     end
     if (verbose || (errors > errors_before && shown < SHOWN_CASES)) begin
-      $display("%0s %0s: edge R is %0d, %0s, acknowledge raised at edge R + %0d, fall before edge R + %0d, release at edge R + %0d",
+      $display("%0s %0s: edge R is %0d, %0s%0s, fall before edge R + %0d, release at edge R + %0d, request dropped after edge R + %0d",
                errors > errors_before ? "failed" : "passed", case_text, request_edge, form_name(form),
-               rise_edge - request_edge, fall_edge - request_edge, release_edge - request_edge);
+               acked ? $sformatf(", acknowledge raised at edge R + %0d", rise_edge - request_edge) : "",
+               fall_edge - request_edge, release_edge - request_edge, drop_after - request_edge);
       if (errors > errors_before)
         shown++;
     end
@@ -561,19 +624,22 @@ module register_reset_tb;
   task automatic test_sampled_before();
     for (int held = HELD_ID; held <= HELD_WRITE; held++)
       for (int offset = 0; offset < AFTER_ACK_OFFSETS; offset++)
-        for (int drop_delay = 0; drop_delay < DROP_DELAYS; drop_delay++)
+        for (int drop_delay = -reset_edges(AFTER_ACK_NS[offset]); drop_delay < DROP_DELAYS; drop_delay++)
           for (int gap = 0; gap < GAPS; gap++)
             held_case(held, 1'b1, AFTER_ACK_NS[offset], drop_delay, gap);
     if (cases[SAMPLED_BEFORE] != case_index)
       fail($sformatf("only %0d of %0d cases had the acknowledge sampled before the fall", cases[SAMPLED_BEFORE],
                      case_index));
+    if (drops_in_reset == 0)
+      fail("no case dropped its request during the reset");
   endtask
 
   // fall in 0.5 ns steps over six cycles from edge R, past the undisturbed acknowledge; every form is
   // checked, and the acknowledge raised at the first edge after the fall must turn up
   task automatic test_sweep(input int held);
     for (int step = 0; step < sweep_steps; step++)
-      for (int drop_delay = 0; drop_delay < DROP_DELAYS; drop_delay++)
+      for (int drop_delay = -reset_edges(SWEEP_START_NS + SWEEP_STEP_NS * step); drop_delay < DROP_DELAYS;
+           drop_delay++)
         for (int gap = 0; gap < GAPS; gap++)
           held_case(held, 1'b0, SWEEP_START_NS + SWEEP_STEP_NS * step, drop_delay, gap);
     if (cases[FIRST_EDGE] == 0)
@@ -582,6 +648,10 @@ module register_reset_tb;
       fail("no case of the sweep held an unacknowledged request through the reset");
     if (cases[SAMPLED_BEFORE] == 0)
       fail("no case of the sweep had its acknowledge sampled before the fall");
+    if (drops_in_reset == 0)
+      fail("no case of the sweep dropped its request during the reset");
+    if (cases[UNACKNOWLEDGED] == 0)
+      fail("no case of the sweep dropped its request during the reset without an acknowledge");
   endtask
 
   initial begin

@@ -139,11 +139,12 @@ where it found and repaired one).
 **Tests.** `make -f tests/register_reset/register_reset.mk` is a further top-level bench beside the locked
 one. It holds a request through `cfg_rst_n` after an acknowledge sampled before the fall, or raised at the
 first `cfg_clk` edge after it (found by a 0.5 ns sweep of the fall, which fails if that form never occurs),
-drops it 0 to 7 edges after the release, and raises a write of PAIR_SUM, its read-back and a read of ID as
-early as the handshake allows, with monitors for an acknowledge without a held request, a second
-acknowledge, write data on an acknowledge and the 16-cycle bound: 14,640 cases in four runs. All four runs
-pass on eacb7c4 and fail on the port before it (eacb7c4^), in every case that holds the request two or more
-edges past the release. It runs in `make unit`. The locked top-level bench passes all eleven runs, and the
+drops it at an edge during the reset or 0 to 7 edges after the release (a request not yet acknowledged
+is also dropped during the reset), and raises a write of PAIR_SUM, its read-back and a read of ID as early
+as the handshake allows, with monitors for an acknowledge without a held request, a second acknowledge,
+write data on an acknowledge and the 16-cycle bound: 20,208 cases in four runs. All four runs pass on
+eacb7c4 and fail on the port before it (eacb7c4^), in every acknowledged case that holds the request two or
+more edges past the release; drops during the reset pass on both. It runs in `make unit`. The locked top-level bench passes all eleven runs, and the
 restart bench all five.
 
 **Layout.** The netlist has 68,783 logic cells (111 more than release 1.2, from synthesis) and the core is
@@ -163,11 +164,12 @@ Open or missed in release 1.3:
 - The note of a taken acknowledge has no reset: a master that holds `reg_req` high from power-up, with no
   low edge, can find its first request not served until it drops `reg_req`. The interface asks for the low
   edge; no bench starts with `reg_req` high.
-- The register bench drops a held request only after the release, 0 to 7 edges; a request dropped during
-  the reset, which the interface allows, is not tested.
+- The register bench drops a held request at each edge during the reset from the one at which the master
+  samples its acknowledge, and 0 to 7 edges after the release; a master that drops its request between the
+  acknowledge's rise at the first edge after the fall and its sample is not tested.
 - At the second `cfg_clk` edge after `cfg_rst_n` falls, `register_port` can set `reg_ack` in the same edge at
-  which its synchronised reset clears it. Simulation shows a zero-width pulse (800 times in each sweep of
-  the register bench, on this RTL and on the port before the mend), which no edge samples.
+  which its synchronised reset clears it. Simulation shows a zero-width pulse (1,004 times in each sweep of
+  the register bench, and 1,104 on the port before the mend), which no edge samples.
   In gates this can be a runt pulse on `reg_ack` against the interface's rule that it is held low from that
   edge. It is not mended.
 - The restart bench's map runs reach a lead of exactly eight first-trailer slots, at the edge of what
