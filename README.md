@@ -329,8 +329,8 @@ register bench's runs that fail before it.
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run` (21 minutes from a clean clone of commit b44a8b2 with an
-empty HOME on the replacement machine, beside a twelve-thread layout run; it installs pytest, and Icarus
+The test command, which CI runs through `.ci/run` (24 minutes from a clean clone of commit 2e50d99 with an
+empty HOME on the replacement machine, 8 of them building the register bench; it installs pytest, and Icarus
 Verilog where `iverilog` or `vvp` is missing, and checks the other tools):
 
     make ci
